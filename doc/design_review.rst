@@ -1,0 +1,234 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+and again later from a list of cases found by reading the plan. Each row
+gives the failing case, its severity, what was changed or why nothing was,
+and the test or run that covers it. Bench runs are named by their
+``+test`` argument, model tests by their pytest name, and flow runs by their
+record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - Choosing ``LANES`` as the count nearest 52,000 cells picks 5 lanes
+       above about 53,750 cells (2,616 words in a 2,048-word bank, about
+       350 cycles a step) and 7 below about 48,500 (a lane and a bank that
+       gain no cycle).
+     - serious
+     - ``LANES`` stays at 6. The trial synthesis counts cells at 5, 6 and
+       7 lanes for the record, and the planned size follows the 6-lane
+       count.
+     - trial synthesis record in ``runs/``; ``test_bank_capacity``;
+       ``+test=workload`` (``step_cycles``)
+   * - 2
+     - A lookup started early for one converter changed its state before
+       that converter's state-update group had issued, and an overrun
+       between an early lookup and the step start mixed two samples in
+       one step.
+     - serious
+     - The lookup runs at step start from the pending sample and the flags
+       as they stand then, and holds for the whole step. Steps never
+       overlap.
+     - ``+test=diode_overrun``
+   * - 3
+     - A scoreboard over both stores deadlocks the first injection read,
+       which reads x(k) from one store while x(k+1) is produced into the
+       other.
+     - serious
+     - The scoreboard covers only the next store. A bit is set when the
+       producing group starts issuing and cleared at its write-back, and
+       all bits clear at step start.
+     - ``+test=workload`` (step period), ``+test=smoke``
+   * - 4
+     - Rounded 24-bit state operands lose increments below one operand
+       step, so a slowly charging DC link never charges.
+     - serious
+     - Operands carry 20 fractional bits, and each lane keeps the rounding
+       residual of each state row it owns and starts the row's next update
+       from it.
+     - ``test_dc_link_tracks_reference``; ``+test=dclink``
+   * - 5
+     - With ``res_ready`` landing in a flop, a result beat is sent twice or
+       lost under back-pressure, or the port runs at half rate.
+     - serious
+     - ``res_ready`` drives the load enable of a two-entry output buffer.
+       ``src_ready`` and ``coef_ready`` come from flops ahead of two-entry
+       skid buffers.
+     - ``+test=backpressure``; ``+test=workload``
+   * - 6
+     - With synchronous resets only, ready stays high at the first edge
+       after ``rst_n`` falls, so beats transfer into logic that the same
+       edge clears.
+     - serious
+     - The reset synchronizer output masks every ready and valid output of
+       its domain from the same edge that resets the logic behind them.
+       Accepted beats not yet written are dropped, and
+       ``STATUS.reset_seen`` tells the host.
+     - ``+test=core_reset`` (no transfer while the reset is asserted inside)
+   * - 7
+     - Unframed source and result messages: a core reset after two of four
+       beats shifts every later message by two beats.
+     - serious
+     - ``src_last`` and ``res_last`` mark the fourth beat. A source message
+       of any other length is discarded and counted.
+     - ``+test=core_reset``; ``+test=malformed``
+   * - 8
+     - A core reset cleared read data after the ring had seen the
+       acknowledge, and a ring reset cleared the payload while the core
+       still saw the request, so the core wrote 0 to address 0.
+     - serious
+     - The receiver copies the payload when its synchronized request or
+       acknowledge rises and works from the copy. Payload and response
+       registers have no reset, and each side clears its half of the
+       handshake while the other domain is in reset.
+     - ``+test=ring_reset``; ``+test=core_reset``
+   * - 9
+     - Tables written only between steps starve in back-to-back operation,
+       a nodal-inverse reload across step starts runs steps on a half-new
+       matrix, and the ring node lost later accesses while it waited.
+     - serious
+     - Tables are written while the solver is stopped. The nodal inverse
+       has two regions and the coefficient port writes the inactive one
+       while steps run. A swap takes effect at a step start. A second ring
+       access gets a busy response.
+     - ``+test=reconfig``; ``+test=ring``
+   * - 10
+     - One M9 strap a bump cannot carry the bump current within the drop
+       budget.
+     - serious
+     - M8 and M9 carry several straps per net in each 48 um, feed points
+       are spread over each bump's footprint, and a grid-only analysis at
+       the floorplan stage sizes the grid.
+     - floorplan-stage grid analysis record in ``runs/``; sign-off ``ir``
+   * - 11
+     - The keep-out sat between the backs of two banks, where the power
+       density is a quarter of the lanes'.
+     - serious
+     - The middle channel is about 60 um wide and the keep-out sits in it
+       between lanes 2 and 3, above the die's middle.
+     - instance power map of the first placed power-virus run in ``runs/``
+   * - 12
+     - About 290 short paths into the stores need 58 ps of hold at FF,
+       which can take about 1,500 hold buffers.
+     - minor
+     - Room for them is kept beside the stores.
+     - hold repair count of the first clock-tree run
+   * - 13
+     - The bank row filled the whole outline, so any core inset pushed a
+       bank off the core.
+     - minor
+     - The die width is the row plus stated margins.
+     - ``scripts/check_floorplan.py`` in CI
+   * - 14
+     - Eight macro clock pins were counted where there are ten.
+     - minor
+     - Corrected: each store has ``rclk`` and ``wclk``.
+     - clock-tree run report
+   * - 15
+     - A shift SDC that holds ``scan_en`` at 1 passes no edge through the
+       clock gates, so shift paths into gated flops get no hold repair.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free, and the sign-off modes set
+       it by case analysis.
+     - sign-off ``shift`` hold at FF
+   * - 16
+     - A core reset during a step leaves a store half new, and step 0 would
+       read it.
+     - minor
+     - After a core reset the host writes the initial states before it
+       enables the solver.
+     - ``+test=core_reset``
+   * - 17
+     - A synchronous reset never reaches a valid flop behind a closed clock
+       gate.
+     - minor
+     - Gates of flops with a reset include the reset in their enable, and
+       control and valid flops are not gated.
+     - gate-level simulation from all ones; four-state simulation after
+       reset
+   * - 18
+     - The ring learns that a core reset ended only after its synchronizer
+       delay, so an access in the first ring cycle after the end gets an
+       error.
+     - minor
+     - The specification states the window and the response inside it.
+     - ``+test=core_reset``
+   * - 19
+     - The ``cells`` ceiling of 104,000 allows 156,000 synthesized cells.
+     - minor
+     - No change. ``cells`` is a ceiling, and the planned size is tracked
+       by the project's own count in the README.
+     - README size row against the trial synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 20
+     - Two tiles whose results feed each other's sources both wait for a
+       source message before their first step, so neither starts.
+     - serious
+     - ``CONTROL.start_steps`` lets steps 0 and 1 take host-written
+       sources, one set in each store, and the first message then serves
+       step 2.
+     - ``+test=loopback`` (results fed back to sources)
+   * - 21
+     - An asynchronous reset assertion masks ``src_ready`` between edges.
+       A neighbour that uses it as ``res_ready`` loses or tears a beat, and
+       clock-gate enables can glitch and corrupt kept tables.
+     - serious
+     - Both edges of each reset are synchronized, so the masks, the
+       synchronous resets and the gate enables change on a clock edge and
+       are timed. The minimum reset pulse is stated.
+     - ``+test=core_reset``; sign-off timing of the reset paths
+   * - 22
+     - A ring response inserted at a node collides with a passing message
+       that cannot be stopped, so a word is lost or the message is split.
+     - serious
+     - Each node has a two-word bypass buffer and starts a response only
+       when the buffer is empty and the incoming word is not the second
+       word of a message.
+     - ``+test=ring``
+   * - 23
+     - At the rated step rate no cycle lies between steps, so a running
+       nodal-inverse reload never gets a bank cycle, and a swap could take
+       effect with beats still held.
+     - serious
+     - Inactive-region beats are written in every cycle without a bank
+       read, and a swap waits for a step start at which the coefficient
+       port holds no accepted beat.
+     - ``+test=reconfig``
+   * - 24
+     - Nothing defined what sets the diode flags, so model and hardware
+       could pick different matrices near a zero crossing.
+     - serious
+     - A loadable table gives each flag's vector entry, threshold and
+       polarity. Flags follow row results and vector-entry beats to that
+       entry, and a core reset clears them.
+     - ``+test=diode_overrun``
+   * - 25
+     - A reset term in a table row's gate enable opens every row at a core
+       reset and loads them all from the shared write bus.
+     - serious
+     - Table-row gates have no reset term, and row write enables are held
+       low during reset. Only gates of flops with a reset carry the term.
+     - ``+test=core_reset`` (steps after the reset use the kept tables)

@@ -1,0 +1,241 @@
+Pebble-SSN tile specification
+=============================
+
+The tile ``ssn_tile`` is the state-space nodal solver of a power-electronics
+hardware-in-the-loop chip, which carries four of them. Each tile runs up to
+eight switching converters at a fixed time step. Switches use a
+fixed-conductance model, so the nodal inverse stays constant between
+reconfigurations, and every converter has its discretized state, input and
+injection matrices stored for each of up to 12 switching states. The tile is
+one flat block in ASAP7, clocked at 1.0 GHz, with about 52,000 instances and
+eight SRAM macros. What is seen at its ports and registers is given in the
+interface manual, which this document does not repeat.
+
+The step
+--------
+
+Each step samples the gate signals, looks up every converter's switching
+state, forms the Norton injections from the states, multiplies them by the
+nodal inverse to get up to 24 node voltages, and updates up to 48 states
+from the states and the terminal voltages. All three phases are
+matrix-vector products on ``LANES`` multiply-accumulate lanes, each with its
+own coefficient bank. A row group gives every lane one row. The vector store
+broadcasts one operand to all lanes each cycle, each lane reads its
+coefficient for that operand from its bank at a common address, and at the
+end of the group each lane writes one result back.
+
+Cycle model
+~~~~~~~~~~~
+
+At full size (8 converters of 6 states with 3 terminal nodes each, 24 nodes
+and 16 sources) and six lanes, the step program has 20 groups.
+
+==============  ====  ==========================  ======  ============  =====
+Phase           Rows  Operands per row            Groups  Issue cycles  MACs
+==============  ====  ==========================  ======  ============  =====
+Injection       24    6 states and 2 sources      8       64            192
+Nodal           24    24 injections               4       96            576
+State update    48    6 states and 3 voltages     8       72            432
+Total                                             20      232           1,200
+==============  ====  ==========================  ======  ============  =====
+
+The pipeline from an issued operand to a result that a later group can read
+is 9 cycles for lane 0 and one more for each later lane:
+
+#. issue: the store read address and the bank address are registered,
+#. the store samples its read address,
+#. the operand is rounded and saturated into the broadcast register beside
+   the store, while the bank samples its lane-local address,
+#. the broadcast crosses the macro field into each lane's input register,
+   and the bank word is corrected into the coefficient register,
+#. and 5. the two multiplier stages,
+#. the saturating accumulate,
+#. the lane's result register, which also computes the residual,
+#. the store's write register,
+#. the store write.
+
+The coefficient path takes as long as the operand path, so banks are read
+in the issue cycle's shadow and add nothing to the loop. A consumer whose
+operand comes from the next store waits on the scoreboard until its
+producer's result is in the write register. Because every workload program
+orders its groups and operand lists so that each consumer reads the latest
+producer's entries last, the scoreboard adds no wait at full size.
+
+The exposed cycles are the lookup and first fetch at the step start and the
+write-back of the last group at the end. With 232 issue cycles, a start-up of
+at most 5 and a tail of 14 (lane 5 of the last group), the step period is
+about 251 cycles, below the limit of 256. Only the issue stage may insert
+idle cycles, so no stall net crosses the macro field. A group shorter than
+the write-back of the group before it gets idle issue cycles. The measured
+period is the bench figure ``step_cycles``.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is 6. At 7 lanes every group is still one converter or a quarter of
+the nodes, so the seventh lane would only add size. At 5 lanes a step needs
+about 350 cycles, and the largest bank would need 2,736 words of 2,048
+(2,616 with a single nodal region). A five-lane bank would also hold two
+state rows of one converter, which one residual per converter cannot serve. The
+trial synthesis counted all three sizes (see ``runs/``).
+
+Number formats and arithmetic
+-----------------------------
+
+Coefficients have 28 fractional bits and operands 20 (plus or minus 8 per
+unit), so the 56-bit product has 48 fractional bits and adds directly into
+the 64-bit accumulator. The store keeps the full 64-bit value. The operand
+is the stored value rounded at bit 27 and saturated to 24 bits, so a state
+that changes by less than one operand step each step would not change at
+all. Each lane therefore keeps, for each converter, the residual of the state
+row it last wrote, and starts that row's next update from the residual. The
+state then carries the full stored precision from step to step, while the
+other terms see only the rounded operand. The model test of a slowly
+charging DC link shows the effect over 10,000 steps.
+
+Memories
+--------
+
+=====================  ==================  =====  ==============================================
+Memory                 Macro               Count  Use
+=====================  ==================  =====  ==============================================
+coefficient bank       fakeram7_2048x39    6      one per lane, single port, 32-bit coefficient and 7 check bits
+vector store           fakeregfile_128x64  2      one read and one write port, step k and step k+1 values
+=====================  ==================  =====  ==============================================
+
+Each bank holds, for every converter and switching state, its lane's rows of
+the injection matrix (8 words) and of the state matrices (9 words), followed
+by two regions of the lane's nodal-inverse rows (4 groups of 24 words each).
+The largest lane needs 8 x 12 x 17 + 2 x 96 = 1,824 words of 2,048. A bank
+is read by every active lane in every issue cycle. It is written through the
+coefficient port while the solver is stopped, and in the inactive nodal
+region also while steps run, in cycles without a read. Single-bit errors are
+corrected and counted, and double-bit errors are counted and flagged.
+
+Step k reads states from store k mod 2 and writes injections, voltages and
+new states into store (k+1) mod 2, from which it also reads its injections,
+voltages and sources. The sources of step k+1 are written during step k into
+store k mod 2, whose write port the lanes do not use, so source writes never
+wait for the lanes. The same entry is never read and written in one cycle,
+and the store wrapper asserts it.
+
+The shipped models of both macros are empty or have the wrong ports, so the
+project has its own, with the pins of the macros' Liberty views. Both views
+are typical only, so timing carries a 10% derate on them, and every figure
+that rests on them is an estimate.
+
+Clocks, resets and crossings
+----------------------------
+
+============  =========  ===========  =====================================
+Clock         ``func``   ``shift``    Reaches
+============  =========  ===========  =====================================
+``clk``       1.0 ns     10 ns        about 15,000 flops, the ten macro clock pins and the clock gates
+``ring_clk``  20 ns      10 ns        the ring node, asynchronous to ``clk``
+============  =========  ===========  =====================================
+
+Each domain has one reset synchronizer of two flops that synchronizes both
+edges of its reset pin. Its output drives the synchronous resets of the
+domain, because ASAP7 scan flops have no asynchronous reset, and it masks the
+domain's ready and valid outputs from the same edge. Assertion is therefore
+a timed path, and a reset pin that falls between edges cannot make some
+flops of a port load while others hold.
+
+Register accesses cross by a four-phase request and acknowledge. The request,
+the acknowledge, the core's ready indication and each domain's reset state
+pass through two-flop synchronizers. The address, data and response are held
+stable by their sender and copied by the receiver when its synchronized
+request or acknowledge rises, so they are qualified crossings. Each crossing
+is bounded by ``set_max_delay`` of one core period with
+``set_false_path -hold``.
+
+Test
+----
+
+Every flip-flop but the synchronizer and reset-synchronizer flops is swapped
+for a scan flop (DFFHQN to SDFH) after the floorplan, and the chains are
+stitched by location after global placement: 16 chains on ``clk`` and one
+on ``ring_clk``, so no chain mixes clocks and no lockup latch is needed.
+SDFH has only an inverted output, so each chain inverts at every stage. Every
+clock gate is an ``ICGx1`` behind ``ssn_clock_gate`` with its test enable on
+``scan_en``. Clock gating covers the lanes, every table row, the result
+buffers and the port buffers. Gates of flops that have a reset include the
+reset in their enable. Table rows have no reset, so their gate enable is the
+row write enable alone, held low during reset.
+
+Floorplan
+---------
+
+The six banks stand in a row along the south edge of the core, turned so
+that ``rd_out`` faces north and each pair of lanes shares a channel between
+the pin edges of two banks:
+
+====  ===========  ======================================
+Bank  Orientation  Neighbour
+====  ===========  ======================================
+B0    S            channel with lanes 0 and 1 (east)
+B1    FS           back to back with B2
+B2    S            channel with lanes 2 and 3 (east)
+B3    FS           back to back with B4
+B4    S            channel with lanes 4 and 5 (east)
+B5    FS
+====  ===========  ======================================
+
+The outer channels are about 28 um wide and the middle one about 60 um, so
+the row is 6 x 20.33 + 2 x 28 + 60 = 238 um. The die width is the row plus a
+margin on each side, and the height follows from 52% utilization of the core
+by cells and macros. The north strip holds the vector stores and the operand
+path at its center, with the sequencer beside them, the gate sampler, lookup
+and coefficient load to the west and the result buffer to the east. The lane
+datapaths sit in the upper part of their channels near ``rd_out``. The ring
+node sits at the foot of the middle channel near the south pins.
+
+The keep-out for the chip's thermal and process monitor (25 x 25 um, no
+cells and no M1 to M5 routing) sits in the middle channel between lanes 2
+and 3, about 30 um above the die's center, where the lane power
+concentrates. Its place is confirmed by the instance power map of the first
+placed power-virus run.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the followpin rails, M5 and M7 vertical straps, M6
+horizontal straps, and M8 and M9 wide straps that carry power only. The banks
+are joined from M5 to their M4 pins. The rails and M5 stop at the keep-out,
+and an M5 and M6 ring around it ties every cut rail. Bumps lie on a 48 um
+pitch, VDD and VSS alternating, with the array centered on the tile, and each
+bump feeds its net's M9 straps over a 16 um footprint.
+
+The limit is 3% of the supply at 1.25 times power-virus power. Static drop is
+linear in current, so the power-virus run is held to 2.4% (15 mV at
+0.63 V). At an estimated 75 mW of virus power (28 mW of it in the SRAMs) the
+tile draws about 120 mA, and each rail's 12 or so bumps carry about 10 mA,
+12.4 mA at 1.25 times. One M9 strap per bump cannot carry that within the
+budget, so M8 and M9 carry several straps per net in every 48 um. The drop
+is shared as 1.2 points for M9 and M8, 0.6 for M7 to M5 and 0.6 for the
+rails.
+
+Timing budgets
+--------------
+
+At the SS corner (0.63 V, 100 C) the 1,000 ps period leaves about 820 ps of
+logic after 30 ps of uncertainty, 5% on-chip variation, clock-to-output and
+setup. The bank and store reads take 218 ps typical (240 ps with the 10%
+derate) and feed flops within 30 um. The operand broadcast gets a full cycle
+for up to 150 um of wire. The accumulate is the longest single-cycle loop.
+The lookup takes two cycles. SLVT cells are used only where timing needs
+them, at most 35% of the cells. Hold at FF needs 50 ps plus the 8 ps
+uncertainty at every SRAM input.
+
+========================  ======  ===========================================
+Interface                 Budget  Applies to
+========================  ======  ===========================================
+gate vector               400 ps  ``gate_vec``, ``gate_valid``
+coefficient load          500 ps  ``coef_data``, ``coef_valid``, ``coef_ready``
+sources                   550 ps  ``src_data``, ``src_last``, ``src_valid``, ``src_ready``
+results                   450 ps  ``res_data``, ``res_last``, ``res_valid``, ``res_ready``
+register ring             10 ns   ``ring_in_*``, ``ring_out_*`` (of 20 ns)
+========================  ======  ===========================================
+
+Budgets count from the mean clock arrival at the registers, and minimum
+delays are 0.
