@@ -1,0 +1,28 @@
+module ssn_store_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_address),
+    .rdata_out(read_data),
+    .wclk     (clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in ({64{1'b1}})
+  );
+
+  // the macro leaves a read of the word being written undefined
+  always @(posedge clk) begin
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address));
+  end
+
+endmodule
