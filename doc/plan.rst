@@ -49,8 +49,9 @@ is 9 cycles for lane 0 and one more for each later lane:
 #. the broadcast crosses the macro field into each lane's input register,
    and the bank word is corrected into the coefficient register,
 #. and 5. the two multiplier stages,
-#. the saturating accumulate,
-#. the lane's result register, which also computes the residual,
+#. the carry-save accumulate,
+#. the lane's result register, resolved from carry-save form (the
+   residual is kept one cycle later),
 #. the store's write register,
 #. the store write.
 
@@ -84,7 +85,12 @@ Number formats and arithmetic
 
 Coefficients have 28 fractional bits and operands 20 (plus or minus 8 per
 unit), so the 56-bit product has 48 fractional bits and adds directly into
-the 64-bit accumulator. The store keeps the full 64-bit value. The operand
+the 64-bit accumulator. A row has at most 63 products of magnitude at most
+2^54, and a residual below 2^27, so its sum stays below 2^60 and the
+accumulator's saturation can never act. The lane therefore keeps the sum in
+61 bits, in carry-save form with one full-adder level in the loop, and
+resolves and sign-extends it in the cycle after the last product. The store
+keeps the full 64-bit value. The operand
 is the stored value rounded at bit 27 and saturated to 24 bits, so a state
 that changes by less than one operand step each step would not change at
 all. Each lane therefore keeps, for each converter, the residual of the state

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include flow/synth.mk
+include flow/pnr.mk
+
+.PHONY: all cases model-test bench trial ci early check-floorplan signoff clean
+
+all: place
+
+# reference model and its cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# testbench on the RTL, every run
+bench:
+	bash tb/run.sh
+
+# cell counts at 5, 6 and 7 lanes
+trial:
+	for lanes in 5 6 7; do $(MAKE) --no-print-directory synth LANES=$$lanes BUILD=build/trial$$lanes || exit 1; done
+
+# constraints and taps of the placed tile
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.odb --out build/signoff-early
+
+check-floorplan: $(BUILD)/3_place.odb
+	openroad -no_splash -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb
+
+# landing checks
+ci: model-test
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+
+clean:
+	rm -rf $(BUILD)

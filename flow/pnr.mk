@@ -1,0 +1,93 @@
+BUILD ?= build/ssn_tile
+LANES ?= 6
+NUM_THREADS ?= 8
+FLOW_SDC ?= constraints/ssn_tile.sdc
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# floorplan
+UTILIZATION ?= 52
+CORE_MARGIN ?= 5.94
+LANE_CHANNEL ?= 28
+KEEPOUT_CHANNEL ?= 60
+KEEPOUT_SIZE ?= 25
+KEEPOUT_RISE ?= 30
+MACRO_HALO ?= 2.16
+TAP_DISTANCE ?= 25
+
+# power grid
+BUMP_PITCH ?= 48
+BUMP_SIZE ?= 16
+VIRUS_POWER_MW ?= 80
+SUPPLY_VOLTS ?= 0.63
+
+# placement and routing
+PLACE_DENSITY ?= 0.60
+CHAINS ?= 16
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+
+export BUILD LANES NUM_THREADS FLOW_SDC PLATFORM_DIR
+export UTILIZATION CORE_MARGIN LANE_CHANNEL KEEPOUT_CHANNEL KEEPOUT_SIZE KEEPOUT_RISE MACRO_HALO TAP_DISTANCE
+export BUMP_PITCH BUMP_SIZE VIRUS_POWER_MW SUPPLY_VOLTS
+export PLACE_DENSITY CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# each step logs to $(BUILD)/logs and shows the tail of its log
+OPENROAD_TCL = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_PY = $(OPENROAD) -no_splash -python -exit
+logged = mkdir -p $(BUILD)/logs $(BUILD)/reports; ($(1)) > $(BUILD)/logs/$(2).log 2>&1; status=$$?; \
+  tail -n 25 $(BUILD)/logs/$(2).log; test $$status -eq 0
+
+# the floorplan reads the constraints only to check them, so a change to them
+# restarts the flow at global placement
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/libraries.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/taps.tcl
+	$(call logged,$(OPENROAD_TCL) flow/floorplan.tcl,2_1_floorplan)
+	$(call logged,$(OPENROAD_PY) flow/macros.py $(BUILD)/2_1_outline.odb $(BUILD)/2_2_macros.odb,2_2_macros)
+	$(call logged,$(OPENROAD_PY) flow/pins.py $(BUILD)/2_2_macros.odb $(BUILD)/2_3_pins.odb,2_3_pins)
+	$(call logged,$(OPENROAD_TCL) flow/taps.tcl,2_4_taps)
+	test -s $@
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.py
+	$(call logged,$(OPENROAD_PY) flow/scan_swap.py $< $@,2_5_scan_swap)
+	test -s $@
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_scan.odb flow/pdn.tcl
+	$(call logged,$(OPENROAD_TCL) flow/pdn.tcl,3_1_pdn)
+	test -s $@
+
+$(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.py
+	$(call logged,$(OPENROAD_PY) flow/bumps.py $< $(BUILD),3_2_bumps)
+	test -s $@
+
+$(BUILD)/reports/ir_grid.rpt: $(BUILD)/power_sources.toml flow/ir_grid.tcl
+	$(call logged,$(OPENROAD_TCL) flow/ir_grid.tcl,3_3_ir_grid)
+	test -s $@
+
+$(BUILD)/3_place_global.odb: $(BUILD)/3_pdn.odb $(FLOW_SDC) flow/libraries.tcl flow/place_global.tcl
+	$(call logged,$(OPENROAD_TCL) flow/place_global.tcl,3_4_place_global)
+	test -s $@
+
+$(BUILD)/3_place_chains.odb: $(BUILD)/3_place_global.odb flow/scan_stitch.py
+	$(call logged,$(OPENROAD_PY) flow/scan_stitch.py $< $@,3_5_scan_stitch)
+	test -s $@
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place_chains.odb $(FLOW_SDC) flow/libraries.tcl flow/place_detail.tcl
+	$(call logged,$(OPENROAD_TCL) flow/place_detail.tcl,3_6_place_detail)
+	test -s $@
+
+$(BUILD)/reports/place_timing.rpt: $(BUILD)/3_place.odb $(FLOW_SDC) flow/libraries.tcl flow/place_report.tcl
+	$(call logged,$(OPENROAD_TCL) flow/place_report.tcl,3_7_place_report)
+	test -s $@
+
+$(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/place_image.tcl
+	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui flow/place_image.tcl,3_8_place_image)
+	test -s $@
+
+.PHONY: floorplan scan pdn ir_grid place_global place place_image
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+pdn: $(BUILD)/3_pdn.odb $(BUILD)/reports/ir_grid.rpt
+ir_grid: $(BUILD)/reports/ir_grid.rpt
+place_global: $(BUILD)/3_place_global.odb
+place: $(BUILD)/3_place.odb $(BUILD)/reports/place_timing.rpt
+place_image: $(BUILD)/reports/place.png
