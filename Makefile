@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/synth.mk
 include flow/pnr.mk
+-include flow/back.mk
 
 .PHONY: all cases model-test bench trial ci early check-floorplan signoff clean
 
@@ -41,3 +42,8 @@ ci: model-test
 
 clean:
 	rm -rf $(BUILD)
+
+# README picture, from the placed database
+doc/images/placed.png: $(BUILD)/reports/place.png
+	mkdir -p $(@D)
+	convert $< -resize 480x -colors 16 $@

@@ -77,8 +77,15 @@ Lane count
 the nodes, so the seventh lane would only add size. At 5 lanes a step needs
 about 350 cycles, and the largest bank would need 2,736 words of 2,048
 (2,616 with a single nodal region). A five-lane bank would also hold two
-state rows of one converter, which one residual per converter cannot serve. The
-trial synthesis counted all three sizes (see ``runs/``).
+state rows of one converter, which one residual per converter cannot serve.
+
+The trial synthesis counted 60,548, 65,378 and 70,379 cells at 5, 6 and 7
+lanes, so the planned size is the 6-lane count of about 65,400 cells at
+synthesis, where the first estimate was 52,000 instances. The difference is
+in the tables held in flops: the lookup unit with its 96 lookup entries, 16
+diode-flag entries and their ring read-back has about 14,800 cells, and the
+sequencer with 64 descriptors and 256 operand-list entries about 15,400. A
+lane is about 5,000 cells.
 
 Number formats and arithmetic
 -----------------------------

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with the flow SDC
+(5% derates, 30 ps setup and 8 ps hold uncertainty). Routing overflow and
+DRC counts exist only from global and detailed routing on.
+
+=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
+Run                Commit   Stage reached       WNS         TNS         Hold      Overflow  DRC    Area (um2)   Record
+=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
+trial LANES=5      56e5cd5  synthesis                                                              26,765       trial_synthesis.rst
+trial LANES=6      56e5cd5  synthesis                                                              30,825       trial_synthesis.rst
+trial LANES=7      56e5cd5  synthesis                                                              34,911       trial_synthesis.rst
+place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps                   34,319       place_timing.rst
+place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                   33,278       place_timing.rst
+=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
+
+(a) RTL before the Booth multiplier, not committed. Hold figures at
+placement are with ideal clocks. Area is the placed design area including
+the macros.
