@@ -279,13 +279,13 @@ set. The parity bit is the exclusive-or of bits 0 to 37.
 A read recomputes the syndrome s (the six check bits of the read data
 exclusive-or the stored ones) and the parity p of all 39 bits.
 
-======  ======  ========================================================================
-s       p       Outcome
-======  ======  ========================================================================
-0       0       no error
-any     1       single error: a data bit at position s is corrected, otherwise the data is used as read; ``SEC_COUNT`` increments
-nonzero 0       double error: the data is used as read; ``DED_COUNT`` increments and ``STATUS.ded`` is set
-======  ======  ========================================================================
+=======  ======  ========================================================================
+s        p       Outcome
+=======  ======  ========================================================================
+0        0       no error
+any      1       single error: a data bit at position s is corrected, otherwise the data is used as read; ``SEC_COUNT`` increments
+nonzero  0       double error: the data is used as read; ``DED_COUNT`` increments and ``STATUS.ded`` is set
+=======  ======  ========================================================================
 
 A syndrome that names a position above 38 with p = 1 counts as a double
 error. Every bank read by an active lane of a step, and every ring read of a

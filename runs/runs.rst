@@ -13,8 +13,11 @@ trial LANES=6      56e5cd5  synthesis                                           
 trial LANES=7      56e5cd5  synthesis                                                              34,911       trial_synthesis.rst
 place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps                   34,319       place_timing.rst
 place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                   33,278       place_timing.rst
+grid IR            (b)      floorplan                                                                           floorplan_ir.rst
+virus power map    56e5cd5  detailed placement                                                     33,278       power_map_place.rst
 =================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
 
-(a) RTL before the Booth multiplier, not committed. Hold figures at
+(a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
+before 56e5cd5, not committed; drop 1.46% (VSS) and 0.98% (VDD). Hold figures at
 placement are with ideal clocks. Area is the placed design area including
 the macros.

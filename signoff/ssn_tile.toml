@@ -1,4 +1,4 @@
-include = "signoff/ssn_tile.limits.toml"
+include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,25 @@
+source flow/libraries.tcl
+read_db $::env(POWER_ODB)
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# activity of the power-virus run on this netlist
+namespace eval ::so {}
+source $::env(POWER_ACTIVITY)
+
+report_power -digits 4 > $::env(POWER_OUT)/power.rpt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corner [sta::cmd_scene]
+set out [open $::env(POWER_OUT)/instances.tsv w]
+puts $out "instance\tx_um\ty_um\twidth_um\theight_um\tpower_w"
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set box [$db_inst getBBox]
+  set power [lindex [sta::instance_power $inst $corner] 3]
+  puts $out [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.6g" [get_full_name $inst] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}] $power]
+}
+close $out
