@@ -314,7 +314,8 @@ The data word of a request holds the write data (0 for a read), and that of a
 response the read data (0 for a write and for an error). Status 0 is done, 1
 busy, 2 core in reset and 3 bad address.
 
-A node forwards every word one cycle after it arrives. A response passes
+A node forwards every word two ``ring_clk`` edges after it reaches the
+input pins, because the input and the output are registered. A response passes
 unchanged, and a request with a nonzero hop count passes with the count
 decremented. A request with hop count 0 is for this node. The node holds one
 access at a time. A request that arrives while it holds one is turned in
@@ -349,13 +350,18 @@ Address             Contents                     Read data
 0x4000 + 2048l + a  bank of lane l, address a    the corrected coefficient
 ==================  ===========================  ============================================
 
-Reads of unlisted addresses get a bad-address response.
+Reads of unlisted addresses, of lookup entries 12 to 15 and of banks at or
+above LANES get a bad-address response. A write to a read-only register is
+answered done and changes nothing. Ring reads of lookup entries and
+diode-flag entries are served at once, because no step writes those tables.
 
 Registers
 ~~~~~~~~~
 
 All registers are cleared by a core reset. Counters are 16 bits, stop at
-0xffff and are cleared by a write of any value.
+0xffff and are cleared by a write of any value, and a write in the cycle of
+an increment clears the counter. For a sticky status bit, an event in the
+cycle of a write of 1 leaves the bit set.
 
 =======  ===================  ======  ===============================================================
 Address  Name                 Access  Fields
@@ -423,20 +429,39 @@ that arrives later is served.
 Contention
 ----------
 
-=====================================================  ==========================================================================================
-Case                                                   Outcome
-=====================================================  ==========================================================================================
-operand from the next store whose producer is issuing  the issue waits until the entry is written (scoreboard); the bit is set when the producing group issues its first operand and cleared when that lane's result is written; all bits clear at step start
-operand from the current store                         never waits
-source writes and step reads of the stores             a message for step k + 1 writes the current store of step k, which step k reads only for states, so neither waits
-row results, source writes and vector-entry beats      row results go to the next store and sources to the current one, so they never meet; a vector-entry beat waits for a cycle in which its store's write port is free
-the same store entry read and written in one cycle     never happens with a program that keeps to the entry map
-coefficient beat and step read of a bank               the step read goes first and the beat waits for a cycle without a read
-ring read of a table entry and a beat writing it       the ring read is served while the solver runs no step, in its own cycle; a table entry read in the cycle that a beat writes it returns the new value, and a bank word returns the old value
-second ring access while one is held                   busy response, the first access is not affected
-gate sample while one is pending                       replaces it, ``OVERRUN_COUNT`` increments
-swap request while coefficient beats are held          the swap waits for the first step start at which the coefficient port holds no accepted beat
-ring access in the first ring cycle after a core reset core-in-reset response (see Ring access and core reset)
-ring access in the first ring cycle after a ring reset served normally
-coefficient or source beat in the first cycle after a core reset  accepted normally (ready rises in the first cycle after the release)
-=====================================================  ==========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - operand from the next store whose producer is issuing
+     - the issue waits until the entry is written (scoreboard); the bit is set when the producing group issues its first operand and cleared when that lane's result is written; all bits clear at step start
+   * - operand from the current store
+     - never waits
+   * - source writes and step reads of the stores
+     - a message for step k + 1 writes the current store of step k, which step k reads only for states, so neither waits
+   * - row results, source writes and vector-entry beats
+     - row results go to the next store and sources to the current one, so they never meet; a vector-entry beat waits for a cycle without a row result and without a source write to its store
+   * - the same store entry read and written in one cycle
+     - never happens with a program that keeps to the entry map
+   * - coefficient beat and step read of a bank
+     - the step read goes first and the beat waits for a cycle without a read
+   * - ring read of a table entry and a beat writing it
+     - the ring read is served while the solver runs no step, in its own cycle; a table entry read in the cycle that a beat writes it returns the new value, and a bank word returns the old value
+   * - second ring access while one is held
+     - busy response, the first access is not affected
+   * - gate sample while one is pending
+     - replaces it, ``OVERRUN_COUNT`` increments
+   * - swap request while coefficient beats are held
+     - the swap waits for the first step start at which the coefficient port holds no accepted beat
+   * - swap request in the cycle of a step start
+     - stays pending and takes effect at the next step start
+   * - request for this node while it holds an access and sees the core in reset
+     - busy response
+   * - ring access in the first ring cycle after a core reset
+     - core-in-reset response (see Ring access and core reset)
+   * - ring access in the first ring cycle after a ring reset
+     - served normally
+   * - coefficient or source beat in the first cycle after a core reset
+     - accepted normally (ready rises in the first cycle after the release)
