@@ -6,19 +6,12 @@ module ssn_secded_decode (
 );
 
   // hamming position of each data bit: the positions 3 to 38 that are not powers of two
-  function automatic logic [5:0] data_position(input int index);
-    int position;
-    int count;
-    position = 0;
-    count = -1;
-    while (count < index) begin
-      position = position + 1;
-      if ((position & (position - 1)) != 0) begin
-        count = count + 1;
-      end
-    end
-    return 6'(position);
-  endfunction
+  localparam logic [5:0] POSITION [32] = '{
+    6'd3, 6'd5, 6'd6, 6'd7, 6'd9, 6'd10, 6'd11, 6'd12,
+    6'd13, 6'd14, 6'd15, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21,
+    6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29,
+    6'd30, 6'd31, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38
+  };
 
   logic [5:0] syndrome;
   logic       parity;
@@ -27,7 +20,7 @@ module ssn_secded_decode (
   always_comb begin
     syndrome = word[37:32];
     for (int index = 0; index < 32; index++) begin
-      syndrome = syndrome ^ (data_position(index) & {6{word[index]}});
+      syndrome = syndrome ^ (POSITION[index] & {6{word[index]}});
     end
   end
 
@@ -40,7 +33,7 @@ module ssn_secded_decode (
 
   always_comb begin
     for (int index = 0; index < 32; index++) begin
-      data[index] = word[index] ^ (parity && syndrome == data_position(index));
+      data[index] = word[index] ^ (parity && syndrome == POSITION[index]);
     end
   end
 

@@ -3,32 +3,21 @@ module ssn_secded_encode (
   output logic [38:0] word
 );
 
-  // hamming position of data bit index, skipping the powers of two
-  function automatic int unsigned position(int unsigned index);
-    int unsigned count;
-    count = 0;
-    for (int unsigned candidate = 3; candidate < 39; candidate++) begin
-      if ((candidate & (candidate - 1)) != 0) begin
-        if (count == index) begin
-          return candidate;
-        end
-        count++;
-      end
-    end
-    return 0;
-  endfunction
+  // hamming position of each data bit, skipping the powers of two
+  localparam logic [5:0] POSITION [32] = '{
+    6'd3, 6'd5, 6'd6, 6'd7, 6'd9, 6'd10, 6'd11, 6'd12,
+    6'd13, 6'd14, 6'd15, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21,
+    6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29,
+    6'd30, 6'd31, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38
+  };
 
   logic [5:0] check;
   logic       parity;
 
   always_comb begin
     check = '0;
-    for (int unsigned index = 0; index < 32; index++) begin
-      for (int unsigned bit_index = 0; bit_index < 6; bit_index++) begin
-        if (((position(index) >> bit_index) & 1) != 0) begin
-          check[bit_index] = check[bit_index] ^ data[index];
-        end
-      end
+    for (int index = 0; index < 32; index++) begin
+      check = check ^ (POSITION[index] & {6{data[index]}});
     end
   end
 
