@@ -29,7 +29,7 @@ First review
      - ``LANES`` stays at 6. The trial synthesis counts cells at 5, 6 and
        7 lanes for the record, and the planned size follows the 6-lane
        count.
-     - trial synthesis record in ``runs/``; ``test_bank_capacity``;
+     - trial synthesis record in ``runs/``; ``test_bank_capacity_at_six_lanes``;
        ``+test=workload`` (``step_cycles``)
    * - 2
      - A lookup started early for one converter changed its state before
@@ -49,7 +49,8 @@ First review
      - The scoreboard covers only the next store. A bit is set when the
        producing group starts issuing and cleared at its write-back, and
        all bits clear at step start.
-     - ``+test=workload`` (step period), ``+test=smoke``
+     - ``+test=workload`` (step period 250 cycles with the full program),
+       ``+test=smoke``
    * - 4
      - Rounded 24-bit state operands lose increments below one operand
        step, so a slowly charging DC link never charges.
@@ -57,7 +58,7 @@ First review
      - Operands carry 20 fractional bits, and each lane keeps the rounding
        residual of each state row it owns and starts the row's next update
        from it.
-     - ``test_dc_link_tracks_reference``; ``+test=dclink``
+     - ``test_dclink_tracks_reference_only_with_residuals``; ``+test=backpressure`` (runs the DC-link case)
    * - 5
      - With ``res_ready`` landing in a flop, a result beat is sent twice or
        lost under back-pressure, or the port runs at half rate.
@@ -118,12 +119,14 @@ First review
      - The middle channel is about 60 um wide and the keep-out sits in it
        between lanes 2 and 3, above the die's middle.
      - instance power map of the first placed power-virus run in ``runs/``
+       (it puts the densest cells lower in the same channel, so the place is
+       still open)
    * - 12
      - About 290 short paths into the stores need 58 ps of hold at FF,
        which can take about 1,500 hold buffers.
      - minor
      - Room for them is kept beside the stores.
-     - hold repair count of the first clock-tree run
+     - hold repair count of the first clock-tree run (not run yet)
    * - 13
      - The bank row filled the whole outline, so any core inset pushed a
        bank off the core.
@@ -134,14 +137,14 @@ First review
      - Eight macro clock pins were counted where there are ten.
      - minor
      - Corrected: each store has ``rclk`` and ``wclk``.
-     - clock-tree run report
+     - clock-tree run report (not run yet)
    * - 15
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through the
        clock gates, so shift paths into gated flops get no hold repair.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and the sign-off modes set
        it by case analysis.
-     - sign-off ``shift`` hold at FF
+     - sign-off ``shift`` hold at FF (not run yet)
    * - 16
      - A core reset during a step leaves a store half new, and step 0 would
        read it.
@@ -155,8 +158,8 @@ First review
      - minor
      - Gates of flops with a reset include the reset in their enable, and
        control and valid flops are not gated.
-     - gate-level simulation from all ones; four-state simulation after
-       reset
+     - gate-level simulation from all ones and the four-state simulation
+       after reset (neither run yet)
    * - 18
      - The ring learns that a core reset ended only after its synchronizer
        delay, so an access in the first ring cycle after the end gets an

@@ -2,6 +2,8 @@ BUILD ?= build/ssn_tile
 LANES ?= 6
 NUM_THREADS ?= 8
 FLOW_SDC ?= constraints/ssn_tile.sdc
+# the flow's SDC sources its neighbours
+FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -63,7 +65,7 @@ $(BUILD)/reports/ir_grid.rpt: $(BUILD)/power_sources.toml flow/ir_grid.tcl
 	$(call logged,$(OPENROAD_TCL) flow/ir_grid.tcl,3_3_ir_grid)
 	test -s $@
 
-$(BUILD)/3_place_global.odb: $(BUILD)/3_pdn.odb $(FLOW_SDC) flow/libraries.tcl flow/place_global.tcl
+$(BUILD)/3_place_global.odb: $(BUILD)/3_pdn.odb $(FLOW_SDC_FILES) flow/libraries.tcl flow/place_global.tcl
 	$(call logged,$(OPENROAD_TCL) flow/place_global.tcl,3_4_place_global)
 	test -s $@
 
@@ -71,11 +73,11 @@ $(BUILD)/3_place_chains.odb: $(BUILD)/3_place_global.odb flow/scan_stitch.py
 	$(call logged,$(OPENROAD_PY) flow/scan_stitch.py $< $@,3_5_scan_stitch)
 	test -s $@
 
-$(BUILD)/3_place.odb: $(BUILD)/3_place_chains.odb $(FLOW_SDC) flow/libraries.tcl flow/place_detail.tcl
+$(BUILD)/3_place.odb: $(BUILD)/3_place_chains.odb $(FLOW_SDC_FILES) flow/libraries.tcl flow/place_detail.tcl
 	$(call logged,$(OPENROAD_TCL) flow/place_detail.tcl,3_6_place_detail)
 	test -s $@
 
-$(BUILD)/reports/place_timing.rpt: $(BUILD)/3_place.odb $(FLOW_SDC) flow/libraries.tcl flow/place_report.tcl
+$(BUILD)/reports/place_timing.rpt: $(BUILD)/3_place.odb $(FLOW_SDC_FILES) flow/libraries.tcl flow/place_report.tcl
 	$(call logged,$(OPENROAD_TCL) flow/place_report.tcl,3_7_place_report)
 	test -s $@
 
