@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 38,
     "plusargs": [
       "+test=smoke",
       "+test=workload",

@@ -316,15 +316,19 @@ def gate_byte(terminals):
     return sum(1 << (2 * leg + (1 if terminal == 2 else 0)) for leg, terminal in enumerate(terminals))
 
 
-def lookup_entries():
-    """The 12 entries of one converter as (valid, state, mask, key)."""
+def lookup_entries(converter=0):
+    """The 12 entries of one converter as (valid, state, mask, key), rotated by the converter's number.
+
+    No key matches two entries, so the order changes no state, and every
+    converter gets a table of its own.
+    """
     entries = []
     for state in range(8):
         entries.append((1, state, 0x03F, gate_byte(leg_connection(state)[0])))
     for state in range(8, 12):
         flags = state - 8
         entries.append((1, state, 0x33F, (flags & 1) << 8 | (flags >> 1) << 9))
-    return entries
+    return entries[converter:] + entries[:converter]
 
 
 def flag_settings(c):
@@ -373,7 +377,8 @@ def source_sequence(steps, start=0):
 
 # configurations
 
-def configuration_beats(image, program, operand_list, lookup, flags, vectors, extra=()):
+def configuration_beats(image, program, operand_list, lookup, flags, vectors, extra=(), operand_offset=0):
+    """operand_offset: list index of the first operand_list entry (the list wraps at 256)."""
     beats = []
     for c in range(CONVERTERS):
         for index, (valid, state, mask, key) in enumerate(lookup[c]):
@@ -383,7 +388,7 @@ def configuration_beats(image, program, operand_list, lookup, flags, vectors, ex
     for index, descriptor in enumerate(program):
         beats.append(descriptor_beat(index, descriptor))
     for index, code in enumerate(operand_list):
-        beats.append(operand_beat(index, code))
+        beats.append(operand_beat((operand_offset + index) % 256, code))
     for lane, words in enumerate(image):
         for address in sorted(words):
             beats.append(coefficient_beat(lane, address, words[address]))
@@ -404,7 +409,7 @@ def full_configuration(plant, initial_states, initial_sources=(), result_map=Non
     """initial_sources: (store, 16 values) pairs written for the first steps when start_steps > 0."""
     program, operand_list = full_program()
     result_map = result_map or default_result_map()
-    lookup = lookup or [lookup_entries() for _ in range(CONVERTERS)]
+    lookup = lookup or [lookup_entries(c) for c in range(CONVERTERS)]
     flags = flags or [setting for c in range(CONVERTERS) for setting in flag_settings(c)]
     vectors = [(0, ENTRY_STATE + i, value) for i, value in enumerate(initial_states)]
     for store, values in initial_sources:

@@ -186,7 +186,7 @@ def source_stream(name, meta, beats):
     """Beats with src_last as the case defines it."""
     lengths = {}
     if name == "malformed":
-        lengths = {meta[13]: 3, meta[14]: 5}
+        lengths = {meta[13]: 3, meta[14]: 8}
     stream = []
     line = 0
     while line < len(beats):
@@ -210,7 +210,7 @@ def test_case_files_replay(name):
     assert [len(load), len(registers), len(gates), len(expected)] == [meta[0], meta[1], meta[2], 4 * meta[2]]
     assert len(sources) == (meta[12] if name == "malformed" else 4 * meta[4])
 
-    tile = model.Tile(workload.LANES)
+    tile = gen_cases.RecordingTile(workload.LANES)
     for beat in load:
         tile.coefficient_beat(beat)
     for word in registers:
@@ -227,6 +227,11 @@ def test_case_files_replay(name):
             tile.write_register(model.REG_SWAP, 1)
         if name == "diode" and k == meta[15]:
             tile.gate_sample(meta[13] | meta[14] << 32)
+        if name == "residual" and k == meta[12]:
+            tile.write_register(model.REG_CONTROL, start_steps << 1)
+            if meta[15]:
+                tile.write_register(model.REG_SWAP, 1)
+            tile.write_register(model.REG_CONTROL, 1 | start_steps << 1)
         tile.gate_sample(gate)
         if name == "loopback":
             if k >= start_steps:
@@ -243,6 +248,13 @@ def test_case_files_replay(name):
     registers = (model.REG_OVERRUN_COUNT, model.REG_MALFORMED_COUNT, model.REG_SEC_COUNT, model.REG_DED_COUNT,
                  model.REG_LOOKUP_MISS_COUNT, model.REG_SWITCH_STATE, model.REG_DIODE_FLAGS)
     assert [len(tile.messages)] + [tile.read_register(address) for address in registers] == meta[4:12]
+    if name == "residual":
+        reads = read_words(folder, "reads.hex")
+        assert len(reads) == meta[14]
+        assert [word & model.MASK32 for word in reads] == [tile.ring_read(word >> 32) for word in reads]
+    unread = [hex(beat) for beat in load
+              if beat >> 60 == model.TYPE_COEFFICIENT and gen_cases.bank_word(beat) not in tile.bank_reads]
+    assert not unread, f"{len(unread)} coefficient beats that no step reads, first {unread[0]}"
 
 
 # DC link of the review's fourth finding
