@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/synth.mk
 include flow/pnr.mk
--include flow/back.mk
+include flow/back.mk
 
 .PHONY: all cases model-test bench trial ci early check-floorplan signoff clean
 

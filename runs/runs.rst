@@ -15,9 +15,12 @@ place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps
 place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                   33,278       place_timing.rst
 grid IR            (b)      floorplan                                                                           floorplan_ir.rst
 virus power map    56e5cd5  detailed placement                                                     33,278       power_map_place.rst
+clock tree         56e5cd5  clock tree, repair  +2.0 ps     0           +0.1 ps                    14,410 (c)   cts_grt.rst
+global route       56e5cd5  global route        -21.6 ps    -182 ps     -12.9 ps  0                14,478 (c)   cts_grt.rst
 =================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
-before 56e5cd5, not committed; drop 1.46% (VSS) and 0.98% (VDD). Hold figures at
+before 56e5cd5, not committed; drop 1.46% (VSS) and 0.98% (VDD). (c) Standard-cell area only. Hold after the
+tree is the worse of SS and FF. Hold figures at
 placement are with ideal clocks. Area is the placed design area including
 the macros.

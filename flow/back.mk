@@ -1,0 +1,48 @@
+# clock tree, routing and finishing
+HOLD_MARGIN ?= 5
+SETUP_MARGIN ?= 0
+ROUTE_THREADS ?= 8
+MIN_CLOCK_LAYER ?= M4
+LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+CLOCK_CORNERS ?= ss tt ff
+PYTHON_EXE ?= python3
+
+export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS
+
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl
+	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
+	test -s $@
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/stage_report.tcl
+	$(call logged,$(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
+	test -s $@
+
+$(BUILD)/reports/clock_%.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl flow/corners.tcl
+	$(call logged,CORNER=$* DATABASE=$< $(OPENROAD_TCL) scripts/clock_report.tcl,4_3_clock_$*)
+	test -s $@
+
+$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/stage_report.tcl
+	$(call logged,$(OPENROAD_TCL) flow/global_route.tcl,5_1_grt)
+	test -s $@
+
+$(BUILD)/5_route.odb: $(BUILD)/5_grt.odb flow/detail_route.tcl
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,5_2_route)
+	test -s $@
+
+$(BUILD)/final.odb: $(BUILD)/5_route.odb flow/finish.tcl
+	$(call logged,$(OPENROAD_TCL) flow/finish.tcl,6_1_finish)
+	test -s $@
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(call logged,$(PYTHON_EXE) flow/gds.py,6_2_gds)
+	test -s $@
+
+.PHONY: cts clock_report grt route finish gds
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+clock_report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_$(corner).txt)

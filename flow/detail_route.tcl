@@ -1,0 +1,27 @@
+read_db $::env(BUILD)/5_grt.odb
+set_thread_count $::env(ROUTE_THREADS)
+set reports $::env(BUILD)/reports
+set start [clock seconds]
+
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -drc_report_iter_step 5 -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so this only confirms it
+check_antennas -report_file $reports/route_antennas.rpt
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]
+}
+set report [open $reports/route.rpt w]
+puts $report "router violations: $violations"
+puts $report "run time [expr {[clock seconds] - $start}] s"
+close $report
+puts [exec cat $reports/route.rpt]
+set figure_file [open $::env(BUILD)/figures.txt a]
+puts $figure_file [format "%s route: %d router violations, %d s" \
+  [clock format [clock seconds] -format %H:%M] $violations [expr {[clock seconds] - $start}]]
+close $figure_file
+
+write_db $::env(BUILD)/5_route.odb

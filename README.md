@@ -29,6 +29,9 @@ them.
 | Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -5.1 ps, TNS -5.1 ps after detailed placement, ideal clocks | place 2, 56e5cd5 (`runs/place_timing.rst`) |
 | Hold at SS and FF | 8 ps uncertainty | +22.7 ps at SS with ideal clocks; FF not run | place 2, 56e5cd5 |
 | Step period, full size | at most 256 cycles | 250 cycles (`FIGURE step_cycles 250`) | bench `+test=workload`, 56e5cd5 |
+| Testbench | every run passes | 12 of 12 runs pass under `signoff --only bench` (about 38 s of simulation) | signoff bench, 0c982c0 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, 0c982c0 |
+| Coverage (from RTL freeze) | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage, run on the bench of 0c982c0 |
 | Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `constrained` and `exceptions` | early run on place 2 |
 | SLVT share | at most 35% of cells | 0% at synthesis (98.9% LVT) | trial LANES=6, 56e5cd5 |
 | Utilization at floorplan | 52% | 51.98%, die 249.9 x 262.7 um | place 2, `scripts/check_floorplan.py` |
