@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 38,
+    "seconds": 21,
     "plusargs": [
       "+test=smoke",
       "+test=workload",

@@ -58,7 +58,7 @@ First review
      - Operands carry 20 fractional bits, and each lane keeps the rounding
        residual of each state row it owns and starts the row's next update
        from it.
-     - ``test_dclink_tracks_reference_only_with_residuals``; ``+test=backpressure`` (runs the DC-link case)
+     - ``test_dclink_tracks_reference_only_with_residuals``; ``+test=ring`` (runs the DC-link case); ``+test=backpressure`` (48 integrators whose residuals must be kept and cleared)
    * - 5
      - With ``res_ready`` landing in a flop, a result beat is sent twice or
        lost under back-pressure, or the port runs at half rate.

@@ -2,6 +2,9 @@
 
 module ssn_tile_tb;
 
+  // kept as a module of its own, the bench lets the simulator evaluate the design about a quarter faster
+  /* verilator no_inline_module */
+
   localparam int LANES = 6;
   localparam int MAX_LOAD = 32768;
   localparam int MAX_REGS = 512;
