@@ -47,3 +47,7 @@ clean:
 doc/images/placed.png: $(BUILD)/reports/place.png
 	mkdir -p $(@D)
 	convert $< -resize 480x -colors 16 $@
+
+# bump feed points for the sign-off IR check, from the die of the current netlist
+signoff/bumps.toml: $(BUILD)/power_sources.toml
+	cp $< $@

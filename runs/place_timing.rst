@@ -72,5 +72,21 @@ TNS                    -18,402 ns      -5.1 ps
 hold (ideal clocks)    +22.8 ps        +22.7 ps
 =====================  ==============  ===========
 
-Not yet checked: timing with a built clock tree, the fast corner, and any
-parasitics other than the placement estimate.
+Third run: commit 0c982c0 in a clean checkout
+----------------------------------------------
+
+The CI run of ``.ci/run`` on a fresh clone of commit 0c982c0 (SEC-DED units
+with constant tables, otherwise the RTL of 56e5cd5) placed the tile again::
+
+    wns max -21.5
+    tns max -94.1
+    worst slack min 22.9
+    Design area 32888 um^2 55% utilization.
+
+The small change in the netlist moved the worst path by 16 ps, which is the
+spread to expect between placements of this design. It stays within the
+-50 ps target.
+
+These figures use ideal clocks, the SS corner alone and placement
+parasitics. The clock tree and global route of place 2 are recorded in
+``cts_grt.rst``.

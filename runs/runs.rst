@@ -13,6 +13,7 @@ trial LANES=6      56e5cd5  synthesis                                           
 trial LANES=7      56e5cd5  synthesis                                                              34,911       trial_synthesis.rst
 place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps                   34,319       place_timing.rst
 place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                   33,278       place_timing.rst
+place 3 (CI)       0c982c0  detailed placement  -21.5 ps    -94.1 ps    +22.9 ps                   32,888       place_timing.rst
 grid IR            (b)      floorplan                                                                           floorplan_ir.rst
 virus power map    56e5cd5  detailed placement                                                     33,278       power_map_place.rst
 clock tree         56e5cd5  clock tree, repair  +2.0 ps     0           +0.1 ps                    14,410 (c)   cts_grt.rst

@@ -28,7 +28,7 @@ commit 2de4022.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -5.1 ps, TNS -5.1 ps after detailed placement, ideal clocks | place 2, 56e5cd5 (`runs/place_timing.rst`) |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -21.5 ps, TNS -94 ps after detailed placement, ideal clocks (-5.1 ps at 56e5cd5) | CI run of 0c982c0 (`runs/place_timing.rst`) |
 | Hold at SS and FF | 8 ps uncertainty | +22.7 ps at SS with ideal clocks after placement; -7.9 ps (SS) and -12.9 ps (FF) after global route | place 2 and global route, 56e5cd5 |
 | Clock tree | registers on port paths within 30 ps of the mean | flop insertion spread 158 ps at SS (gated against free branches), 14,232 hold buffers | clock tree, 56e5cd5 (`runs/cts_grt.rst`) |
 | Setup after global route | 0 ps | -21.6 ps, TNS -182 ps at SS; no routing overflow | global route, 56e5cd5 |
@@ -38,7 +38,7 @@ commit 2de4022.
 | Coverage (from RTL freeze) | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage, run on the bench of 0c982c0 |
 | Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `sdc`, `constrained` and `exceptions` in both modes | early run on place 2 with the configuration of 2de4022 |
 | SLVT share | at most 35% of cells | 0% at synthesis (98.9% LVT), 0.7% after clock-tree and global-route repair | trial LANES=6 and global route, 56e5cd5 |
-| Utilization at floorplan | 52% | 51.98%, die 249.9 x 262.7 um | place 2, `scripts/check_floorplan.py` |
+| Utilization at floorplan | 52% | 52.02%, die 249.9 x 262.4 um (51.98% and 262.7 um at 56e5cd5) | CI run of 0c982c0, `scripts/check_floorplan.py` |
 | Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 shapes, 29.9 um above the die center | place 2, `scripts/check_floorplan.py` |
 | Size | about 52,000 instances planned (ceiling 104,000) | 65,378 cells at synthesis, 77,922 instances placed (taps and port buffers included) | trial LANES=6, place 2 |
 | Static IR drop | 3% at 1.25x power-virus power | grid-only estimate at the floorplan 1.46% (VSS) at 80 mW; not measured on the layout | floorplan grid IR (`runs/floorplan_ir.rst`) |
