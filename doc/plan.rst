@@ -63,12 +63,14 @@ orders its groups and operand lists so that each consumer reads the latest
 producer's entries last, the scoreboard adds no wait at full size.
 
 The exposed cycles are the lookup and first fetch at the step start and the
-write-back of the last group at the end. With 232 issue cycles, a start-up of
-at most 5 and a tail of 14 (lane 5 of the last group), the step period is
-about 251 cycles, below the limit of 256. Only the issue stage may insert
-idle cycles, so no stall net crosses the macro field. A group shorter than
-the write-back of the group before it gets idle issue cycles. The measured
-period is the bench figure ``step_cycles``.
+write-back of the last group at the end. As built, 18 cycles are exposed
+(the start decision, the two-cycle lookup, and the write-back of lane 5 of
+the last group with the step end after it), so the step period is
+232 + 18 = 250 cycles, below the limit of 256. Only the issue stage may
+insert idle cycles, so no stall net crosses the macro field. A group shorter
+than the write-back of the group before it gets idle issue cycles. The
+measured period is the bench figure ``step_cycles``, 250 in the workload
+run.
 
 Lane count
 ~~~~~~~~~~
