@@ -36,6 +36,7 @@ commit 2de4022.
 | Testbench | every run passes | 12 of 12 runs pass under `signoff --only bench` (about 38 s of simulation) | signoff bench, 0c982c0 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, 0c982c0 |
 | Coverage (from RTL freeze) | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage, run on the bench of 0c982c0 |
+| Clock-domain crossings and netlist structure | every crossing listed with its scheme | `crossings` 6 of 6 and `structure` 7 of 7 pass on the placed netlist (final netlist not yet built) | signoff --only crossings,structure on the CI placement of 0c982c0 |
 | Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `sdc`, `constrained` and `exceptions` in both modes | early run on place 2 with the configuration of 2de4022 |
 | SLVT share | at most 35% of cells | 0% at synthesis (98.9% LVT), 0.7% after clock-tree and global-route repair | trial LANES=6 and global route, 56e5cd5 |
 | Utilization at floorplan | 52% | 52.02%, die 249.9 x 262.4 um (51.98% and 262.7 um at 56e5cd5) | CI run of 0c982c0, `scripts/check_floorplan.py` |
