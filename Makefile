@@ -6,8 +6,9 @@ SIGNOFF_CORES ?= 8
 include flow/synth.mk
 include flow/pnr.mk
 include flow/back.mk
+include scripts/checks.mk
 
-.PHONY: all cases model-test bench trial ci early check-floorplan signoff clean
+.PHONY: all cases model-test bench trial ci early check-floorplan signoff checks clean
 
 all: place
 
@@ -35,10 +36,20 @@ check-floorplan: $(BUILD)/3_place.odb
 
 # landing checks
 ci: model-test
-	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
+
+# every stage from the sources to GDS, sign-off in both modes, then the
+# project's own checks; every one runs even when one before it fails
+signoff: $(BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+checks: scan-shift four-state ir check-layout check-clock check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -397,8 +397,10 @@ is timed like any other path. ``rst_n`` must stay low for at least 4 ``clk``
 cycles, and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, to be seen.
 The synchronized reset reaches the logic two edges after the pin changes.
 From that edge until the release, every ready and valid output of the domain
-is low, so no port transfers while the logic behind it is in reset. Beats
-that were accepted before that edge and not yet written are dropped.
+is low, so no port transfers while the logic behind it is in reset, and
+``res_last`` is low as well. Data outputs are unknown until their first
+transfer. Beats that were accepted before that edge and not yet written are
+dropped.
 
 A core reset alone clears the step engine, the gate sample, the port buffers,
 the registers, the diode flags and the residuals, and keeps the lookup

@@ -171,7 +171,11 @@ Every flip-flop but the synchronizer and reset-synchronizer flops is swapped
 for a scan flop (DFFHQN to SDFH) after the floorplan, and the chains are
 stitched by location after global placement: 16 chains on ``clk`` and one
 on ``ring_clk``, so no chain mixes clocks and no lockup latch is needed.
-SDFH has only an inverted output, so each chain inverts at every stage. Every
+SDFH has only an inverted output, so each chain inverts at every stage.
+Once the clock tree is built, each chain keeps its flops but is stitched
+again in order of clock arrival, latest first, in bands of 10 ps at SS, so
+that a shift moves data from a later clock to an earlier one and the shift
+paths need few hold buffers. Every
 clock gate is an ``ICGx1`` behind ``ssn_clock_gate`` with its test enable on
 ``scan_en``. Clock gating covers the lanes, every table row, the result
 buffers and the port buffers. Gates of flops that have a reset include the
@@ -254,3 +258,31 @@ register ring             10 ns   ``ring_in_*``, ``ring_out_*`` (of 20 ns)
 
 Budgets count from the mean clock arrival at the registers, and minimum
 delays are 0.
+
+Clock tree
+----------
+
+``clk`` and ``ring_clk`` get trees of their own. Behind the tree's root, the
+register tree of ``clk`` and the trees below the 576 clock gates are
+balanced by the tree builder. The SRAM clock pins are taken off the tree
+while it is built, because the builder would give them a tree of their own,
+and each SRAM then gets a buffer beside its pins. The SRAMs of the north
+strip and those of the south edge share a trunk buffer each, fed from the
+root's delay chain at the latest stage that still clocks every SRAM at least
+40 ps at SS before the earliest register that drives its inputs. The SRAM
+inputs then meet their 50 ps hold at FF with few buffers, and reads launch
+earlier, which their paths can afford.
+
+The project's clock check holds the built tree to these limits:
+
+===========================================  ==========  ===================================================
+Figure                                       Limit       Reason
+===========================================  ==========  ===================================================
+insertion delay at SS, flops and SRAM pins   550 ps      5% derate on the unshared part stays near 55 ps
+spread of flop insertion at SS               100 ps      a port register at the edge keeps its budget
+SRAM pins against the flops' mean            -150/0 ps   hold at the SRAM inputs, setup of their inputs
+local skew of timed paths                    50 ps       setup at SS, hold at FF
+===========================================  ==========  ===================================================
+
+Registers on port paths must also lie within 5% of the period of the mean
+arrival, which sign-off checks.

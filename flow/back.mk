@@ -5,11 +5,13 @@ ROUTE_THREADS ?= 8
 MIN_CLOCK_LAYER ?= M4
 LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
+SCAN_BAND ?= 10
+MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
 
-export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS
+export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
 	test -s $@
 

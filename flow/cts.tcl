@@ -170,6 +170,10 @@ foreach buffer [lreverse $chain] {
   lassign [mean_arrivals $leaves] free gated
 }
 puts [format "free flops %.1f ps, gated flops %.1f ps" $free $gated]
+
+source flow/macro_clock.tcl
+estimate_parasitics -placement
+source flow/scan_order.tcl
 global_connect
 
 detailed_placement

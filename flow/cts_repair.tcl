@@ -21,6 +21,11 @@ stage_report cts_pre_repair
 # extracted parasitics at sign-off.
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
+# The combined repair stops with RSZ-0064 once setup is met, with hundreds of
+# hold endpoints left (625 after the tree, worst -62 ps at FF). A hold-only
+# repair then finishes them.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

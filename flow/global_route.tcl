@@ -24,7 +24,13 @@ estimate_parasitics -global_routing
 stage_report grt_pre_repair
 
 # repair on global-route parasitics, then reroute what moved
+repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+# The combined repair stops with RSZ-0064 once setup is met, with hundreds of
+# hold endpoints left (625 after the tree, worst -62 ps at FF). A hold-only
+# repair then finishes them.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

@@ -11,6 +11,7 @@ repair_design
 
 detailed_placement -max_displacement {40 10}
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 write_db $::env(BUILD)/3_place.odb

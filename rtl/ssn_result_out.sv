@@ -136,21 +136,28 @@ module ssn_result_out (
 
   always_ff @(posedge head_clock) begin
     head_data <= spare_valid ? spare_data : push_data;
-    head_last <= spare_valid ? spare_last : push_last;
   end
 
   always_ff @(posedge spare_clock) begin
     spare_data <= push_data;
-    spare_last <= push_last;
   end
 
+  // the last-beat flags are control, so they stay ungated and reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_last <= 1'b0;
       spare_valid <= 1'b0;
+      spare_last <= 1'b0;
     end else begin
       if (pop || !head_valid) begin
         head_valid <= spare_valid | push;
+      end
+      if (head_load) begin
+        head_last <= spare_valid ? spare_last : push_last;
+      end
+      if (push) begin
+        spare_last <= push_last;
       end
       spare_valid <= !pop & (spare_valid | (push & head_valid));
     end

@@ -1,0 +1,42 @@
+# project checks of the targets that sign-off does not measure
+DATABASE ?= $(BUILD)/final.odb
+NETLIST ?= $(BUILD)/final.v
+SIGNOFF_OUT ?= build/signoff
+ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+IR_OUT ?= $(BUILD)/ir
+CLOCK_PARASITICS ?= placement
+CLOCK_CHECK = $(BUILD)/check-clock
+SCAN_OUT ?= $(BUILD)/scan-shift
+FOUR_STATE_OUT ?= $(BUILD)/four-state
+
+.PHONY: ir check-layout check-clock scan-shift four-state
+
+# every chain shifted through the netlist
+scan-shift: $(NETLIST) scripts/scan_shift.py tb/scan_shift_tb.sv
+	$(PYTHON) scripts/scan_shift.py $(NETLIST) $(SCAN_OUT)
+
+# no unknown control output after reset
+four-state: $(NETLIST) scripts/four_state.py scripts/scan_shift.py tb/four_state_tb.sv
+	$(PYTHON) scripts/four_state.py $(NETLIST) $(FOUR_STATE_OUT)
+
+# static IR drop at 1.0 and 1.25 times virus power, with its maps
+ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.tcl scripts/ir_map.py
+	mkdir -p $(IR_OUT)
+	$(call logged,$(OPENROAD_PY) flow/bumps.py $(DATABASE) $(IR_OUT),7_1_ir_bumps)
+	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
+	$(call logged,IR_DATABASE=$(DATABASE) IR_POWER=$(IR_OUT)/instances.tsv IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/ir_drop.tcl,7_3_ir_drop)
+	$(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; cat $(IR_OUT)/ir.rpt; test $$status -eq 0
+
+# SLVT share, utilization and the keep-out
+check-layout: $(DATABASE)
+	$(OPENROAD_PY) scripts/check_layout.py $(DATABASE)
+
+# skew and insertion delay at every corner
+check-clock: $(DATABASE)
+	mkdir -p $(CLOCK_CHECK)/reports
+	for corner in $(CLOCK_CORNERS); do \
+	  BUILD=$(CLOCK_CHECK) CORNER=$$corner DATABASE=$(DATABASE) PARASITICS=$(CLOCK_PARASITICS) \
+	    $(OPENROAD_TCL) scripts/clock_report.tcl > $(CLOCK_CHECK)/clock_$$corner.log 2>&1 \
+	    || { tail -n 25 $(CLOCK_CHECK)/clock_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_clock.py $(CLOCK_CHECK)/reports
