@@ -18,7 +18,6 @@ module four_state_tb;
 
   // control outputs by index, ring_out_valid last
   localparam int CONTROLS = 5;
-  localparam int LAST_INDEX = 3;
   localparam int RING_INDEX = 4;
 
   logic clk = 1'b0;
@@ -104,10 +103,9 @@ module four_state_tb;
     endcase
   endfunction
 
-  // res_last has no reset value, so only the ready and valid outputs are held low
   task automatic check_in_reset(input int first, input int last);
     for (int index = first; index <= last; index++)
-      if (index != LAST_INDEX && controls[index] !== 1'b0)
+      if (controls[index] !== 1'b0)
         bad_in_reset[index]++;
   endtask
 
@@ -184,7 +182,7 @@ module four_state_tb;
                  control_name(index), bad_after_reset[index], checked, first_bad[index]);
       if (bad_in_reset[index] == 0 && bad_after_reset[index] == 0)
         $display("PASS %s: %sknown in %0d cycles after reset", control_name(index),
-                 index == LAST_INDEX || skip_reset ? "" : "low in reset, ", checked);
+                 skip_reset ? "" : "low in reset, ", checked);
       failures += bad_in_reset[index] + bad_after_reset[index];
     end
     $display("res_data: %0d unknown bit samples in %0d cycles, %0d of 128 bits unknown at the end",
