@@ -54,10 +54,14 @@ checks: scan-shift four-state ir check-layout check-clock check-floorplan
 clean:
 	rm -rf $(BUILD)
 
-# README picture, from the placed database
+# README pictures, from the placed and the final database
 doc/images/placed.png: $(BUILD)/reports/place.png
 	mkdir -p $(@D)
 	convert $< -resize 480x -colors 16 $@
+
+doc/images/routed.png: $(BUILD)/reports/route.png
+	mkdir -p $(@D)
+	convert $< -resize 560x -colors 32 $@
 
 # bump feed points for the sign-off IR check, from the die of the current netlist
 signoff/bumps.toml: $(BUILD)/power_sources.toml

@@ -158,8 +158,10 @@ First review
      - minor
      - Gates of flops with a reset include the reset in their enable, and
        control and valid flops are not gated.
-     - gate-level simulation from all ones and the four-state simulation
-       after reset (neither run yet)
+     - four-state simulation of the netlist after reset
+       (``make four-state``), which found ``res_last`` unknown until the
+       last-beat flags were taken off the gated clock; gate-level simulation
+       from all ones under sign-off's ``gatesim``
    * - 18
      - The ring learns that a core reset ended only after its synchronizer
        delay, so an access in the first ring cycle after the end gets an

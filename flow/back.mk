@@ -41,10 +41,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	$(call logged,$(PYTHON_EXE) flow/gds.py,6_2_gds)
 	test -s $@
 
-.PHONY: cts clock_report grt route finish gds
+$(BUILD)/reports/route.png: $(BUILD)/final.odb flow/route_image.tcl
+	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui flow/route_image.tcl,6_3_route_image)
+
+.PHONY: cts clock_report grt route finish gds route_image
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 clock_report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_$(corner).txt)
+route_image: $(BUILD)/reports/route.png
