@@ -2,6 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -45,7 +47,7 @@ ci: model-test
 # project's own checks; every one runs even when one before it fails
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -3,8 +3,10 @@ set_thread_count $::env(ROUTE_THREADS)
 set reports $::env(BUILD)/reports
 set start [clock seconds]
 
+# the layers of global routing: M8 and M9 carry the power grid only
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms it
