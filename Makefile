@@ -47,7 +47,7 @@ ci: model-test
 # project's own checks; every one runs even when one before it fails
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

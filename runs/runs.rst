@@ -5,23 +5,29 @@ One row per run that decided something. Slack is at SS with the flow SDC
 (5% derates, 30 ps setup and 8 ps hold uncertainty). Routing overflow and
 DRC counts exist only from global and detailed routing on.
 
-=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
-Run                Commit   Stage reached       WNS         TNS         Hold      Overflow  DRC    Area (um2)   Record
-=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
-trial LANES=5      56e5cd5  synthesis                                                              26,765       trial_synthesis.rst
-trial LANES=6      56e5cd5  synthesis                                                              30,825       trial_synthesis.rst
-trial LANES=7      56e5cd5  synthesis                                                              34,911       trial_synthesis.rst
-place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps                   34,319       place_timing.rst
-place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                   33,278       place_timing.rst
-place 3 (CI)       0c982c0  detailed placement  -21.5 ps    -94.1 ps    +22.9 ps                   32,888       place_timing.rst
-grid IR            (b)      floorplan                                                                           floorplan_ir.rst
-virus power map    56e5cd5  detailed placement                                                     33,278       power_map_place.rst
-clock tree         56e5cd5  clock tree, repair  +2.0 ps     0           +0.1 ps                    14,410 (c)   cts_grt.rst
-global route       56e5cd5  global route        -21.6 ps    -182 ps     -12.9 ps  0                14,478 (c)   cts_grt.rst
-=================  =======  ==================  ==========  ==========  ========  ========  =====  ===========  ===========================
+=================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
+Run                Commit   Stage reached       WNS         TNS         Hold      Overflow  DRC          Area (um2)   Record
+=================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
+trial LANES=5      56e5cd5  synthesis                                                                    26,765       trial_synthesis.rst
+trial LANES=6      56e5cd5  synthesis                                                                    30,825       trial_synthesis.rst
+trial LANES=7      56e5cd5  synthesis                                                                    34,911       trial_synthesis.rst
+place 1            (a)      detailed placement  -2,820 ps   -18,402 ns  +22.8 ps                         34,319       place_timing.rst
+place 2            56e5cd5  detailed placement  -5.1 ps     -5.1 ps     +22.7 ps                         33,278       place_timing.rst
+place 3 (CI)       0c982c0  detailed placement  -21.5 ps    -94.1 ps    +22.9 ps                         32,888       place_timing.rst
+grid IR            (b)      floorplan                                                                                 floorplan_ir.rst
+virus power map    56e5cd5  detailed placement                                                           33,278       power_map_place.rst
+clock tree         56e5cd5  clock tree, repair  +2.0 ps     0           +0.1 ps                          14,410 (c)   cts_grt.rst
+global route       56e5cd5  global route        -21.6 ps    -182 ps     -12.9 ps  0                      14,478 (c)   cts_grt.rst
+clock tree 2       5323fc4  clock tree, repair  +1.1 ps     0           +1.2 ps                          13,988 (c)   clock_tree_2.rst
+production place   5323fc4  detailed placement  -2.6 ps     -2.6 ps     +22.7 ps                         33,293       signoff_first.rst
+production tree    5323fc4  clock tree, repair  +1.1 ps     0           +1.2 ps                          13,988 (c)   signoff_first.rst
+production grt     5323fc4  global route        -20.7 ps    -1,158 ps   -1.6 ps   0                      14,057 (c)   signoff_first.rst
+production route   daf7605  detailed route      (running)                                   21,011 (e)                signoff_first.rst
+=================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
 before 56e5cd5, not committed; drop 1.46% (VSS) and 0.98% (VDD). (c) Standard-cell area only. Hold after the
 tree is the worse of SS and FF. Hold figures at
 placement are with ideal clocks. Area is the placed design area including
 the macros.
+(e) Router violations after its first pass, not a DRC count.

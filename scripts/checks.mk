@@ -6,6 +6,9 @@ ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 IR_OUT ?= $(BUILD)/ir
 CLOCK_PARASITICS ?= placement
 CLOCK_CHECK = $(BUILD)/check-clock
+# the frozen outline and its keep-out (runs/rtl_freeze.rst), for the power map
+DIE_UM ?= 249.912 262.710
+KEEPOUT_UM ?= 112.428,148.770,137.428,173.770
 SCAN_OUT ?= $(BUILD)/scan-shift
 FOUR_STATE_OUT ?= $(BUILD)/four-state
 
@@ -25,7 +28,8 @@ ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.
 	$(call logged,$(OPENROAD_PY) flow/bumps.py $(DATABASE) $(IR_OUT),7_1_ir_bumps)
 	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
 	$(call logged,IR_DATABASE=$(DATABASE) IR_POWER=$(IR_OUT)/instances.tsv IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/ir_drop.tcl,7_3_ir_drop)
-	$(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; cat $(IR_OUT)/ir.rpt; test $$status -eq 0
+	$(PYTHON) scripts/power_map.py $(IR_OUT)/instances.tsv $(DIE_UM) $(KEEPOUT_UM) $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt
+	$(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; cat $(IR_OUT)/power_map.rpt $(IR_OUT)/ir.rpt; test $$status -eq 0
 
 # SLVT share, utilization and the keep-out
 check-layout: $(DATABASE)

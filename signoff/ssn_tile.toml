@@ -2,10 +2,14 @@ include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's build folder: make signoff passes its BUILD
+[vars]
+build = "build/ssn_tile"
+
 [files]
-synth = "build/ssn_tile/synth.v"
-odb = "build/ssn_tile/final.odb"
-gds = "build/ssn_tile/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"

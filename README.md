@@ -15,37 +15,44 @@ The picture is the placed tile of commit 56e5cd5 (`make place` and
 `flow/place_image.tcl`, scaled with ImageMagick): six banks along the south
 edge, lanes in the channels between their pin edges, the two stores in the
 north strip and the empty keep-out for the thermal monitor in the middle
-channel.
+channel. The routed picture is not yet made (detailed routing of the
+production run had not ended at this commit).
 
 ## Status
 
-The design is **not signed off**. RTL, model, testbench, constraints and the
-flow through global routing exist and run. Detailed routing, fill, the GDS,
-the scan-shift and four-state simulations and a whole `signoff` run have not
-been done, and RTL freeze is not declared. Figures below name the run and
-commit that gave them; the README itself was last brought up to date at
-commit 2de4022.
+The design is **not signed off**. The RTL is frozen at commit 5323fc4 with
+the outline 249.912 x 262.710 um (65,654 um2) at 52% starting utilization
+(`runs/rtl_freeze.rst`). The production run of that RTL and flow
+(`runs/signoff_first.rst`) has passed synthesis, placement, the clock tree
+and global routing with no overflow; its detailed routing was still running
+at this commit, so fill, the final database, the GDS and a whole `signoff`
+run are not done, and `make signoff` has not yet reached every check. The
+README was last brought up to date at the commit that adds
+`runs/signoff_first.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -21.5 ps, TNS -94 ps after detailed placement, ideal clocks (-5.1 ps at 56e5cd5) | CI run of 0c982c0 (`runs/place_timing.rst`) |
-| Hold at SS and FF | 8 ps uncertainty | +22.7 ps at SS with ideal clocks after placement; -7.9 ps (SS) and -12.9 ps (FF) after global route | place 2 and global route, 56e5cd5 |
-| Clock tree | registers on port paths within 30 ps of the mean | flop insertion spread 158 ps at SS (gated against free branches), 14,232 hold buffers | clock tree, 56e5cd5 (`runs/cts_grt.rst`) |
-| Setup after global route | 0 ps | -21.6 ps, TNS -182 ps at SS; no routing overflow | global route, 56e5cd5 |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | flow SDC: WNS -20.7 ps, TNS -1,158 ps after global-route repair, all on the flow-only `scan_en` crossing bound; register to register -9.1 ps | production run, global route, 5323fc4 (`runs/signoff_first.rst`) |
+| Hold at SS and FF | 8 ps uncertainty, 5 ps flow margin | +4.0 ps (SS), -1.6 ps (FF) after global-route repair, 9,173 hold buffers | production run, global route, 5323fc4 |
+| Sign-off timing, both modes, every corner | no negative slack | not run (no final layout yet) | open |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 383 to 565 ps, spread 182 ps (fail); SRAM pins -116 to -56 ps (pass); local skew -60.8 ps setup (SS), +53.0 ps hold (FF) (fail); placement parasitics | production run, clock tree, 5323fc4 (`make clock_report`, `scripts/check_clock.py`) |
+| Routing | no overflow, no violations | global route: 0 overflow, 714,660 um; detailed route: 21,011 violations after its first pass, still running | production run, 5323fc4 |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (988 to 989 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the netlist written from the global-route database (detailed routing and fill do not change the netlist) | production run, global route, 5323fc4 |
+| Control outputs after reset | none unknown | `make four-state` passes on the same netlist (ready, valid and last outputs low in reset and known after it) | production run, global route, 5323fc4 |
 | Step period, full size | at most 256 cycles | 250 cycles (`FIGURE step_cycles 250`) | bench `+test=workload`, 56e5cd5 |
-| Testbench | every run passes | 12 of 12 runs pass under `signoff --only bench` (about 38 s of simulation) | signoff bench, 0c982c0 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, 0c982c0 |
-| Coverage (from RTL freeze) | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage, run on the bench of 0c982c0 |
-| Clock-domain crossings and netlist structure | every crossing listed with its scheme | `crossings` 6 of 6 and `structure` 7 of 7 pass on the placed netlist (final netlist not yet built) | signoff --only crossings,structure on the CI placement of 0c982c0 |
-| Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `sdc`, `constrained` and `exceptions` in both modes | early run on place 2 with the configuration of 2de4022 |
-| SLVT share | at most 35% of cells | 0% at synthesis (98.9% LVT), 0.7% after clock-tree and global-route repair | trial LANES=6 and global route, 56e5cd5 |
-| Utilization at floorplan | 52% | 52.02%, die 249.9 x 262.4 um (51.98% and 262.7 um at 56e5cd5) | CI run of 0c982c0, `scripts/check_floorplan.py` |
-| Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 shapes, 29.9 um above the die center | place 2, `scripts/check_floorplan.py` |
-| Size | about 52,000 instances planned (ceiling 104,000) | 65,378 cells at synthesis, 77,922 instances placed (taps and port buffers included) | trial LANES=6, place 2 |
-| Static IR drop | 3% at 1.25x power-virus power | grid-only estimate at the floorplan 1.46% (VSS) at 80 mW; not measured on the layout | floorplan grid IR (`runs/floorplan_ir.rst`) |
+| Testbench | every run passes | 16 of 16 items pass under `signoff --only bench` | CI run of 30b046b (RTL of 5323fc4) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% of 30 and 90% of 20 in control logic (26 and 18) | CI run of 30b046b |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI now runs `coverage` | CI run of 30b046b |
+| Clock-domain crossings and netlist structure | every crossing listed with its scheme | `crossings` 6 of 6 and `structure` 7 of 7 on the placed netlist of 0c982c0; not yet run on a final netlist | signoff --only crossings,structure, 0c982c0 |
+| Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `sdc`, `constrained` and `exceptions` in both modes | CI run of 30b046b |
+| SLVT share | at most 35% of cells | 0.9% after global-route repair | production run, global route, 5323fc4 |
+| Utilization at floorplan | 52% | 52.00%, die 249.912 x 262.710 um | production run, `scripts/check_floorplan.py`, 5323fc4 |
+| Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 shapes, 29.9 um above the die center (placed database) | production run, `scripts/check_floorplan.py`, 5323fc4 |
+| Size | about 52,000 instances planned (ceiling 104,000) | 65,501 cells at synthesis (`signoff size`: 65,493, within 1.5 times the plan), 84,170 standard cells after global-route repair without taps and fillers | production run, 5323fc4 |
+| Static IR drop | 3% at 1.25x power-virus power | 0.80% (VDD) and 1.09% (VSS) at 1.25x on the placed database of 56e5cd5 (`make ir`); not measured on the final layout | `runs/project_checks.rst` |
 | Power-virus power | (input to IR) | 40.2 mW at SS after placement, without a clock tree | virus power map, 56e5cd5 (`runs/power_map_place.rst`) |
 | Keep-out where the tile runs hottest | confirmed by the power map | not confirmed: densest cells 54 um lower in the same channel | virus power map, open in `signoff/pending` |
-| Sign-off | SIGNOFF PASS | not run | open |
+| Sign-off | SIGNOFF PASS | not run on a final layout | open |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -53,9 +60,10 @@ level.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with
-NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
-`$FLOW_HOME`.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), Python 3 with NumPy and pytest, ImageMagick and
+`xvfb-run` for the pictures, and the ASAP7 platform of the OpenROAD flow
+scripts in `$FLOW_HOME`.
 
 ## Use
 
@@ -64,8 +72,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model tests, `signoff run signoff/ssn_tile.toml --only
-lock,design,bench,mutants`, the flow through detailed placement, the
-floorplan and scan check (`scripts/check_floorplan.py`) and
+lock,design,bench,mutants,coverage`, the flow through detailed placement,
+the floorplan and scan check (`scripts/check_floorplan.py`) and
 `signoff run --early` on the placed database. Other targets:
 
 | Target | Does |
@@ -74,7 +82,10 @@ floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
-| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing, fill and hand-off views, GDS (routing onward not yet run on the tile) |
+| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing, fill and hand-off views, GDS streamed by KLayout (fill onward not yet run on the tile) |
+| `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
+| `make signoff` | every stage from the sources to GDS, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 
 ## Layout of the repository
 
