@@ -32,4 +32,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_report cts
+# tree, repair and hold buffers reach the supplies (sign-off's grid check
+# found 18,708 supply pins on no net in the first full run)
+global_connect
 write_db $::env(BUILD)/4_cts.odb

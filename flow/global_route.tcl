@@ -40,4 +40,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 stage_report grt
+# tree, repair and hold buffers reach the supplies (sign-off's grid check
+# found 18,708 supply pins on no net in the first full run)
+global_connect
 write_db $::env(BUILD)/5_grt.odb

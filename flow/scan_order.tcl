@@ -50,16 +50,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # the buffer on the way to scan_out that the last flop drives
+  # The new last flop is joined at the input of the first buffer, counted
+  # from the last flop, whose output serves scan_out alone. A repair buffer
+  # next to the old last flop can also drive that flop's functional loads,
+  # and moving its input would change the function (sign-off's equivalence
+  # check found 8 registers so changed in the first full run).
   set out_pin ""
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set exclusive 1
   while {1} {
     set driver ""
+    set loads 0
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal]} { incr loads }
     }
     if {$driver eq "" || ![is_buffer $driver]} break
-    set out_pin [$driver findITerm A]
-    set out_net [$out_pin getNet]
+    if {$loads > 1} { set exclusive 0 }
+    if {$exclusive} { set out_pin [$driver findITerm A] }
+    set out_net [[$driver findITerm A] getNet]
     if {$out_net eq $net} break
   }
   if {$out_pin eq "" || $out_net ne $net || [llength $flops] == 0} {

@@ -109,5 +109,85 @@ with 21,011 violations, at a peak of 34.9 GB::
 
     [INFO DRT-0199]   Number of violations = 21011.
     [INFO DRT-0267] cpu time = 12:29:42, elapsed time = 01:39:02, memory = 33206.68 (MB), peak = 34928.65 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 21011 violations.
+        elapsed time = 00:17:13, memory = 34861.23 (MB).
 
-It was still in its repair passes when this record was written.
+The second pass went at a tenth of its work in 17 minutes, so the run would
+have needed several more hours. It was stopped there, as not converging in
+the time the session had. Its first pass had no violation in the first 20%
+of its work, 4,684 at 30%, 8,878 at 60%, 11,649 at 80% and 14,142 at the end
+of the pass before the final check.
+
+Sign-off on the global-route database
+-------------------------------------
+
+Detailed routing changes no cell, so the checks of sign-off that read only
+the netlist and the placement were run on the global-route database while
+routing ran (``signoff run -D build=... --only
+gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid``, with
+``final.odb`` a link to ``5_grt.odb``)::
+
+    PASS  placement    4 of 4 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 88 s
+    FAIL  grid         6 of 7 items passed, 123 s
+            fail pins: 18708 supply pins are on no net of their kind (global_connect ties cells
+            that were added late): rebuffer22320/VDD, rebuffer22320/VSS, hold22442/VDD, ...
+    PASS  crossings    6 of 6 items passed, 234 s
+    PASS  macros       11 of 11 items passed, 429 s
+    FAIL  equiv        5 of 6 items passed, 541 s
+            fail registers: 8 of 16025 registers' next states differ from the synthesised netlist:
+            gen_lane[0].u_lane.local_write_data[35]_reg, gen_lane[1].u_lane.local_write_data[35]_reg,
+            gen_lane[2].u_lane.accumulator_carry[26]_reg, gen_lane[2].u_lane.accumulator_sum[25]_reg, ...
+    FAIL  gatesim      12 of 24 items passed, 659 s
+            fail final/test=secded: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors in run secded,
+            after: ERROR at 4070.000 ns (cycle 4070): step 0 result slot 2: got 0xff06e062, expected 0x000546e2
+    FAIL  rtl          5 of 6 items passed, 800 s
+            fail registers: 25 of 16196 registers' next states differ from the RTL: ...
+
+All 12 bench runs pass on the synthesized netlist and all 12 fail on the
+global-route netlist, from each of the three random starts and from all
+ones.
+
+Equivalence
+~~~~~~~~~~~
+
+The netlist of each stage was written with ``write_verilog`` and the
+driver of ``bank_write_data[35]``, which the six ``local_write_data[35]``
+registers load, traced back through buffers::
+
+    3_place   bank_write_data[35] <- INVx3 _063547_ <- BUFx3 wire13643 <- bank_write_data[35]_reg
+    4_1_tree  bank_write_data[35] <- INVx3 _063547_ <- BUFx3 wire13643 <- u_sequencer.descriptor_table[1774]_reg
+
+The tree stage had moved the input of a repair buffer to another register.
+``flow/scan_order.tcl`` stitches each chain again after the tree and joins
+the new last flop at the buffer on the way to ``scan_out`` that the old last
+flop drove. Here that buffer, inserted by repair at placement, also drove the
+old last flop's functional loads, so the restitch changed them. The fix joins
+the new last flop at the first buffer whose output serves ``scan_out``
+alone. ``scan-shift`` and ``four-state`` had passed on this netlist: neither
+looks at the function, and only sign-off's ``equiv``, ``rtl`` and
+``gatesim`` caught it.
+
+Supply pins
+~~~~~~~~~~~
+
+The buffers that the tree stage and global-route repair add were not joined
+to VDD and VSS until fill, so the global-route database fails ``grid``.
+``flow/cts_repair.tcl`` and ``flow/global_route.tcl`` now run
+``global_connect`` before they write the database.
+
+Register names against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 25 registers that ``rtl`` reports, 8 are those above. The other 17
+are not changed by the flow, since ``equiv`` finds them equal between the
+synthesized and the final netlist: 12 are ``u_lookup.match[1][0]`` to
+``[11]`` (reported as differing), 5 are ``switch_state[4]`` to ``[7]`` and
+``lookup_miss_event`` (reported as having no partner), and 12 registers of
+the netlist, ``u_lookup.match[0][12]`` to ``[23]``, have none either.
+Synthesis names the flops of ``match``, an unpacked array of eight 12-bit
+vectors in ``rtl/ssn_lookup.sv``, ``match[0][0]`` to ``match[0][95]``, so
+that its second row appears as ``match[0][12]`` onward. That this is the
+whole cause of the 12 is a reading of the names, not a proof; the 5 are not
+explained yet. The item is open.
