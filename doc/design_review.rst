@@ -126,7 +126,13 @@ First review
        which can take about 1,500 hold buffers.
      - minor
      - Room for them is kept beside the stores.
-     - hold repair count of the first clock-tree run (not run yet)
+     - hold repair counts of the clock-tree runs: 14,232 hold buffers
+       with the first tree (``runs/cts_grt.rst``), 8,433 after the tree and
+       9,173 after global route with SRAM trunks and chains in clock order
+       (``runs/clock_tree_2.rst``, ``runs/signoff_first.rst``); before
+       repair 271 of 1,903 hold endpoints at FF were the stores' and banks'
+       inputs, the rest scan and register inputs (run d of
+       ``runs/clock_tree_2.rst``)
    * - 13
      - The bank row filled the whole outline, so any core inset pushed a
        bank off the core.
@@ -137,14 +143,15 @@ First review
      - Eight macro clock pins were counted where there are ten.
      - minor
      - Corrected: each store has ``rclk`` and ``wclk``.
-     - clock-tree run report (not run yet)
+     - ``make clock_report`` of the production run counts 10 SRAM clock
+       pins on the register tree (``runs/signoff_first.rst``)
    * - 15
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through the
        clock gates, so shift paths into gated flops get no hold repair.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and the sign-off modes set
        it by case analysis.
-     - sign-off ``shift`` hold at FF (not run yet)
+     - sign-off ``shift`` hold at FF (not run yet: no routed layout)
    * - 16
      - A core reset during a step leaves a store half new, and step 0 would
        read it.

@@ -180,14 +180,11 @@ to VDD and VSS until fill, so the global-route database fails ``grid``.
 Register names against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Of the 25 registers that ``rtl`` reports, 8 are those above. The other 17
-are not changed by the flow, since ``equiv`` finds them equal between the
-synthesized and the final netlist: 12 are ``u_lookup.match[1][0]`` to
-``[11]`` (reported as differing), 5 are ``switch_state[4]`` to ``[7]`` and
-``lookup_miss_event`` (reported as having no partner), and 12 registers of
-the netlist, ``u_lookup.match[0][12]`` to ``[23]``, have none either.
-Synthesis names the flops of ``match``, an unpacked array of eight 12-bit
-vectors in ``rtl/ssn_lookup.sv``, ``match[0][0]`` to ``match[0][95]``, so
-that its second row appears as ``match[0][12]`` onward. That this is the
-whole cause of the 12 is a reading of the names, not a proof; the 5 are not
-explained yet. The item is open.
+Of the 25 registers that ``rtl`` reported, 8 are those above. The other 17
+were ``u_lookup.match[1][0]`` to ``[11]`` (reported as differing),
+``switch_state[4]`` to ``[7]`` and ``lookup_miss_event`` (reported as having
+no partner), while ``equiv`` found them equal between the synthesized and
+the global-route netlist. They were first read as a naming mismatch of the
+unpacked ``match`` array, but with the restitch fixed ``rtl`` passes on all
+of them (below). They most likely followed from the 8 changed registers
+through the way the check pairs registers; that was not traced further.

@@ -1,0 +1,117 @@
+# ECO on the routed database: timing repair at SS and FF on parasitics
+# extracted from the routed wires, then new routing for the nets that changed
+set corners {ss ff}
+source flow/corners.tcl
+set_thread_count $::env(ROUTE_THREADS)
+read_db $::env(BUILD)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/stage_report.tcl
+set build $::env(BUILD)
+set reports $build/reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# One extraction serves both corners: the platform has one set of rules.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(BUILD)/$name.spef
+  }
+}
+
+# each signal net's pins, with their cells' masters and places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+extract 5_route
+stage_report eco_pre_repair
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_pins]
+
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Only new and resized cells move: every other placed cell is locked while
+# they are legalized, and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed lose their wires and are routed again
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr new_cells
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "ECO: $new_cells cells added, $resized resized, $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]
+}
+set figure_file [open $build/figures.txt a]
+puts $figure_file [format "%s eco: %d cells added, %d nets routed again, %d router violations" \
+  [clock format [clock seconds] -format %H:%M] $new_cells $rerouted $violations]
+close $figure_file
+
+extract 5_eco
+stage_report eco
+write_db $build/5_eco.odb
