@@ -1,3 +1,5 @@
+# Not yet run, and not yet a stage of flow/back.mk: written for the first
+# full pass, whose detailed routing did not finish (runs/signoff_first.rst).
 # ECO on the routed database: timing repair at SS and FF on parasitics
 # extracted from the routed wires, then new routing for the nets that changed
 set corners {ss ff}

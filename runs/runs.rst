@@ -22,7 +22,10 @@ clock tree 2       5323fc4  clock tree, repair  +1.1 ps     0           +1.2 ps 
 production place   5323fc4  detailed placement  -2.6 ps     -2.6 ps     +22.7 ps                         33,293       signoff_first.rst
 production tree    5323fc4  clock tree, repair  +1.1 ps     0           +1.2 ps                          13,988 (c)   signoff_first.rst
 production grt     5323fc4  global route        -20.7 ps    -1,158 ps   -1.6 ps   0                      14,057 (c)   signoff_first.rst
-production route   daf7605  detailed route      (running)                                   21,011 (e)                signoff_first.rst
+production route   daf7605  detailed route (f)                                              21,011 (e)                signoff_first.rst
+route diagnosis    daf7605  detailed route (f)                                              21,011 (e)                signoff_first.rst
+grt after fixes    e01e871  global route        -20.7 ps    -1,168 ps   -6.7 ps   0                      14,058 (c)   signoff_first.rst
+sign-off on grt    e01e871  global route (g)                                                                          signoff_first.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -30,4 +33,6 @@ before 56e5cd5, not committed; drop 1.46% (VSS) and 0.98% (VDD). (c) Standard-ce
 tree is the worse of SS and FF. Hold figures at
 placement are with ideal clocks. Area is the placed design area including
 the macros.
-(e) Router violations after its first pass, not a DRC count.
+(e) Router violations after its first pass, not a DRC count. (f) Stopped in
+the second pass. (g) Every check of sign-off on the global-route database;
+those that need routing failed or stayed open.

@@ -123,8 +123,8 @@ Sign-off on the global-route database
 -------------------------------------
 
 Detailed routing changes no cell, so the checks of sign-off that read only
-the netlist and the placement were run on the global-route database while
-routing ran (``signoff run -D build=... --only
+the netlist and the placement were first run on the global-route database of
+the production run (commit 5323fc4's flow) while routing ran (``signoff run -D build=... --only
 gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid``, with
 ``final.odb`` a link to ``5_grt.odb``)::
 
@@ -188,3 +188,106 @@ the global-route netlist. They were first read as a naming mismatch of the
 unpacked ``match`` array, but with the restitch fixed ``rtl`` passes on all
 of them (below). They most likely followed from the 8 changed registers
 through the way the check pairs registers; that was not traced further.
+
+Whole sign-off run on the global-route database of e01e871
+----------------------------------------------------------
+
+With both fixes, the tree stage, its repair and global routing were run
+again (``make -o build/ssn_tile/3_place.odb grt``, 8 threads, on the placed
+database above). The tree came out as before to the tenth of a picosecond;
+global route gave::
+
+    03:57 grt: ss WNS -20.7 TNS -1168.0 hold -2.4; ff WNS 204.5 TNS 0.0 hold -6.7;
+          cells 84186, area 14058.4 um2, SLVT 0.9%, hold buffers 9185, 2283 s
+
+The worst hold path at FF is between two rows of the sequencer's descriptor
+table (``descriptor_table[338]_reg`` to ``[632]_reg``, -6.7 ps): the last
+legalization after hold repair moved cells that repair had judged at +5 ps.
+``make four-state`` and ``make scan-shift`` pass on its netlist, with the
+chain lengths compared with the stitch report this time.
+
+Every check of sign-off was then run on this database, with a GDS streamed
+from its DEF by ``flow/gds.py`` (``signoff run signoff/ssn_tile.toml -j 4
+-D build=build/grt2-sign``, ``final.odb`` a link to ``5_grt.odb``). The
+pending rows were those of this commit less ``sdc``, ``constrained`` and
+``exceptions``, which were added after the run had started::
+
+    PASS  lock, placement, size, structure, design, grid, bench, macros, crossings,
+          coverage, equiv, gatesim (24 of 24), mutants, goals
+    N/A   rebuilt, frozen, levels, faults
+    OPEN  routing      4 of 6 items passed: 83925 of 83930 signal nets open
+    OPEN  lvs          5 of 7 items passed: 22080 n-wells reach no tap (fill every row); nets open
+    OPEN  parasitics, slack, clocks, electrical, corners, power, ir:
+          error run: extraction found no routed net
+    ERROR sdc, constrained, exceptions: extraction found no routed net
+    FAIL  rtl          6 of 7: nothing fails under the pending row ssn_tile:rtl: remove the row
+    FAIL  antenna      0 of 1: nothing fails under the pending row ssn_tile:antenna (the kit has no antenna rules)
+    FAIL  drc          3 of 4 items passed, 1748 s: nothing fails under the pending row ssn_tile:drc
+            note: the deck ran on 135 of the die's 675 windows; --seed draws others
+            note: 86883 markers lie in 13 rules that stock blocks break too, and are not judged
+    OPEN  record       runs/signoff.csv has no row for ssn_tile
+    SIGNOFF FAIL ssn_tile (not signed off): 14 passed; failed: rtl, antenna, drc, sdc, constrained,
+          exceptions; open: routing, power, ir, lvs, corners, parasitics, slack, clocks, electrical, record
+
+The rows for ``rtl``, ``antenna`` and ``drc`` were then removed; ``drc``
+is to be judged again on the routed GDS. The n-wells without a tap are those
+of rows without filler, which fill mends. ``mutants`` took 1,747 s here and
+kept its two known survivors (``row_done`` in ``rtl/ssn_lane.sv`` and an
+inverted gate clock in ``rtl/ssn_clock_gate.sv``).
+
+This is every check of sign-off reached once, but on a database without
+routing: ``make signoff`` itself has not run, since it needs the GDS of a
+routed layout.
+
+Detailed routing: where the violations are
+------------------------------------------
+
+A second detailed route of the first global-route database (10 threads,
+``-droute_end_iter 1``, in its own folder) repeated the first pass to the
+violation and reported them by rule and layer::
+
+    [INFO DRT-0199]   Number of violations = 21011.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    340      0    259      0     17      0      4      0
+    EOL                  0    798      0    173      0    111      0     23      0      7      0      0
+    Metal Spacing       77    451      0   1287      0    586      0    288      0     49      0      5
+    Recheck             22   3650      0   2330      0    683      0    165      0     18      0      1
+    Short                0   1361     53    463     13    353     41    159      4      7      0      0
+    eolKeepOut           0   5955      0    558      0    601      0     78      0     21      0      0
+    [INFO DRT-0267] cpu time = 12:50:32, elapsed time = 01:27:23, memory = 34003.31 (MB), peak = 36120.93 (MB)
+    Total wire length = 569012 um.
+    Total number of vias = 898117.
+
+Its option did not stop it after the first pass, nor write the marker file,
+so it was stopped in its second pass as well. 12,215 of the 21,011
+violations are on M2 and 4,811 on M3; end-of-line keep-out on M2 alone is
+5,955. The pass had none in its first fifth of the work and gathered them
+from there on.
+
+Diagnosis, not yet tested: the placed picture (``doc/images/placed.png``)
+shows the standard cells packed at the placer's target density of 0.60 in
+the north strip and the upper channels, while the lower halves of the
+channels between banks stay empty. The placer's own lines say there was room
+to spread::
+
+    [INFO GPL-1002] Placed Cell Area            15123.6699
+    [INFO GPL-1003] Available Free Area         34800.3896
+    [INFO GPL-1004] Minimum Feasible Density        0.4100 (cell_area / free_area)
+    [INFO GPL-1007]     - For 90% usage of free space: 0.4829
+    [INFO GPL-1008]     - For 80% usage of free space: 0.5432
+
+Packed at 0.60, and with 9,185 hold buffers added after placement, M2 pin
+access is at its densest where the router fails. The next run lowers ``PLACE_DENSITY`` toward the placer's
+suggestion for 90% use of the free space (0.48), and is judged at placement and
+global route (local density, congestion map, setup) before detailed routing
+is started again.
+
+What this run did not do
+------------------------
+
+No routed layout, fill, final database, DEF, GDS of a routed layout or
+routed picture exists, so ``make signoff``, ``make checks`` on the final
+database (``ir``, ``check-layout``, ``check-clock``), the power-virus power
+and IR maps of the layout, and the record ``runs/signoff.csv`` were not made.
+An ECO stage for the last violations on the routed database is not yet
+part of the flow: ``flow/eco.tcl`` is written and has not been run.

@@ -29,7 +29,14 @@ The design is **not signed off**, and the first full pass (issue 3) is
   placement, clock tree and global routing with no overflow. Detailed routing
   ended its first pass with 21,011 violations after 99 minutes and was
   stopped in its second, so there is no routed layout, fill, final database
-  or GDS, and `make signoff` has not reached the checks that need them.
+  or GDS, and `make signoff` has not reached the checks that need them. Of
+  the violations 12,215 are on M2, where the cells sit packed at the
+  placement density of 0.60 although the placer's minimum feasible density
+  is 0.41; the
+  next run spreads them and is judged at global route first.
+- **Every check of sign-off** was reached once on the global-route database
+  (with a GDS streamed from it): 14 pass, 4 do not apply, and the rest fail
+  or stay open for want of routing.
 - **Found and fixed** by sign-off's `equiv`, `rtl` and `gatesim` on the
   global-route database: the scan restitch after the tree had moved a repair
   buffer's input, which changed 8 registers and failed all 12 bench runs on
@@ -44,8 +51,8 @@ The design is **not signed off**, and the first full pass (issue 3) is
   row in `signoff/pending`.
 
 Figures below name the run and commit that gave them. The README was last
-brought up to date at the commit that adds the sign-off rows of the
-global-route database to `runs/signoff_first.rst`.
+brought up to date at the commit that records the whole sign-off run on the
+global-route database of e01e871 in `runs/signoff_first.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -99,7 +106,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
-| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing, fill and hand-off views, GDS streamed by KLayout (fill onward not yet run on the tile) |
+| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing, fill and hand-off views, GDS streamed by KLayout (detailed routing has not yet finished on the tile) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
 | `make signoff` | every stage from the sources to GDS, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
