@@ -26,6 +26,7 @@ production route   daf7605  detailed route (f)                                  
 route diagnosis    daf7605  detailed route (f)                                              21,011 (e)                signoff_first.rst
 grt after fixes    e01e871  global route        -20.7 ps    -1,168 ps   -6.7 ps   0                      14,058 (c)   signoff_first.rst
 sign-off on grt    e01e871  global route (g)                                                                          signoff_first.rst
+density 0.48       e01e871  detailed placement  -25.2 ps    -278.5 ps   +22.8 ps                                      signoff_first.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours

@@ -282,6 +282,25 @@ suggestion for 90% use of the free space (0.48), and is judged at placement and
 global route (local density, congestion map, setup) before detailed routing
 is started again.
 
+A first look at the lower density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement was run again from the same power-grid database with
+``PLACE_DENSITY=0.48`` (``make BUILD=build/dens48 ... place``, 8 threads;
+the committed setting stays 0.60 until the run is judged at global route)::
+
+    [INFO GPL-1002] Placed Cell Area            15174.2858
+    wns max -25.2
+    tns max -278.5
+    worst slack min 22.8
+
+Its picture shows the cells reaching down every channel between the banks
+to about 40 to 60 um above the south edge, where at 0.60 the lower halves stayed
+empty. Setup at placement is 22.6 ps worse than at 0.60 (-2.6 ps). Whether
+detailed routing then converges, and what the tree and repair make of the
+setup, is for the next run; its clock tree and global route had not ended
+when this record was written.
+
 What this run did not do
 ------------------------
 
