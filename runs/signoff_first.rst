@@ -298,8 +298,16 @@ Its picture shows the cells reaching down every channel between the banks
 to about 40 to 60 um above the south edge, where at 0.60 the lower halves stayed
 empty. Setup at placement is 22.6 ps worse than at 0.60 (-2.6 ps). Whether
 detailed routing then converges, and what the tree and repair make of the
-setup, is for the next run; its clock tree and global route had not ended
-when this record was written.
+setup, is for the next run. Its clock tree and repair, with the flow of
+e01e871, gave::
+
+    04:45 cts_pre_repair: ss WNS -401.6 TNS -39319.9 hold -171.6; ff WNS 79.4 TNS 0.0 hold -134.2;
+          cells 75317, area 13403.7 um2, SLVT 0.7%, hold buffers 0, 62 s
+    04:51 cts: ss WNS -1.4 TNS -1.4 hold 7.8; ff WNS 220.8 TNS 0.0 hold -0.5;
+          cells 84612, area 14080.4 um2, SLVT 0.7%, hold buffers 9257, 423 s
+
+so after the tree the lower density costs 2.5 ps of setup at SS against the
+run at 0.60 (+1.1 ps), with 824 more hold buffers.
 
 What this run did not do
 ------------------------
