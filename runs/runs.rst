@@ -27,6 +27,8 @@ route diagnosis    daf7605  detailed route (f)                                  
 grt after fixes    e01e871  global route        -20.7 ps    -1,168 ps   -6.7 ps   0                      14,058 (c)   signoff_first.rst
 sign-off on grt    e01e871  global route (g)                                                                          signoff_first.rst
 density 0.48       e01e871  detailed placement  -25.2 ps    -278.5 ps   +22.8 ps                                      signoff_first.rst
+density 0.48 tree  e01e871  clock tree, repair  -1.4 ps     -1.4 ps     -0.5 ps                          14,080 (c)   signoff_first.rst
+density 0.48 grt   e01e871  global route (h)    -42.4 ps    -3,045 ps   -20.5 ps  0                      14,080 (c)   signoff_first.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -36,4 +38,5 @@ placement are with ideal clocks. Area is the placed design area including
 the macros.
 (e) Router violations after its first pass, not a DRC count. (f) Stopped in
 the second pass. (g) Every check of sign-off on the global-route database;
-those that need routing failed or stayed open.
+those that need routing failed or stayed open. (h) Before repair; stopped
+during repair.

@@ -307,7 +307,14 @@ e01e871, gave::
           cells 84612, area 14080.4 um2, SLVT 0.7%, hold buffers 9257, 423 s
 
 so after the tree the lower density costs 2.5 ps of setup at SS against the
-run at 0.60 (+1.1 ps), with 824 more hold buffers.
+run at 0.60 (+1.1 ps), with 824 more hold buffers. Global routing had no
+overflow but more wire, 767,689 um against 714,660 um, with M2 at 34.8% and
+M3 at 35.2% of their capacity (31.4% and 30.6% at 0.60); before repair it
+read -42.4 ps of setup at SS and -20.5 ps of hold at FF. The run was stopped
+during global-route repair, at the end of the session, so detailed routing
+of this placement has not been tried. Since M2 demand rose, spreading alone
+may not be the cure; the next run reads the local density and the
+congestion map of both placements before it decides.
 
 What this run did not do
 ------------------------

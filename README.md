@@ -32,8 +32,9 @@ The design is **not signed off**, and the first full pass (issue 3) is
   or GDS, and `make signoff` has not reached the checks that need them. Of
   the violations 12,215 are on M2, where the cells sit packed at the
   placement density of 0.60 although the placer's minimum feasible density
-  is 0.41; the
-  next run spreads them and is judged at global route first.
+  is 0.41. A placement at 0.48 spread them down the bank channels and
+  routed globally without overflow but with more M2 demand; its detailed
+  routing is the next run, judged at global route first.
 - **Every check of sign-off** was reached once on the global-route database
   (with a GDS streamed from it): 14 pass, 4 do not apply, and the rest fail
   or stay open for want of routing.
