@@ -1,7 +1,8 @@
 # clock tree, routing and finishing
 HOLD_MARGIN ?= 5
 SETUP_MARGIN ?= 0
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
+ROUTE_END_ITER ?= 30
 MIN_CLOCK_LAYER ?= M4
 LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
@@ -9,7 +10,7 @@ SCAN_BAND ?= 10
 MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
 
-export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
+export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
@@ -31,6 +32,28 @@ $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb flow/detail_route.tcl
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,5_2_route)
 	test -s $@
 
+# parasitics of the routed wires, in a session that writes no database
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_3_extract)
+	test -s $@
+
+$(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/routed_report.tcl flow/stage_report.tcl
+	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_route.spef REPORT_STAGE=route_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_4_route_report)
+	test -s $@
+
+# timing repair on the extracted routed wires, and routing of what it changed
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl,5_5_eco)
+	test -s $@
+
+$(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb flow/extract.tcl
+	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_6_eco_extract)
+	test -s $@
+
+$(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/routed_report.tcl flow/stage_report.tcl
+	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_7_eco_report)
+	test -s $@
+
 $(BUILD)/final.odb: $(BUILD)/5_route.odb flow/finish.tcl
 	$(call logged,$(OPENROAD_TCL) flow/finish.tcl,6_1_finish)
 	test -s $@
@@ -44,10 +67,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 $(BUILD)/reports/route.png: $(BUILD)/final.odb flow/route_image.tcl
 	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui flow/route_image.tcl,6_3_route_image)
 
-.PHONY: cts clock_report grt route finish gds route_image
+.PHONY: cts clock_report grt route route_report eco eco_report finish gds route_image
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
+route_report: $(BUILD)/reports/route_extracted.rpt
+eco: $(BUILD)/5_eco.odb
+eco_report: $(BUILD)/reports/eco_extracted.rpt
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 clock_report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_$(corner).txt)

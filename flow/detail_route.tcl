@@ -6,8 +6,11 @@ set start [clock seconds]
 # the layers of global routing: M8 and M9 carry the power grid only
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The iterations are bounded so that a run which does not converge still ends
+# with a database and its violations listed (the first full pass needed 99
+# minutes for the first iteration alone).
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms it
 check_antennas -report_file $reports/route_antennas.rpt

@@ -1,7 +1,9 @@
-# Not yet run, and not yet a stage of flow/back.mk: written for the first
-# full pass, whose detailed routing did not finish (runs/signoff_first.rst).
+# Not yet run: first run follows detailed routing at placement density 0.48.
 # ECO on the routed database: timing repair at SS and FF on parasitics
-# extracted from the routed wires, then new routing for the nets that changed
+# extracted from the routed wires (flow/extract.tcl, in a session of its own,
+# since extraction drops the router's patch wires from the database), then new
+# routing for the nets that changed. The database is written before any
+# further extraction.
 set corners {ss ff}
 source flow/corners.tcl
 set_thread_count $::env(ROUTE_THREADS)
@@ -20,13 +22,8 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 # One extraction serves both corners: the platform has one set of rules.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(BUILD)/$name.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::env(BUILD)/$name.spef
-  }
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/5_route.spef
 }
 
 # each signal net's pins, with their cells' masters and places
@@ -48,7 +45,6 @@ proc net_pins {} {
   return $pins
 }
 
-extract 5_route
 stage_report eco_pre_repair
 
 set block [ord::get_db_block]
@@ -103,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $new_cells cells added, $resized resized, $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
@@ -114,6 +110,4 @@ puts $figure_file [format "%s eco: %d cells added, %d nets routed again, %d rout
   [clock format [clock seconds] -format %H:%M] $new_cells $rerouted $violations]
 close $figure_file
 
-extract 5_eco
-stage_report eco
 write_db $build/5_eco.odb
