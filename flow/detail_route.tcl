@@ -7,8 +7,10 @@ set start [clock seconds]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The iterations are bounded so that a run which does not converge still ends
-# with a database and its violations listed (the first full pass needed 99
-# minutes for the first iteration alone).
+# with a database and its violations listed. ROUTE_END_ITER = 0 stops after the
+# first pass: at placement densities of 0.60 and 0.48 the first pass took 12
+# CPU hours and left about 20,000 violations, and the second went at half the
+# speed of the first (runs/routed_first.rst), so a converging route is open.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
   -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 

@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 set before [net_pins]
 
 global_route -start_incremental
+# slew misses left by the global-route repair (28 at SS, up to 223 ps against
+# 200, in the first run at density 0.48), then setup and hold
+repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -4,7 +4,9 @@ NETLIST ?= $(BUILD)/final.v
 SIGNOFF_OUT ?= build/signoff
 ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 IR_OUT ?= $(BUILD)/ir
-CLOCK_PARASITICS ?= placement
+# "signoff" reads the sign-off run's extraction of each corner (SS.spef, ...);
+# "placement" or "global_routing" estimate them instead
+CLOCK_PARASITICS ?= signoff
 CLOCK_CHECK = $(BUILD)/check-clock
 # the frozen outline and its keep-out (runs/rtl_freeze.rst), for the power map
 DIE_UM ?= 249.912 262.710
@@ -39,7 +41,10 @@ check-layout: $(DATABASE)
 check-clock: $(DATABASE)
 	mkdir -p $(CLOCK_CHECK)/reports
 	for corner in $(CLOCK_CORNERS); do \
-	  BUILD=$(CLOCK_CHECK) CORNER=$$corner DATABASE=$(DATABASE) PARASITICS=$(CLOCK_PARASITICS) \
+	  parasitics=$(CLOCK_PARASITICS); \
+	  if [ "$$parasitics" = signoff ]; then parasitics=$(SIGNOFF_OUT)/parasitics/$${corner^^}.spef; \
+	    test -s $$parasitics || { echo "check-clock: $$parasitics not found; run the sign-off first"; exit 1; }; fi; \
+	  BUILD=$(CLOCK_CHECK) CORNER=$$corner DATABASE=$(DATABASE) PARASITICS=$$parasitics \
 	    $(OPENROAD_TCL) scripts/clock_report.tcl > $(CLOCK_CHECK)/clock_$$corner.log 2>&1 \
 	    || { tail -n 25 $(CLOCK_CHECK)/clock_$$corner.log; exit 1; }; \
 	done
