@@ -118,9 +118,11 @@ First review
      - serious
      - The middle channel is about 60 um wide and the keep-out sits in it
        between lanes 2 and 3, above the die's middle.
-     - instance power map of the first placed power-virus run in ``runs/``
-       (it puts the densest cells lower in the same channel, so the place is
-       still open)
+     - instance power maps of the placed and the routed power-virus runs
+       in ``runs/`` (the routed one puts the hottest 25 um window of cells
+       directly south of the keep-out in the same channel, 3.8 um from its
+       edge, and the hottest window with the SRAMs 46 um north of it; the
+       place is still open)
    * - 12
      - About 290 short paths into the stores need 58 ps of hold at FF,
        which can take about 1,500 hold buffers.
@@ -129,7 +131,9 @@ First review
      - hold repair counts of the clock-tree runs: 14,232 hold buffers
        with the first tree (``runs/cts_grt.rst``), 8,433 after the tree and
        9,173 after global route with SRAM trunks and chains in clock order
-       (``runs/clock_tree_2.rst``, ``runs/signoff_first.rst``); before
+       (``runs/clock_tree_2.rst``, ``runs/signoff_first.rst``), 10,225
+       after global route at placement density 0.48
+       (``runs/routed_first.rst``); before
        repair 271 of 1,903 hold endpoints at FF were the stores' and banks'
        inputs, the rest scan and register inputs (run d of
        ``runs/clock_tree_2.rst``)
@@ -151,7 +155,11 @@ First review
      - minor
      - The flow's SDC leaves ``scan_en`` free, and the sign-off modes set
        it by case analysis.
-     - sign-off ``shift`` hold at FF (not run yet: no routed layout)
+     - sign-off ``shift`` hold at FF on the first routed layout
+       (``runs/routed_first.rst``): 42 endpoints miss by up to 5.2 ps, the
+       same as in ``func``; the worst is a functional path, but a scan path
+       (``descriptor_table[755]`` to ``[250]`` at SI, -4.5 ps) is among
+       them, so the check is not yet passed
    * - 16
      - A core reset during a step leaves a store half new, and step 0 would
        read it.

@@ -1,4 +1,4 @@
-# Not yet run: first run follows detailed routing at placement density 0.48.
+# Not yet run, and not yet a stage of make signoff: its detailed_route would have to clean the violations that the bounded route leaves (runs/routed_first.rst).
 # ECO on the routed database: timing repair at SS and FF on parasitics
 # extracted from the routed wires (flow/extract.tcl, in a session of its own,
 # since extraction drops the router's patch wires from the database), then new

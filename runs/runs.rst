@@ -29,6 +29,10 @@ sign-off on grt    e01e871  global route (g)                                    
 density 0.48       e01e871  detailed placement  -25.2 ps    -278.5 ps   +22.8 ps                                      signoff_first.rst
 density 0.48 tree  e01e871  clock tree, repair  -1.4 ps     -1.4 ps     -0.5 ps                          14,080 (c)   signoff_first.rst
 density 0.48 grt   e01e871  global route (h)    -42.4 ps    -3,045 ps   -20.5 ps  0                      14,080 (c)   signoff_first.rst
+grt at 0.48        e01e871  global route        -9.8 ps     -402.8 ps   -3.8 ps   0                      14,177 (c)   routed_first.rst
+route at 0.48      4cc501b  detailed route (f)                                              19,422 (e)                routed_first.rst
+bounded route      912d3f8  detailed route (i)                                              19,422 (e)                routed_first.rst
+sign-off, routed   912d3f8  final layout (j)    +18.7 ps    0           -9.2 ps             254 (k)      14,177 (c)   routed_first.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -39,4 +43,7 @@ the macros.
 (e) Router violations after its first pass, not a DRC count. (f) Stopped in
 the second pass. (g) Every check of sign-off on the global-route database;
 those that need routing failed or stayed open. (h) Before repair; stopped
-during repair.
+during repair. (i) Bounded at the first pass; fill, final database and GDS
+followed. (j) Sign-off's own figures, worst of both modes and three corners;
+(k) Sign-off's judged DRC markers on 135 of 675 windows of the GDS; the
+routing check counts 12,007 router-rule markers and 1,842 shorts.

@@ -9,14 +9,15 @@ vector stores. It is one flat block in ASAP7 at 1.0 GHz. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review findings with their tests are in `doc/design_review.rst`.
 
-![Placed tile](doc/images/placed.png)
+![Routed tile](doc/images/routed.png)
 
-The picture is the placed tile of commit 56e5cd5 (`make place` and
-`flow/place_image.tcl`, scaled with ImageMagick): six banks along the south
-edge, lanes in the channels between their pin edges, the two stores in the
-north strip and the empty keep-out for the thermal monitor in the middle
-channel. No routed picture exists yet, because no run has finished detailed
-routing.
+The picture is the routed tile of the run recorded in
+`runs/routed_first.rst` (flow of commit 912d3f8, `make route_image`, scaled
+with ImageMagick): six banks along the south edge, the lanes' logic in the
+channels between their pin edges and in the north strip with the two stores,
+and the keep-out in the middle channel, crossed only on M6 and above. Its
+detailed routing was stopped after the first pass, so the layout still holds
+19,422 router violations.
 
 ## Status
 
@@ -25,59 +26,59 @@ The design is **not signed off**, and the first full pass (issue 3) is
 
 - **RTL freeze** at commit 5323fc4, with the outline 249.912 x 262.710 um
   (65,654 um2) at 52% starting utilization (`runs/rtl_freeze.rst`).
-- **Production run** of that RTL (`runs/signoff_first.rst`): synthesis,
-  placement, clock tree and global routing with no overflow. Detailed routing
-  ended its first pass with 21,011 violations after 99 minutes and was
-  stopped in its second, so there is no routed layout, fill, final database
-  or GDS, and `make signoff` has not reached the checks that need them. Of
-  the violations 12,215 are on M2, where the cells sit packed at the
-  placement density of 0.60 although the placer's minimum feasible density
-  is 0.41. A placement at 0.48 spread them down the bank channels and
-  routed globally without overflow but with more M2 demand; its detailed
-  routing is the next run, judged at global route first.
-- **Every check of sign-off** was reached once on the global-route database
-  (with a GDS streamed from it): 14 pass, 4 do not apply, and the rest fail
-  or stay open for want of routing.
-- **Found and fixed** by sign-off's `equiv`, `rtl` and `gatesim` on the
-  global-route database: the scan restitch after the tree had moved a repair
-  buffer's input, which changed 8 registers and failed all 12 bench runs on
-  the netlist (fixed in `flow/scan_order.tcl` at e01e871; `equiv`, `rtl` and
-  `gatesim` now pass). `grid` found 18,708 supply pins of late buffers on no
-  net (fixed by `global_connect` after each repair; `grid` passes).
-- **Open**: detailed routing, and with it every check of sign-off that needs
-  a routed layout or its extraction (routing, LVS, DRC, power, IR, timing,
-  clocks, electrical rules, the SDC checks of the whole run, the record); the
-  tree's flop spread and clock-pin slew; hold after global route (-6.7 ps at
-  FF); the keep-out's place against the power map. Each sign-off miss is a
-  row in `signoff/pending`.
+- **A routed layout and a whole sign-off run on it** (`runs/routed_first.rst`):
+  placement at density 0.48, clock tree, global routing with no overflow,
+  detailed routing bounded at its first pass, fill, final database, DEF and
+  GDS, then `make signoff SIGNOFF_FLAGS=--record` (every check of sign-off in
+  both modes at SS, TT and FF, and the project's checks). Verdict and
+  figures are in `runs/routed_first.rst` and `runs/signoff.csv`.
+- **Detailed routing does not converge**: its first pass takes 12 CPU hours
+  (55 min on 14 threads, 36 GB) and leaves 19,422 violations, at placement
+  densities 0.60 and 0.48 alike, and the second pass runs at half the speed
+  of the first. The flow stops after the first pass (`ROUTE_END_ITER = 0`),
+  so the routed layout has shorts: sign-off's `lvs` finds 1,260 of them.
+  The markers crowd on the complex gates with many M1 pins and in the north
+  strip, not on the scan flops; the cause of the slow passes is not found.
+- **Timing on the extracted layout**: setup is met in both modes at every
+  corner; hold misses by up to 9.2 ps at SS (11 endpoints), 5.2 ps at TT
+  and FF (6 and 42 endpoints); 13 pins are over the 200 ps slew limit at SS.
+  The ECO stage that would mend them (`flow/eco.tcl`) has not run, since it
+  would route again a layout that the router cannot clean.
+- **Open**: detailed routing and everything that follows from its shorts
+  (routing, LVS, DRC), hold and slew, the clock tree's flop spread and
+  insertion, the keep-out's signal shapes (4 M4/M5 shapes of one net reach
+  0.02 um into it), and six surviving mutants of the last sign-off run.
+  Each sign-off miss is a row in `signoff/pending`.
 
 Figures below name the run and commit that gave them. The README was last
-brought up to date at the commit that records the whole sign-off run on the
-global-route database of e01e871 in `runs/signoff_first.rst`.
+brought up to date from the whole sign-off run on the routed layout of the
+flow of 912d3f8 (`runs/routed_first.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | flow SDC after global-route repair: WNS -20.7 ps, TNS -1,168 ps; the worst paths are the flow-only `scan_en` crossing bound; register to register -9.2 ps. Sign-off timing not run (no routed layout) | global route of e01e871 (`runs/signoff_first.rst`) |
-| Hold at SS and FF | 8 ps uncertainty, 5 ps flow margin | -2.4 ps (SS), -6.7 ps (FF) after global-route repair, 9,185 hold buffers | global route of e01e871 |
-| Sign-off timing, both modes, every corner | no negative slack | not reached: sign-off extracts only routed wires | open, `signoff/pending` |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 383 to 565 ps, spread 182 ps (fail); SRAM pins -116 to -56 ps (pass); local skew -60.8 ps setup (SS), +53.0 ps hold (FF) (fail); placement parasitics | production run, clock tree, 5323fc4 (`make clock_report`, `scripts/check_clock.py`) |
-| Routing | no overflow, no violations | global route: 0 overflow, 714,660 um of wire; detailed route: 21,011 violations after its first pass (99 min, 8 threads), stopped in its second | production run, 5323fc4 and daf7605 |
-| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (988 to 989 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the netlist written from the global-route database (detailed routing and fill do not change the netlist); not run on a final netlist | global route of e01e871 |
-| Control outputs after reset | none unknown | `make four-state` passes on the same netlist (ready, valid and last outputs low in reset and known after it) | global route of e01e871 |
+| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | met at SS, TT and FF in `func` and `shift` (sign-off `slack` setup items pass; worst +18.7 ps at SS in `func`, +172.9 ps at TT, +248.5 ps at FF; TNS 0) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -9.2 ps at SS (11 of 33,080 endpoints), -5.2 ps at TT (6) and FF (42), in both modes (fail) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Slew and load | Liberty and SDC limits, 200 ps | 13 pins over 200 ps at SS (worst 235.4 ps), 1 at TT and FF (fail) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | 190 of 16,025 clock pins over 60 ps at TT (worst 79.8 ps); port skew 91.4 ps (SS), 78.3 ps (TT), 72.0 ps (FF) (fail) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 368 to 538 ps at SS (pass); flop spread 170 ps at SS (fail); SRAM pins -108 to -78 ps (SS), -82 to -52 (TT), -68 to -38 (FF) of the flops' mean (pass); local skew -71.5 ps setup at SS, +59.3 ps hold at FF (fail); `ring_clk` passes all | `make check-clock` on the final layout with sign-off's extraction, 912d3f8 |
+| Routing | no overflow, no violations | global route: 0 overflow, 767,689 um; detailed route: 19,422 router violations after its first pass (bounded; 55 min on 14 threads); sign-off `routing`: 0 opens, 1,842 shorts, 12,007 markers in 34 rule items (5,712 of them M2 end-of-line keep-out) (fail) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| DRC and LVS | none | DRC on 135 of 675 windows: 254 markers in 17 rules (V4 spacing 68, M4 bends 52, M4 spacing 96), 104,902 more in 18 rules that stock blocks also break, not judged (fail); LVS: 1,260 shorts (fail) | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (988 to 989 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the final netlist | routed layout of 912d3f8 |
+| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | routed layout of 912d3f8 |
 | Step period, full size | at most 256 cycles | 250 cycles (`FIGURE step_cycles 250`) | bench `+test=workload`, 56e5cd5 |
-| Testbench | every run passes | 16 of 16 items pass under `signoff --only bench` | CI run of 30b046b (RTL of 5323fc4) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% of 30 and 90% of 20 in control logic (26 and 18) | CI run of 30b046b |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI now runs `coverage` | CI run of 30b046b |
-| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one | `crossings` 6 of 6, `structure` 7 of 7, `equiv` 6 of 6, `rtl`, `gatesim` 24 of 24 (12 runs on each netlist), `grid` 7 of 7, `placement` and `macros` pass on the global-route database | whole sign-off run on the global-route database of e01e871 (`runs/signoff_first.rst`) |
-| Port budgets | gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | in the SDCs; `signoff --early` passes `sdc`, `constrained` and `exceptions` in both modes | CI run of 30b046b |
-| SLVT share | at most 35% of cells | 0.9% after global-route repair (flow count); `make check-layout` not run, since it reads the final database | global route of e01e871 |
-| Utilization at floorplan | 52% | 52.00%, die 249.912 x 262.710 um | production run, `scripts/check_floorplan.py`, 5323fc4 |
-| Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 shapes, 29.9 um above the die center (placed database) | production run, `scripts/check_floorplan.py`, 5323fc4 |
-| Size | about 52,000 instances planned (ceiling 104,000) | 65,501 cells at synthesis (`signoff size` passes: 65,493), 84,186 standard cells after global-route repair without taps and fillers | global route of e01e871 |
-| Static IR drop | 3% at 1.25x power-virus power | 0.80% (VDD) and 1.09% (VSS) at 1.25x on the placed database of 56e5cd5 (`make ir`); not measured on the final layout | `runs/project_checks.rst` |
-| Power-virus power | (input to IR) | 40.2 mW at SS after placement, without a clock tree | virus power map, 56e5cd5 (`runs/power_map_place.rst`) |
-| Keep-out where the tile runs hottest | confirmed by the power map | not confirmed: densest cells 54 um lower in the same channel | virus power map, open in `signoff/pending` |
-| Sign-off | SIGNOFF PASS | not reached; the whole run on the global-route database is in `runs/signoff_first.rst` | open |
+| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | `mutants` passes; 4 survivors in all and 2 in control logic are listed in `runs/routed_first.rst`, without better tests yet | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Coverage | 90% of lines and branches | `coverage` passes (99.5% of lines, 99.1% of branches); CI runs it | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `crossings`, `structure`, `equiv`, `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass on the extracted layout | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| SLVT share | at most 35% of cells | 0.8% (691 of 85,824 logic cells) | `make check-layout`, routed layout of 912d3f8 |
+| Utilization | 52% at floorplan | 52.00% at floorplan; final: cells 36.52% of the core less the macros, cells and macros 58.72% of the core | `make check-layout`, routed layout of 912d3f8 |
+| Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 supply shapes, 0 pins; 4 M4/M5 shapes of one signal net reach 0.02 um into its corner (fail) | `make check-layout`, routed layout of 912d3f8 |
+| Size | about 52,000 instances planned (ceiling 104,000) | 65,501 cells at synthesis (`size` passes), 85,824 standard cells after global-route repair without taps and fillers | routed layout of 912d3f8 |
+| Power-virus power | (input to IR) | 75.51 mW at SS on the virus run (sign-off `power`, passes); 46.25 mW in `make ir`'s own estimate (60.5% in the SRAMs' Liberty power) | whole sign-off run on the routed layout of 912d3f8 and `make ir` |
+| Static IR drop | 3% at 1.25x power-virus power | sign-off `ir` at virus power, SS (75.51 mW): VDD 2.17%, VSS 2.31% against 2.4% (3% over 1.25), pass. `make ir`: VDD 1.07%, VSS 1.58% at 1.25x, but of 46.25 mW only (placement estimates on the routed database), so it reads lower than sign-off | `make ir` and whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
+| Keep-out where the tile runs hottest | confirmed by the power map | hottest 25 um window of cells directly south of it, 3.8 um from its edge; with the SRAMs, 46 um north (open) | `make ir`, routed layout of 912d3f8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the run itself, since 8 checks that passed still had pending rows (removed since); with those rows gone the misses are `routing`, `lvs`, `drc`, `slack` (hold), `electrical` and `clocks`, all in `signoff/pending` | whole sign-off run on the routed layout of 912d3f8 (`runs/routed_first.rst`) |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -107,9 +108,10 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
-| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing, fill and hand-off views, GDS streamed by KLayout (detailed routing has not yet finished on the tile) |
+| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing (bounded at its first pass, `ROUTE_END_ITER`), fill and hand-off views, GDS streamed by KLayout |
+| `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage (timing repair on the extracted wires and routing of what it changed); the ECO is not yet part of `make signoff` and has not run |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from the sources to GDS (about three hours on 8 to 14 threads, an hour of it detailed routing), then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 
 ## Layout of the repository
