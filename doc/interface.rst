@@ -332,6 +332,12 @@ are served while no step runs, and hold back the next step start for a few
 cycles. The ring writes registers only, and a write to any other address
 gets a bad-address response and changes nothing.
 
+The node raises its request to the core at the third ``ring_clk`` edge after
+the edge that registers the header. While the solver is stopped and the
+coefficient port's buffer is empty, a ring read of a lookup or diode-flag
+entry returns the entry as written by every beat accepted up to the first
+rising edge of ``clk`` after the request rises, and by no later beat.
+
 Address map
 ~~~~~~~~~~~
 
@@ -412,7 +418,11 @@ message after a core reset is message 0, and the first step is step 0.
 
 A ring reset alone clears the ring node, and steps go on. An access that the
 node held is either completed once inside the core or not at all, and gets no
-response.
+response. The core sees the ring reset through a synchronizer of the same
+depth as the request and takes no request while it sees the ring in reset.
+The access is therefore completed when ``ring_rst_n`` is high at the second
+``ring_clk`` edge after the edge that registers its header, and not at all
+when it is low there.
 
 Ring access and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +460,7 @@ Contention
    * - coefficient beat and step read of a bank
      - the step read goes first and the beat waits for a cycle without a read
    * - ring read of a table entry and a beat writing it
-     - the ring read is served while the solver runs no step, in its own cycle; a table entry read in the cycle that a beat writes it returns the new value, and a bank word returns the old value
+     - the ring read is served while the solver runs no step, in its own cycle; a store entry read in the cycle that a beat writes it returns the new value through the bypass, and a lookup, diode-flag, descriptor or operand entry and a bank word return the old value
    * - second ring access while one is held
      - busy response, the first access is not affected
    * - gate sample while one is pending

@@ -791,13 +791,16 @@ module ssn_tile_tb;
     end
   end
 
-  // one beat offered again and again, up to a limit or until told to stop
+  // one beat offered again and again, up to a limit or until told to stop, plus a step after each one taken
   bit repeat_start = 0;
   bit repeat_stop = 0;
   bit repeat_done = 0;
   int repeat_limit = 0;
   int repeat_accepted = 0;
   logic [63:0] repeat_beat = '0;
+  logic [63:0] repeat_step = '0;
+  longint repeat_taken_cycle [$];
+  logic [63:0] repeat_taken_beat [$];
 
   initial begin : repeat_process
     bit taken;
@@ -806,17 +809,24 @@ module ssn_tile_tb;
       repeat_start = 0;
       while (repeat_accepted < repeat_limit && !repeat_stop) begin
         coef_put(repeat_beat, run_generation, taken);
-        if (taken)
+        if (taken) begin
           repeat_accepted++;
+          repeat_taken_cycle.push_back(cycle);
+          repeat_taken_beat.push_back(repeat_beat);
+          repeat_beat = repeat_beat + repeat_step;
+        end
       end
       repeat_done = 1;
     end
   end
 
-  task automatic repeat_begin(input logic [63:0] beat, input int limit);
+  task automatic repeat_begin(input logic [63:0] beat, input int limit, input logic [63:0] step = '0);
     repeat_beat = beat;
+    repeat_step = step;
     repeat_limit = limit;
     repeat_accepted = 0;
+    repeat_taken_cycle.delete();
+    repeat_taken_beat.delete();
     repeat_stop = 0;
     repeat_done = 0;
     repeat_start = 1;
@@ -1150,6 +1160,48 @@ module ssn_tile_tb;
     note($sformatf("%0d table entries read back", count));
   endtask
 
+  // low words, where the residuals show, of the rows that the last group of step 0 wrote to store 1
+  logic [31:0] last_row_word [0:7];
+
+  task automatic read_last_rows(input bit compare);
+    int last;
+    int lanes;
+    logic [6:0] entry;
+    logic [31:0] data;
+    last = 63;
+    for (int i = 62; i >= 0; i--)
+      if (shadow_descriptor[i][41])
+        last = i;
+    lanes = int'(shadow_descriptor[last][9:7]);
+    if (lanes == 0 || lanes > LANES)
+      lanes = LANES;
+    for (int lane = 0; lane < lanes; lane++) begin
+      entry = shadow_descriptor[last][6:0] + 7'(lane);
+      if (compare) begin
+        ring_expect(16'h0900 + 16'(2 * entry), last_row_word[lane], 32'hffffffff,
+                    $sformatf("entry %0d of step 0 after the core reset, bits 31:0", entry));
+      end else begin
+        ring_read(16'h0900 + 16'(2 * entry), data);
+        last_row_word[lane] = data;
+      end
+    end
+  endtask
+
+  task automatic reset_core_while_stopped();
+    monitor_armed = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    note("core reset asserted with the solver stopped");
+    clear_traffic();
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    while (core_in_reset)
+      @(negedge clk);
+    ring_idle(6);
+    last_progress = cycle;
+    monitor_armed = 1;
+  endtask
+
   // runs
   task automatic test_smoke();
     logic [31:0] data;
@@ -1162,12 +1214,28 @@ module ssn_tile_tb;
     configure();
     if (coef_stalls > 1)
       check_fail($sformatf("coefficient port stalled %0d cycles while the solver was stopped", coef_stalls));
+    gate_hold_step = 1;
     start_traffic();
     enable_solver();
+    wait_results(1);
+    read_last_rows(0);
+    gate_go = 1;
     wait_results(n_steps_run);
     check_counters(0);
     stop_solver();
     ring_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_RESET_SEEN, "STATUS.reset_seen at the end");
+
+    // the reset clears the residuals that the last group kept, so step 0 comes out as before
+    reset_core_while_stopped();
+    load_vectors_only = 1;
+    n_steps_run = 1;
+    configure();
+    check_reset_seen();
+    start_traffic();
+    enable_solver();
+    wait_results(1);
+    read_last_rows(1);
+    stop_solver();
     check_quiet_end();
   endtask
 
@@ -1543,6 +1611,26 @@ module ssn_tile_tb;
       check_fail("ring message after the ring reset for the access it cleared");
   endtask
 
+  // a write of STATUS.reset_seen met by the ring reset, which is done only when ring_rst_n is still high at
+  // the second ring_clk edge after its header is registered
+  task automatic ring_reset_beside_request(input int edges, input bit served);
+    ring_idle(1);
+    #1;
+    ring_send(request_header(1, 4'd0, REG_STATUS), 32'h1 << STATUS_RESET_SEEN);
+    ring_idle(edges);
+    #3.1;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    ring_idle(12);
+    if (ring_receive_queue.size() != 0)
+      check_fail($sformatf("write cut by the ring reset answered with 0x%016h", ring_receive_queue[0]));
+    ring_expect(REG_STATUS, served ? 32'h0 : 32'h1 << STATUS_RESET_SEEN, 32'h1 << STATUS_RESET_SEEN,
+                $sformatf("STATUS.reset_seen after a write met by the ring reset %0d ring edges after its header",
+                          edges - 1));
+  endtask
+
   task automatic test_ring_reset();
     logic [31:0] result_map0;
     power_on_reset();
@@ -1558,6 +1646,8 @@ module ssn_tile_tb;
     wait_results(5);
     ring_reset_with_access(1, REG_RESULT_MAP, result_map0, 32'h0, 3);
     ring_expect(REG_RESULT_MAP, result_map0, 32'hffffffff, "RESULT_MAP0 after a write cut by the ring reset");
+    ring_reset_beside_request(3, 0);
+    ring_reset_beside_request(4, 1);
     wait_results(n_steps_run);
     check_counters(0);
     stop_solver();
@@ -1597,6 +1687,74 @@ module ssn_tile_tb;
       if (repeat_accepted < 500)
         check_fail($sformatf("only %0d beats written to store %0d entry %0d during the reads", repeat_accepted,
                              store, written));
+    end
+  endtask
+
+  // ring read of a lookup or flag entry that a beat writes in every cycle, against the beats taken up to
+  // the first clk edge after the node raises its request
+  task automatic read_beside_stream(input logic [15:0] address, input logic [63:0] beat, input logic [63:0] step,
+                                    input logic [31:0] original, input string what);
+    logic [63:0] message;
+    logic [2:0] status;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint sample_cycle;
+    bit later;
+    repeat_begin(beat, 1 << 30, step);
+    while (repeat_accepted < 4)
+      @(negedge clk);
+    @(negedge ring_clk);
+    #1;
+    ring_send(request_header(0, 4'd0, address), 32'h0);
+    @(negedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    @(posedge clk);
+    #0.1;
+    sample_cycle = cycle;
+    ring_wait_message(what, message);
+    repeat_stop = 1;
+    wait (repeat_done);
+    ring_check_response(message, 0, address, status, data);
+    expected = original;
+    later = 0;
+    foreach (repeat_taken_cycle[i]) begin
+      if (repeat_taken_cycle[i] <= sample_cycle)
+        expected = beat_field(repeat_taken_beat[i], address);
+      else if (repeat_taken_cycle[i] == sample_cycle + 1)
+        later = 1;
+    end
+    if (!later)
+      check_fail($sformatf("%s: no beat taken in the cycle after the sample", what));
+    if (status != RESPONSE_DONE || data !== expected)
+      check_fail($sformatf("%s reads 0x%08h (%s) beside a beat stream, expected 0x%08h", what, data,
+                           status_name(status), expected));
+  endtask
+
+  function automatic logic [31:0] beat_field(input logic [63:0] beat, input logic [15:0] address);
+    if (address[10])
+      return beat[31:0];
+    return {7'h0, beat[24:0]};
+  endfunction
+
+  // the first and last lookup entry of every converter, and the first and last diode flag
+  task automatic check_table_reads_beside_writes();
+    bit taken;
+    int index;
+    logic [63:0] beat;
+    for (int c = 0; c < 8; c++)
+      for (int e = 0; e < 12; e += 11) begin
+        index = 16 * c + e;
+        beat = {4'd4, 1'b0, 3'(c), 12'h0, 4'(e), 15'h0, shadow_lookup[index]};
+        read_beside_stream(16'h0300 + 16'(index), beat ^ 64'h155, 64'h1, {7'h0, shadow_lookup[index]},
+                           $sformatf("lookup entry %0d of converter %0d", e, c));
+        coef_put(beat, run_generation, taken);
+      end
+    for (int f = 0; f < 16; f += 15) begin
+      beat = {4'd7, 8'h0, 4'(f), 6'h0, shadow_flag_settings[f][9:8], 1'b0, shadow_flag_settings[f][6:0],
+              shadow_threshold[f]};
+      read_beside_stream(16'h0400 + 16'(2 * f), beat ^ 64'h2aa, 64'h1, shadow_threshold[f],
+                         $sformatf("flag %0d threshold", f));
+      coef_put(beat, run_generation, taken);
     end
   endtask
 
@@ -1708,6 +1866,7 @@ module ssn_tile_tb;
       note($sformatf("response inserted after %0d passing messages", own));
 
     check_store_reads_beside_writes();
+    check_table_reads_beside_writes();
 
     // accesses while steps run, paced by slow source messages
     src_idle_percent = 97;
