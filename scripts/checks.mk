@@ -8,6 +8,9 @@ IR_OUT ?= $(BUILD)/ir
 # "placement" or "global_routing" estimate them instead
 CLOCK_PARASITICS ?= signoff
 CLOCK_CHECK = $(BUILD)/check-clock
+# power for the IR maps from the sign-off run's extraction at its power corner
+# (SS), or "placement" to estimate the wires
+POWER_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 # the frozen outline and its keep-out (runs/rtl_freeze.rst), for the power map
 DIE_UM ?= 249.912 262.710
 KEEPOUT_UM ?= 112.428,148.770,137.428,173.770
@@ -27,8 +30,9 @@ four-state: $(NETLIST) scripts/four_state.py scripts/scan_shift.py tb/four_state
 # static IR drop at 1.0 and 1.25 times virus power, with its maps
 ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.tcl scripts/ir_map.py
 	mkdir -p $(IR_OUT)
+	test "$(POWER_PARASITICS)" = placement || test -s $(POWER_PARASITICS) || { echo "ir: $(POWER_PARASITICS) not found; run the sign-off first"; exit 1; }
 	$(call logged,$(OPENROAD_PY) flow/bumps.py $(DATABASE) $(IR_OUT),7_1_ir_bumps)
-	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
+	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_PARASITICS=$(POWER_PARASITICS) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
 	$(call logged,IR_DATABASE=$(DATABASE) IR_POWER=$(IR_OUT)/instances.tsv IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/ir_drop.tcl,7_3_ir_drop)
 	$(PYTHON) scripts/power_map.py $(IR_OUT)/instances.tsv $(DIE_UM) $(KEEPOUT_UM) $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt
 	$(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; cat $(IR_OUT)/power_map.rpt $(IR_OUT)/ir.rpt; test $$status -eq 0

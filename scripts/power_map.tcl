@@ -2,7 +2,13 @@ source flow/libraries.tcl
 read_db $::env(POWER_ODB)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics: placement estimate, or the extracted SPEF of the power corner
+if {$::env(POWER_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(POWER_PARASITICS)
+}
 
 # activity of the power-virus run on this netlist
 namespace eval ::so {}
