@@ -9,7 +9,7 @@ mkdir -p "$build"
 kit_cells="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # the sign-off builds the bench with unique X values and split output files, so this build does too
-if ! verilator --binary --timing -Wno-fatal -j 8 --top-module ssn_tile_tb --Mdir "$build/obj" -o ssn_tile_tb \
+if ! verilator --binary --timing -Wno-fatal -j "${BENCH_JOBS:-8}" --top-module ssn_tile_tb --Mdir "$build/obj" -o ssn_tile_tb \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     rtl/*.sv macros/*.v "$kit_cells" tb/ssn_tile_tb.sv > "$build/verilator.log" 2>&1; then
