@@ -12,11 +12,11 @@ PYTHON_EXE ?= python3
 
 export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl flow/padding.tcl
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
 	test -s $@
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/stage_report.tcl flow/padding.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/stage_report.tcl
 	$(call logged,$(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
 	test -s $@
 
@@ -24,7 +24,7 @@ $(BUILD)/reports/clock_%.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl flow/c
 	$(call logged,CORNER=$* DATABASE=$< $(OPENROAD_TCL) scripts/clock_report.tcl,4_3_clock_$*)
 	test -s $@
 
-$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/stage_report.tcl flow/padding.tcl
+$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/stage_report.tcl
 	$(call logged,$(OPENROAD_TCL) flow/global_route.tcl,5_1_grt)
 	test -s $@
 
@@ -42,7 +42,7 @@ $(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 	test -s $@
 
 # timing repair on the extracted routed wires, and routing of what it changed
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl flow/padding.tcl
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl,5_5_eco)
 	test -s $@
 

@@ -5,7 +5,6 @@ read_db $::env(BUILD)/3_place.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-source flow/padding.tcl
 set reports $::env(BUILD)/reports
 set block [ord::get_db_block]
 

@@ -5,7 +5,6 @@ read_db $::env(BUILD)/4_1_tree.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-source flow/padding.tcl
 source flow/stage_report.tcl
 
 # port budgets against the built tree

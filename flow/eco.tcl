@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-source flow/padding.tcl
 source flow/stage_report.tcl
 set build $::env(BUILD)
 set reports $build/reports

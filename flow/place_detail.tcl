@@ -3,7 +3,6 @@ read_db $::env(BUILD)/3_place_chains.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-source flow/padding.tcl
 
 # port buffers and electrical repair before legalization
 estimate_parasitics -placement

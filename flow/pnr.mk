@@ -74,7 +74,7 @@ $(BUILD)/3_place_chains.odb: $(BUILD)/3_place_global.odb flow/scan_stitch.py
 	$(call logged,$(OPENROAD_PY) flow/scan_stitch.py $< $@,3_5_scan_stitch)
 	test -s $@
 
-$(BUILD)/3_place.odb: $(BUILD)/3_place_chains.odb $(FLOW_SDC_FILES) flow/libraries.tcl flow/place_detail.tcl flow/padding.tcl
+$(BUILD)/3_place.odb: $(BUILD)/3_place_chains.odb $(FLOW_SDC_FILES) flow/libraries.tcl flow/place_detail.tcl
 	$(call logged,$(OPENROAD_TCL) flow/place_detail.tcl,3_6_place_detail)
 	test -s $@
 
