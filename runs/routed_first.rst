@@ -268,7 +268,9 @@ Sign-off's ``power`` gives 75.51 mW on the power-virus run at SS, and its
 for the same workload, from placement estimates of the wires on the routed
 database, so its 1.25 times level (57.8 mW) lies below sign-off's power at
 1.0 times and its drops (1.07% and 1.58%) read low. That is a weakness of
-the project's IR script, listed here; sign-off's own ``ir`` passes.
+the project's IR script, listed here; sign-off's own ``ir`` passes. (The
+diagnosis was wrong: sign-off adds the specification's SRAM power on top of
+their Liberty power, see ``runs/signoff_clean.rst``, "Power and IR drop".)
 
 ``corners``, ``parasitics``, ``power``, ``ir``, ``sdc``, ``constrained`` and
 ``exceptions`` pass; their pending rows, and the one for ``record``, which
