@@ -121,8 +121,9 @@ First review
      - instance power maps of the placed and the routed power-virus runs
        in ``runs/`` (the routed one puts the hottest 25 um window of cells
        directly south of the keep-out in the same channel, 3.8 um from its
-       edge, and the hottest window with the SRAMs 46 um north of it; the
-       place is still open)
+       edge, and the hottest window with the SRAMs 46 um north of it, again
+       in the clean sign-off run ``runs/signoff_clean.rst``; the place is
+       still open)
    * - 12
      - About 290 short paths into the stores need 58 ps of hold at FF,
        which can take about 1,500 hold buffers.
@@ -133,7 +134,9 @@ First review
        9,173 after global route with SRAM trunks and chains in clock order
        (``runs/clock_tree_2.rst``, ``runs/signoff_first.rst``), 10,225
        after global route at placement density 0.48
-       (``runs/routed_first.rst``); before
+       (``runs/routed_first.rst``), 10,221 in the clean sign-off run
+       (``runs/signoff_clean.rst``) and 7,040 with SDFHx2 scan flops
+       (``runs/routing_attempts.rst``); before
        repair 271 of 1,903 hold endpoints at FF were the stores' and banks'
        inputs, the rest scan and register inputs (run d of
        ``runs/clock_tree_2.rst``)
@@ -157,9 +160,11 @@ First review
        it by case analysis.
      - sign-off ``shift`` hold at FF on the first routed layout
        (``runs/routed_first.rst``): 42 endpoints miss by up to 5.2 ps, the
-       same as in ``func``; the worst is a functional path, but a scan path
-       (``descriptor_table[755]`` to ``[250]`` at SI, -4.5 ps) is among
-       them, so the check is not yet passed
+       same as in ``func``, a scan path (``descriptor_table[755]`` to
+       ``[250]`` at SI, -4.5 ps) among them; in the clean sign-off run
+       (``runs/signoff_clean.rst``) 46 miss by up to 6.3 ps and the worst is
+       a scan path (``u_coef_load.beat_data[56]`` to a lookup entry's SI),
+       so the check is not yet passed
    * - 16
      - A core reset during a step leaves a store half new, and step 0 would
        read it.

@@ -33,6 +33,11 @@ grt at 0.48        e01e871  global route        -9.8 ps     -402.8 ps   -3.8 ps 
 route at 0.48      4cc501b  detailed route (f)                                              19,422 (e)                routed_first.rst
 bounded route      912d3f8  detailed route (i)                                              19,422 (e)                routed_first.rst
 sign-off, routed   912d3f8  final layout (j)    +18.7 ps    0           -9.2 ps             254 (k)      14,177 (c)   routed_first.rst
+clean grt          c8da7ee  global route        -22.3 ps    -1,230 ps   -5.8 ps   0                      14,175 (c)   signoff_clean.rst
+clean route        c8da7ee  detailed route (i)                                              19,606 (e)                signoff_clean.rst
+clean sign-off     c8da7ee  final layout (j)    +15.2 ps    0           -7.4 ps             281 (k)      14,175 (c)   signoff_clean.rst
+SDFHx2 grt         5b8a354  global route (l)    -22.7 ps    -1,412 ps   -7.7 ps   0                      14,172 (c)   routing_attempts.rst
+SDFHx2, layers     5b8a354  global route (m)    -22.9 ps    -810 ps     -12.2 ps  0                      14,172 (c)   routing_attempts.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -46,4 +51,6 @@ those that need routing failed or stayed open. (h) Before repair; stopped
 during repair. (i) Bounded at the first pass; fill, final database and GDS
 followed. (j) Sign-off's own figures, worst of both modes and three corners;
 (k) Sign-off's judged DRC markers on 135 of 675 windows of the GDS; the
-routing check counts 12,007 router-rule markers and 1,842 shorts.
+routing check counts 12,007 router-rule markers and 1,842 shorts (12,127
+and 1,850 in the clean run). (l) ``SCAN_MIN_DRIVE = 2``. (m) As (l), with
+``LAYER_ADJUSTMENTS = M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2``.

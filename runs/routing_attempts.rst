@@ -1,0 +1,75 @@
+Detailed routing: padding, the scan flop's pins and layer adjustments
+====================================================================
+
+The router's first pass leaves about 19,500 violations and costs 12 CPU
+hours, and each later pass touches nearly every tile again, so no converging
+route fits a working session (``runs/routed_first.rst``). Global routing
+shows no shortage: after repair M2 and M3 are at 35% of their capacity, M4
+at 16%, M5 at 10% and M6 and M7 below 6%. The trouble is local, on M2 and
+M3 next to the cells' pins. This record keeps three attempts at it, each
+judged by its first pass.
+
+Padding the marker-dense gates
+------------------------------
+
+Commit c8da7ee kept AO221x1, AO222x2, AO32x1, OA211x2, OA22x2, OA222x2
+and OA33x2 one site from their neighbours. The whole run from a clean
+checkout used it (``runs/signoff_clean.rst``): 19,606 violations against
+19,422, M2 end-of-line keep-out 5,709 against 5,793, and 13 ps less setup
+slack at global route. It did not help, and is taken out.
+
+The scan flop's M2 pins
+-----------------------
+
+Every flop is a scan flop, and the scan swap takes the twin of the
+synthesized drive, SDFHx1. Its LEF has D and SI as short M2 pins on one
+track, SE on M2 along almost the whole cell, and four M2 obstructions, so
+five of the six M2 tracks over a flop are taken and D and SI can be reached
+only from M3::
+
+    SDFHx1_ASAP7_75t_L 1.35 um   M2: D, SE, SI, 4 obstructions
+    SDFHx2_ASAP7_75t_L 1.404 um  M2: SE, 4 obstructions (D and SI on M1)
+
+With 16,013 flops making 41% of the cell area, that is a large share of the
+M2 layer. ``SCAN_MIN_DRIVE = 2`` (commit 5b8a354) swaps every flop to
+SDFHx2 instead, 4% wider. The stages up to global route, from the sources,
+in ``build/sdfh2`` (4 threads)::
+
+    13:00 cts: ss WNS 0.6 TNS 0.0 hold 5.6; ff WNS 210.9 TNS 0.0 hold -3.9; cells 81316,
+          area 14106.7 um2, SLVT 0.5%, hold buffers 6310, 479 s
+    13:53 grt: ss WNS -22.7 TNS -1412.2 hold -3.2; ff WNS 192.8 TNS 0.0 hold -7.7; cells 82131,
+          area 14171.6 um2, SLVT 0.6%, hold buffers 7040, 3099 s
+
+The stronger flop's slower clock-to-output mends many shift paths by
+itself: the tree stage added 6,310 hold buffers against 9,245, and global
+route ended with 3,663 fewer cells.
+
+Layer adjustments
+-----------------
+
+With the upper layers nearly empty, global routing was given less of M2
+and M3 (``LAYER_ADJUSTMENTS = M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2``
+against 0.5, 0.4 and 0.2), so that its guides take more wire to M4 and M5
+and leave the lower layers to pin access. The same tree database, in
+``build/sdfh2adj``::
+
+    14:42 grt: ss WNS -22.9 TNS -810.2 hold -2.7; ff WNS 195.8 TNS 0.0 hold -12.2; cells 82126,
+          area 14171.8 um2, SLVT 0.6%, hold buffers 7037, 2483 s
+
+=====  =============  =============
+Layer  Demand before  Demand after
+=====  =============  =============
+M2     279,191        178,862
+M3     408,362        323,977
+M4     181,314        248,976
+M5     133,138        210,633
+M6     69,518         102,207
+M7     9,061          20,429
+=====  =============  =============
+
+Wire length grew from 768,682 to 774,733 um, with no overflow.
+
+First pass of both changes
+--------------------------
+
+The first routing pass of both changes together has not finished yet.
