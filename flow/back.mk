@@ -4,7 +4,8 @@ SETUP_MARGIN ?= 0
 ROUTE_THREADS ?= 14
 ROUTE_END_ITER ?= 0
 MIN_CLOCK_LAYER ?= M4
-LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
+LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
 SCAN_BAND ?= 10
 MACRO_CLOCK_LEAD ?= 40

@@ -67,9 +67,9 @@ for inst in list(block.getInsts()):
         continue
     drive, flavor = match.groups()
     # SDFHx1 has D and SI on M2 among four M2 obstructions, so the router can
-    # reach them only from M3. SCAN_MIN_DRIVE = 2 takes SDFHx2, which has them
-    # on M1, for 4% more flop width.
-    drive = max(int(drive), int(os.environ.get("SCAN_MIN_DRIVE", "1")))
+    # reach them only from M3. SDFHx2 (SCAN_MIN_DRIVE = 2) has them on M1, for
+    # 4% more flop width.
+    drive = max(int(drive), int(os.environ.get("SCAN_MIN_DRIVE", "2")))
     scan_master = db.findMaster(f"SDFHx{drive}_ASAP7_75t_{flavor}")
     if scan_master is None:
         sys.exit(f"scan: no scan twin for {master.getName()}")
