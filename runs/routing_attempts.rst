@@ -72,4 +72,54 @@ Wire length grew from 768,682 to 774,733 um, with no overflow.
 First pass of both changes
 --------------------------
 
-The first routing pass of both changes together has not finished yet.
+``make BUILD=build/sdfh2adj SCAN_MIN_DRIVE=2 ROUTE_THREADS=10
+LAYER_ADJUSTMENTS=... route`` on that global route, with the bound at the
+first pass::
+
+    [INFO DRT-0199]   Number of violations = 16642.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    286      0    303      0      7      0     21      0
+    EOL                  0      0    482      0     75      0     62      0      8      0      1      0      2
+    Metal Spacing       88      0    303      0    844      0    384      0    280      0     19      0     34
+    Recheck             14      0   2994      0   2026      0    792      0    176      0      3      0      0
+    Short                0      1   1228     14    216     11    233     69    198      0     14      0     11
+    eolKeepOut           0      0   4767      0    268      0    360      0     33      0      9      0      6
+    [INFO DRT-0267] cpu time = 10:52:17, elapsed time = 01:08:46, memory = 33545.94 (MB), peak = 35515.05 (MB)
+
+===============================  ==============  ===================
+Figure                           c8da7ee         SDFHx2 and layers
+===============================  ==============  ===================
+cells after global route         85,794          82,126
+hold buffers after global route  10,221          7,037
+violations after the first pass  19,606          16,642
+M2 end-of-line keep-out          5,709           4,767
+M2 shorts                        1,386           1,228
+M3 spacing                       1,271           844
+first pass, CPU time             12.1 h          10.9 h
+peak memory                      35.9 GB         35.5 GB
+wire on M2, M3                   146,664 um,     102,533 um,
+                                 244,001 um      192,949 um
+wire on M4, M5                   117,052 um,     145,250 um,
+                                 67,144 um       110,393 um
+===============================  ==============  ===================
+
+Both changes help, by 15% in violations and 10% in CPU time, and neither
+comes near a converging route: the markers still spread over nearly every
+tile, so a second pass would again rip up and reroute most of the die.
+This was the third well-founded attempt (lower density, padding, the scan
+flop and the layers), and routing stays open with this pass as its best
+figure. ``SCAN_MIN_DRIVE = 2`` and the new adjustments are the flow's
+defaults from commit e3a8ea0, since they give fewer cells,
+fewer hold buffers and fewer violations at equal setup slack. No sign-off
+has run on a layout built with them yet.
+
+What was not tried, and why
+---------------------------
+
+- A second pass was not let run on any of these layouts: at 10 to 12 CPU
+  hours a pass, a converging route does not fit one working session.
+- A lower placement density after the stores' north strip filled, a
+  soft blockage there, and dont-use of the complex gates would each change
+  the placement; the first two do not address the scan flops' M2 pins,
+  which sit all over the die, and the padding run showed that the gates'
+  neighbourhood rather than their abutment carries the markers.

@@ -38,6 +38,7 @@ clean route        c8da7ee  detailed route (i)                                  
 clean sign-off     c8da7ee  final layout (j)    +15.2 ps    0           -7.4 ps             281 (k)      14,175 (c)   signoff_clean.rst
 SDFHx2 grt         5b8a354  global route (l)    -22.7 ps    -1,412 ps   -7.7 ps   0                      14,172 (c)   routing_attempts.rst
 SDFHx2, layers     5b8a354  global route (m)    -22.9 ps    -810 ps     -12.2 ps  0                      14,172 (c)   routing_attempts.rst
+SDFHx2, layers     5b8a354  detailed route (i)                                              16,642 (e)                routing_attempts.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours

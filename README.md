@@ -42,7 +42,10 @@ The design is **not signed off**. What stands:
   scan flop SDFHx1 has D and SI as M2 pins among M2 obstructions over 41%
   of the cell area; SDFHx2 has them on M1 and also needs 2,935 fewer hold
   buffers. That and moving wire from M2 and M3 to M4 and M5 are the attempt
-  in `runs/routing_attempts.rst`, judged at global route so far.
+  in `runs/routing_attempts.rst`: 16,642 violations after the first pass
+  and 10.9 CPU hours, 15% and 10% fewer, with 3,668 fewer cells. They are
+  the flow's defaults from commit e3a8ea0 on, with no sign-off run on them
+  yet. Routing stays open after three attempts.
 - **Timing on the extracted layout**: setup is met in both modes at every
   corner (+15.2 ps at SS); hold misses by 7.4 ps at SS (11 endpoints), 4.7
   ps at TT (5) and 6.3 ps at FF (46); 9 pins are over the 200 ps slew limit
