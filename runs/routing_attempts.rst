@@ -113,6 +113,29 @@ defaults from commit e3a8ea0, since they give fewer cells,
 fewer hold buffers and fewer violations at equal setup slack. No sign-off
 has run on a layout built with them yet.
 
+The ECO stage, first try
+------------------------
+
+``make BUILD=build/sdfh2adj ROUTE_THREADS=8 eco`` then ran ``flow/eco.tcl``
+for the first time, on this routed database and its extraction
+(``flow/extract.tcl``). On the extracted wires, with the flow SDC at SS and
+FF together::
+
+    eco_pre_repair: ss WNS 18.9 ps, TNS 0.0 ps; hold worst -9.1 ps, TNS -156.5 ps
+                    ff WNS 224.7 ps, TNS 0.0 ps; hold worst -12.1 ps, TNS -215.5 ps
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+    [INFO RSZ-0046] Found 642 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 608 hold buffers.
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 615 cells added, 0 resized, 1223 nets to route
+
+Repair itself is quick and complete. Its detailed route, though, read
+guides for every net (938,660), assigned tracks to every wire again and
+started a whole first pass, so an ECO on this layout costs as much as the
+route. That pass had not finished when this record was written, and no
+figure of it is given here.
+
 What was not tried, and why
 ---------------------------
 

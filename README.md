@@ -49,8 +49,10 @@ The design is **not signed off**. What stands:
 - **Timing on the extracted layout**: setup is met in both modes at every
   corner (+15.2 ps at SS); hold misses by 7.4 ps at SS (11 endpoints), 4.7
   ps at TT (5) and 6.3 ps at FF (46); 9 pins are over the 200 ps slew limit
-  at SS. The ECO stage (`flow/eco.tcl`) that would mend them has not run,
-  since it would route again a layout that the router cannot clean.
+  at SS. The ECO stage (`flow/eco.tcl`) mends them in repair (608 hold
+  buffers and 7 slew buffers on the layout of `runs/routing_attempts.rst`),
+  but its detailed route runs a whole first pass again; it is not yet part
+  of `make signoff`.
 - **Mutants**: better tests catch three of the last run's six survivors;
   two more were proved to change no port and one was argued so
   (`runs/mutant_survivors.rst`).
