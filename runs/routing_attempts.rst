@@ -133,8 +133,10 @@ FF together::
 Repair itself is quick and complete. Its detailed route, though, read
 guides for every net (938,660), assigned tracks to every wire again and
 started a whole first pass, so an ECO on this layout costs as much as the
-route. That pass had not finished when this record was written, and no
-figure of it is given here.
+route. Its pass went worse than the route's own: at 30% it had 7,154
+violations against 3,400 at the same point of the route, after 29 minutes on
+8 threads and with 37 GB in use, so it was stopped there, and no ECO
+database was written.
 
 What was not tried, and why
 ---------------------------

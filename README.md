@@ -124,7 +124,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
 | `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing (bounded at its first pass, `ROUTE_END_ITER`), fill and hand-off views, GDS streamed by KLayout |
-| `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage (timing repair on the extracted wires and routing of what it changed); the ECO is not yet part of `make signoff`, and its one run so far was not let finish its detailed route |
+| `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage (timing repair on the extracted wires and routing of what it changed); the ECO is not yet part of `make signoff`, and its one run so far was stopped in its detailed route, which started a whole first pass again |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
 | `make signoff` | every stage from the sources to GDS (about two hours on 8 to 14 threads, an hour of it detailed routing), then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
