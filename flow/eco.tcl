@@ -1,4 +1,4 @@
-# Not yet run, and not yet a stage of make signoff: its detailed_route would have to clean the violations that the bounded route leaves (runs/routed_first.rst).
+# Not yet a stage of make signoff (runs/routing_attempts.rst).
 # ECO on the routed database: timing repair at SS and FF on parasitics
 # extracted from the routed wires (flow/extract.tcl, in a session of its own,
 # since extraction drops the router's patch wires from the database), then new
@@ -102,6 +102,23 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $new_cells cells added, $resized resized, $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The router routes every net that has guides, and the global route's guides
+# stay in the database for every net: the first try rerouted all 82,000 nets
+# (runs/routing_attempts.rst). Nets that kept their wires lose their guides,
+# so that only the nets without wires are routed.
+set guided 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "ECO: $kept nets keep their wires, $guided nets with guides to route"
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
 set violations 0
