@@ -25,6 +25,31 @@ model-test:
 bench:
 	bash tb/run.sh
 
+.PHONY: formal-mutants
+
+# mutants 22 and 103 against the RTL, each proof beside a wrong variant that must fail
+formal-mutants:
+	mkdir -p build/formal
+	status=0; \
+	for mutant in 22 103; do \
+	  for variant in proof wrong; do \
+	    folder=build/formal/mutant$$mutant; \
+	    $(PYTHON) tests/formal/generate.py $$mutant $$variant $$folder/source/$$variant || exit 1; \
+	    sby -f -d $$folder/$$variant tests/formal/mutant$$mutant/mutant$$mutant.sby $$variant > $$folder/$$variant.log 2>&1; \
+	    result=$$?; \
+	    grep -E 'failed assertion|summary: successful|DONE' $$folder/$$variant.log; \
+	    if [ $$variant = proof ]; then expected=0; else expected=2; fi; \
+	    if [ $$result -ne $$expected ]; then \
+	      echo "formal-mutants: mutant $$mutant, $$variant: sby returned $$result, expected $$expected (log in $$folder/$$variant.log)"; \
+	      status=1; \
+	    elif [ $$variant = wrong ] && ! grep -q 'failed assertion top\.same_' $$folder/$$variant.log; then \
+	      echo "formal-mutants: mutant $$mutant, wrong: failed on a helper, not on the mutant's own assertion"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # cell counts at 5, 6 and 7 lanes
 trial:
 	for lanes in 5 6 7; do $(MAKE) --no-print-directory synth LANES=$$lanes BUILD=build/trial$$lanes || exit 1; done
@@ -39,6 +64,7 @@ check-floorplan: $(BUILD)/3_place.odb
 # landing checks
 ci: model-test
 	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) --no-print-directory formal-mutants
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early

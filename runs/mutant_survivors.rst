@@ -19,8 +19,8 @@ Mutant    Change                                       Outcome
 15        ring reset synchronizer, second stage        caught by ``ring_reset``
           stuck at 1
 22        ``lookup_ready`` stuck at 1 in ``issue``     no port changes; k-induction proof
-103       ``ring_read_request`` inverted for           no port changes; k-induction proof
-          ``ring_is_bank`` and ``ring_lane``
+103       ``ring_read_request`` inverted as the        no port changes; k-induction proof
+          load condition of ``ring_lane``
 104       ``collision[0]`` stuck at 0 in ``read_pin``  no port changes; argued from the RTL, not proved
 ========  ===========================================  ===========================================================
 
@@ -61,22 +61,126 @@ The three that change nothing
 Mutant 22: whenever ``operand_ready`` is 1, ``lookup_ready ||
 lookup_done`` is already 1, because the advance that sets ``operand_ready``
 three cycles after a start falls in the cycle of ``lookup_done``, and
-``lookup_ready`` holds from then on. Mutant 103: ``ring_is_bank`` and
-``ring_lane`` are used only four cycles after the one-cycle request, and
-their source changes only in the configuration's idle state, so loading
-them in other cycles gives the same values. Both were proved with SBY
-k-induction (Yices) on the sequencer and configuration units with their
-neighbours' start-to-done flops and free inputs, clock gates taken as
-ungated, each seen to fail on a deliberately wrong variant. The harnesses
-lived in a working folder and are not committed, so the proofs cannot be
-repeated from this repository.
+``lookup_ready`` holds from then on. Mutant 103: ``ring_lane`` is used
+only four cycles after the one-cycle request, and its source
+(``ring_read_lane``) changes only in the configuration's idle state, so
+loading it in other cycles gives the same value. The mutant leaves
+``ring_is_bank`` alone, although both registers load under the same
+``if``. Both mutants are proved, as described below.
 
 Mutant 104 lets store 0 be read in the cycle it is written. Only
 ``store_data[0]`` differs, and neither consumer takes it in the next cycle
 (``operand_pending`` needs no ring read, ``ring_pending`` excludes
 collisions); any later use follows a fresh read. This was argued from the
 RTL and not proved. The RTL's own assertion in ``ssn_store_ram`` flags the
-collision, but sign-off builds mutants without assertions.
+collision, but sign-off builds mutants without assertions. The proof
+method below was not tried on it. Its change reaches the read register of
+the store macro, so a check beside the original would need the macro
+contents of both designs, which that method does not provide.
+
+Proofs of mutants 22 and 103
+----------------------------
+
+``make formal-mutants`` repeats both proofs from the repository root.
+``tests/formal/generate.py`` reads ``rtl/ssn_sequencer.sv`` and writes a
+copy under ``build/formal/`` in which the mutated logic sits beside the
+original one, as ``issue_mutant`` for mutant 22 and ``ring_lane_mutant``
+for mutant 103. The generator stops with an error when
+line 267 or 542 no longer reads as expected, so a change of the RTL cannot
+leave the proof checking something else. The harnesses in
+``tests/formal/mutant22/`` and ``tests/formal/mutant103/`` join the
+generated sequencer with one neighbour taken unchanged from ``rtl/`` and
+assert that the mutated signal equals the original wherever the unit reads
+it. The mutated signal is the only difference between the mutant and the
+RTL, so equality at every read in every reachable state means that the
+mutant's other registers and its outputs follow the RTL's cycle for cycle.
+SBY runs k-induction with Yices.
+
+======  =========================  ======================================  ==============================================
+Mutant  Units                      Assertion                               Helper invariants
+======  =========================  ======================================  ==============================================
+22      ``ssn_sequencer``,         ``issue_mutant == issue`` in every      ``operand_ready``, ``next_valid`` and
+        ``ssn_lookup``             cycle                                   ``running`` each imply ``lookup_ready`` or a
+                                                                           lookup in flight
+103     ``ssn_sequencer``,         ``ring_lane_mutant == ring_lane``       a ring stage, request or done implies the
+        ``ssn_config``             whenever ``ring_stage[3]`` is set       configuration's ``TABLE`` state with
+                                                                           ``read_issued``, and ``ring_lane`` equals
+                                                                           ``ring_read_lane`` during the stages
+======  =========================  ======================================  ==============================================
+
+Each proof has a wrong variant, which the generator writes at the same
+place and which does change the unit. For mutant 22 it is ``lookup_done``
+stuck at 0 in the same term, which delays the first issue of a step by a
+cycle. For mutant 103 it is the load condition stuck at 0, so
+``ring_lane_mutant`` never loads. The target passes only when both proofs
+pass and both wrong variants fail on their own assertion (``same_issue``,
+``same_lane``). An sby error, a time-out (300 s for each run), an
+undecided induction or a missing tool fails the target. On a copy of the
+repository the target failed as it should with line 267 rewritten (the
+generator stops), with ``lookup_ready`` never set (the induction fails,
+UNKNOWN), with a time-out of 1 s (TIMEOUT) and without sby on the path.
+
+The harnesses rest on these assumptions:
+
+- Every other input of the two units is free in every cycle. This covers
+  the rest of the tile and any timing of the ring-domain request.
+- The core reset is asserted in the first cycle and is free afterwards.
+  The assertions hold from the end of the first cycle on.
+- ``scan_en`` is tied to 0, so scan shift is not covered.
+- Clock gates are taken as ungated. ``tests/formal/icg.sv`` makes the ICG
+  cell a wire, and the solver steps every flop in every cycle. For these
+  assertions that only adds behaviour, because every gated flop in the
+  sequencer and the lookup either holds a table entry (descriptor, operand, lookup and
+  diode-flag entries), whose single read port then returns a free value
+  each cycle, or drives data that the checked logic never reads
+  (``bank_address``, ``bank_write_data``, ``ring_read_data``, the pending
+  sample and the match flags). This is argued from the RTL and not checked
+  by the tool.
+
+The mutants were compared with the mutated netlist of the sign-off draw
+(``build/signoff/mutants/mutated.v``), where ``_07986_`` selects the mutant.
+``_06150_`` is the ``lookup_ready`` flop and ``_05684_`` is
+``lookup_done``. ``_05519_`` is ``ring_read_request`` and ``_05500_`` is the
+configuration's ``access_address``, whose bits 13 to 11 are
+``ring_read_lane`` and bit 14 is ``ring_read_bank``::
+
+    assign _07843_ = _06150_ | _07986_[22];
+    assign _02016_ = _07843_ || _05684_;
+    assign _07934_ = _05519_ ^ _07986_[103];
+    assign _07149_ = _07934_ ? _05500_[13:11] : _06166_;
+    assign _07150_ = _05519_ ? _05500_[14] : _06165_;
+
+The generator's lines match them::
+
+    mutant 22 (proof): rtl/ssn_sequencer.sv:267 -> build/formal/mutant22/source/proof/ssn_sequencer.sv
+      + assign issue_mutant = operand_ready && (1'b1 || lookup_done) && idle_count == 3'd0 && !waiting;
+    mutant 103 (proof): rtl/ssn_sequencer.sv:542 -> build/formal/mutant103/source/proof/ssn_sequencer.sv
+      + if (!ring_read_request) begin
+      + ring_lane_mutant <= ring_read_lane;
+
+``make formal-mutants`` on the RTL of the freeze (unchanged at c55fd50)
+took 22 s on a machine loaded by other jobs (load average 14 on 15 cores). Each sby run uses two
+processes, one for the base case and one for the induction::
+
+    SBY 18:53:56 [build/formal/mutant22/proof] summary: successful proof by k-induction.
+    SBY 18:53:56 [build/formal/mutant22/proof] DONE (PASS, rc=0)
+    SBY 18:54:02 [build/formal/mutant22/wrong] summary:   failed assertion top.same_issue at top.sv:116.7-116.74 step 6
+    SBY 18:54:02 [build/formal/mutant22/wrong] DONE (FAIL, rc=2)
+    SBY 18:54:06 [build/formal/mutant103/proof] summary: successful proof by k-induction.
+    SBY 18:54:06 [build/formal/mutant103/proof] DONE (PASS, rc=0)
+    SBY 18:54:14 [build/formal/mutant103/wrong] summary:   failed assertion top.same_lane at top.sv:121.7-121.81 step 11
+    SBY 18:54:14 [build/formal/mutant103/wrong] DONE (FAIL, rc=2)
+
+===============  =====  ======================  ======
+Run              Depth  Result                  Time
+===============  =====  ======================  ======
+22, proof        1      PASS                    2 s
+22, wrong        10     FAIL at step 6          6 s
+103, proof       6      PASS                    3 s
+103, wrong       16     FAIL at step 11         7 s
+===============  =====  ======================  ======
+
+``make ci`` runs the target, so every landing repeats the proofs.
 
 Run
 ---
@@ -121,3 +225,18 @@ Weaknesses found on the way
   which would have flagged mutant 104.
 - A ring read and an issue are kept apart only because ring reads wait for
   ``!running && !step_start`` while a pending table read blocks the start.
+- The proofs cover two units cut out of the tile, not the tile. Free
+  inputs only add behaviour, so they hold in the tile, but the step from
+  "the mutated signal equals the original where it is read" to "no port
+  changes" is argued, as is the treatment of the clock gates.
+- The mutations are rewritten in RTL by the generator from sign-off's
+  description and checked against its netlist by hand. Sign-off's own
+  mutated netlist is not what the solver reads.
+- The configuration's ``TABLE`` state appears in the harness as the value
+  3, because its enum cannot be reached through a hierarchical reference.
+  A wrong value makes the proof fail, and cannot make it pass.
+- The earlier harnesses, kept in a working folder, modelled the
+  sequencer's ring stages by hand and inverted the load of both
+  ``ring_is_bank`` and ``ring_lane`` for mutant 103. For mutant 22 they
+  proved only the invariant on ``operand_ready``, and the step to
+  ``issue`` was argued. The committed harnesses replace them.
