@@ -42,17 +42,22 @@ $(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_route.spef REPORT_STAGE=route_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_4_route_report)
 	test -s $@
 
-# timing repair on the extracted routed wires, and routing of what it changed
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl
-	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl,5_5_eco)
+# timing repair on the extracted routed wires, then, in a session without the
+# timing data, routing of what it changed
+$(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_5_eco)
+	test -s $@
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb flow/eco_route.tcl
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_6_eco_route)
 	test -s $@
 
 $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb flow/extract.tcl
-	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_6_eco_extract)
+	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_7_eco_extract)
 	test -s $@
 
 $(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/routed_report.tcl flow/stage_report.tcl
-	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_7_eco_report)
+	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_8_eco_report)
 	test -s $@
 
 $(BUILD)/final.odb: $(BUILD)/5_route.odb flow/finish.tcl

@@ -1,12 +1,14 @@
 # Not yet a stage of make signoff (runs/routing_attempts.rst).
-# ECO on the routed database: timing repair at SS and FF on parasitics
-# extracted from the routed wires (flow/extract.tcl, in a session of its own,
-# since extraction drops the router's patch wires from the database), then new
-# routing for the nets that changed. The database is written before any
-# further extraction.
+# ECO on the routed database, first session: timing repair at SS and FF on
+# parasitics extracted from the routed wires (flow/extract.tcl, in a session of
+# its own, since extraction drops the router's patch wires from the database),
+# legalization of the new cells and new global routes for the nets that
+# changed. flow/eco_route.tcl routes them in a session of its own, without the
+# timing data in memory. The database is written before any further
+# extraction.
 set corners {ss ff}
 source flow/corners.tcl
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(NUM_THREADS)
 read_db $::env(BUILD)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -119,15 +121,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $kept nets keep their wires, $guided nets with guides to route"
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
-
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]
-}
 set figure_file [open $build/figures.txt a]
-puts $figure_file [format "%s eco: %d cells added, %d nets routed again, %d router violations" \
-  [clock format [clock seconds] -format %H:%M] $new_cells $rerouted $violations]
+puts $figure_file [format "%s eco repair: %d cells added, %d resized, %d nets to route" \
+  [clock format [clock seconds] -format %H:%M] $new_cells $resized $guided]
 close $figure_file
 
-write_db $build/5_eco.odb
+write_db $build/5_eco_repair.odb

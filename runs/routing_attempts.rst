@@ -138,6 +138,66 @@ violations against 3,400 at the same point of the route, after 29 minutes on
 8 threads and with 37 GB in use, so it was stopped there, and no ECO
 database was written.
 
+The ECO stage, second try
+-------------------------
+
+The global route's guides stay in the database for every net, and the
+router routes each net that has guides. ``flow/eco.tcl`` now clears the
+guides of every net that kept its wires, after the incremental global
+route, so that only the 1,223 changed nets have guides. The same repair ran
+again on the same database (8 threads)::
+
+    ECO: 615 cells added, 0 resized, 1223 nets to route
+    ECO: 81278 nets keep their wires, 1223 nets with guides to route
+    [INFO DRT-0184] Done with 4433 vertical wires in 9 frboxes and 2872 horizontal wires in 10 frboxes.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:11:14, memory = 17721.46 (MB).
+
+Track assignment now had 4,433 vertical wires against 441,304, so only the
+changed nets were routed. The pass still went over every tile, as slowly as
+the whole route's pass: 11 minutes for its first tenth on 8 threads (the
+route took 3 minutes on 10), with memory growing by 12 GB in that tenth.
+The first try had reached 37 GB at 30%, so this one was stopped at 10%
+before it could exhaust the machine's 47 GB. The cost of a pass therefore
+does not come from the nets being routed.
+
+Where a pass's time goes
+------------------------
+
+The router checks the design rules of every tile it works on, fixed shapes
+included. ``drt::check_drc`` on one 20 x 20 um box, (40, 120) to (60, 140)
+um, of the global-route database of ``build/sdfh2adj`` (cells and supply
+grid, no signal wires) and of its routed database, on 2 threads, the two
+runs side by side::
+
+    global route   35.4 s, 0 markers
+    routed         41.2 s, 84 markers
+
+and of the global-route database on one thread, four runs side by side::
+
+    as built                                       51.8 s, 49.1 s, 42.6 s
+    M1-M2 rail via arrays removed (2,557 arrays)   30.7 s
+
+The box is 1/164 of the die, so one check of the whole die on the fixed
+shapes alone costs about two CPU hours. The 2,557 via arrays that join the
+M1 and M2 rails hold 3.6 million of the 3.85 million V1 cuts that the router
+loads (``V1 shape region query size = 3846132`` against 211,157 without
+them). The first pass of the same global route, 7 threads each, the two runs
+side by side with nothing else on the machine but the clean run's global
+route::
+
+    rail via arrays kept      10% at 5:16, 10.8 GB; 20% at 12:13, 21.9 GB
+    rail via arrays removed   10% at 4:28,  7.1 GB; 20% at 10:52, 13.4 GB
+
+Both were stopped at 20%, when the machine had 6 GB left. The rail vias
+account for about a tenth of the pass's time and two fifths of its memory;
+the rest of the time goes on the cells' own M1 shapes and pins. A layout
+without those vias is not a supply grid, so this only measures them: a
+sparser cut pitch on the M1 to M2 connection (``add_pdn_connect -cut_pitch``)
+is the change it supports, judged by the drop at the rails, and it is not
+yet made.
+
 What was not tried, and why
 ---------------------------
 
