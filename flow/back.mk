@@ -7,11 +7,13 @@ MIN_CLOCK_LAYER ?= M4
 # M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
 LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
+# the routed database that fill and the hand-off views start from, 5_route or 5_eco
+ROUTED ?= 5_route
 SCAN_BAND ?= 10
 MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
 
-export HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
+export ROUTED HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
@@ -60,7 +62,7 @@ $(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/
 	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_8_eco_report)
 	test -s $@
 
-$(BUILD)/final.odb: $(BUILD)/5_route.odb flow/finish.tcl
+$(BUILD)/final.odb: $(BUILD)/$(ROUTED).odb flow/finish.tcl
 	$(call logged,$(OPENROAD_TCL) flow/finish.tcl,6_1_finish)
 	test -s $@
 

@@ -1,7 +1,7 @@
 set corners {ss ff}
 source flow/corners.tcl
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(BUILD)/5_route.odb
+read_db $::env(BUILD)/$::env(ROUTED).odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set build $::env(BUILD)

@@ -39,6 +39,9 @@ clean sign-off     c8da7ee  final layout (j)    +15.2 ps    0           -7.4 ps 
 SDFHx2 grt         5b8a354  global route (l)    -22.7 ps    -1,412 ps   -7.7 ps   0                      14,172 (c)   routing_attempts.rst
 SDFHx2, layers     5b8a354  global route (m)    -22.9 ps    -810 ps     -12.2 ps  0                      14,172 (c)   routing_attempts.rst
 SDFHx2, layers     5b8a354  detailed route (i)                                              16,642 (e)                routing_attempts.rst
+clean grt 2        a425501  global route        -27.8 ps    -912 ps     -22.8 ps  0                      14,171 (c)   signoff_clean_2.rst
+clean route 2      a425501  detailed route (i)                                              16,583 (e)                signoff_clean_2.rst
+clean sign-off 2   a425501  final layout (j)    +19.1 ps    0           -24.3 ps            341 (k)      14,171 (c)   signoff_clean_2.rst
 ECO, first try     3e1c12d  ECO route (n)                                                                          routing_attempts.rst
 ECO, second try    c55fd50  ECO route (n)                                                                          routing_attempts.rst
 rail via test      c55fd50  detailed route (o)                                                                     routing_attempts.rst
@@ -56,7 +59,7 @@ during repair. (i) Bounded at the first pass; fill, final database and GDS
 followed. (j) Sign-off's own figures, worst of both modes and three corners;
 (k) Sign-off's judged DRC markers on 135 of 675 windows of the GDS; the
 routing check counts 12,007 router-rule markers and 1,842 shorts (12,127
-and 1,850 in the clean run). (l) ``SCAN_MIN_DRIVE = 2``. (m) As (l), with
+and 1,850 in the clean run, 9,879 and 1,581 in the second). (l) ``SCAN_MIN_DRIVE = 2``. (m) As (l), with
 ``LAYER_ADJUSTMENTS = M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2``. (n) ECO repair
 on the extracted routed layout of (m), 608 hold and 7 slew buffers, no hold
 miss left in repair; its detailed route stopped in the first pass (30% and
