@@ -122,8 +122,8 @@ First review
        in ``runs/`` (the routed one puts the hottest 25 um window of cells
        directly south of the keep-out in the same channel, 3.8 um from its
        edge, and the hottest window with the SRAMs 46 um north of it, again
-       in the clean sign-off run ``runs/signoff_clean.rst``; the place is
-       still open)
+       in both clean sign-off runs, ``runs/signoff_clean.rst`` and
+       ``runs/signoff_clean_2.rst``; the place is still open)
    * - 12
      - About 290 short paths into the stores need 58 ps of hold at FF,
        which can take about 1,500 hold buffers.
@@ -135,8 +135,9 @@ First review
        (``runs/clock_tree_2.rst``, ``runs/signoff_first.rst``), 10,225
        after global route at placement density 0.48
        (``runs/routed_first.rst``), 10,221 in the clean sign-off run
-       (``runs/signoff_clean.rst``) and 7,040 with SDFHx2 scan flops
-       (``runs/routing_attempts.rst``); before
+       (``runs/signoff_clean.rst``), 7,040 with SDFHx2 scan flops
+       (``runs/routing_attempts.rst``) and 7,028 in the second clean
+       sign-off run (``runs/signoff_clean_2.rst``); before
        repair 271 of 1,903 hold endpoints at FF were the stores' and banks'
        inputs, the rest scan and register inputs (run d of
        ``runs/clock_tree_2.rst``)
@@ -163,8 +164,10 @@ First review
        same as in ``func``, a scan path (``descriptor_table[755]`` to
        ``[250]`` at SI, -4.5 ps) among them; in the clean sign-off run
        (``runs/signoff_clean.rst``) 46 miss by up to 6.3 ps and the worst is
-       a scan path (``u_coef_load.beat_data[56]`` to a lookup entry's SI),
-       so the check is not yet passed
+       a scan path (``u_coef_load.beat_data[56]`` to a lookup entry's SI);
+       in the second (``runs/signoff_clean_2.rst``) 66 miss by up to
+       24.3 ps and the worst is the scan input ``scan_in[12]`` into
+       ``u_source_in.ready_seen_reg/SI``, so the check is not yet passed
    * - 16
      - A core reset during a step leaves a store half new, and step 0 would
        read it.
