@@ -7,8 +7,8 @@ MIN_CLOCK_LAYER ?= M4
 # M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
 LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
-# the routed database that fill and the hand-off views start from, 5_route or 5_eco
-ROUTED ?= 5_route
+# the routed database that fill and the hand-off views start from, 5_eco or 5_route
+ROUTED ?= 5_eco
 SCAN_BAND ?= 10
 MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
