@@ -162,6 +162,12 @@ The first try had reached 37 GB at 30%, so this one was stopped at 10%
 before it could exhaust the machine's 47 GB. The cost of a pass therefore
 does not come from the nets being routed.
 
+On the layout of the second clean run, with nothing else on the machine
+after its sign-off, the stage ran to the end: 67 minutes and 12.8 CPU hours
+on 12 threads, a peak of 37.0 GB, 14,533 router violations, and every
+setup and hold item of sign-off passing on the result
+(``runs/signoff_clean_2.rst``).
+
 Where a pass's time goes
 ------------------------
 

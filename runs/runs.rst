@@ -42,6 +42,7 @@ SDFHx2, layers     5b8a354  detailed route (i)                                  
 clean grt 2        a425501  global route        -27.8 ps    -912 ps     -22.8 ps  0                      14,171 (c)   signoff_clean_2.rst
 clean route 2      a425501  detailed route (i)                                              16,583 (e)                signoff_clean_2.rst
 clean sign-off 2   a425501  final layout (j)    +19.1 ps    0           -24.3 ps            341 (k)      14,171 (c)   signoff_clean_2.rst
+ECO on clean 2     fe44c68  final layout (p)    +18.9 ps    0           +2.7 ps             14,533 (e)   14,219 (c)   signoff_clean_2.rst
 ECO, first try     3e1c12d  ECO route (n)                                                                          routing_attempts.rst
 ECO, second try    c55fd50  ECO route (n)                                                                          routing_attempts.rst
 rail via test      c55fd50  detailed route (o)                                                                     routing_attempts.rst
@@ -65,4 +66,6 @@ on the extracted routed layout of (m), 608 hold and 7 slew buffers, no hold
 miss left in repair; its detailed route stopped in the first pass (30% and
 10%), no database written. (o) The first pass of (m) on 7 threads with and
 without the M1 to M2 rail via arrays, stopped at 20%; a time and memory
-measurement only.
+measurement only. (p) The ECO stage on the routed layout of the second clean
+run, then fill, GDS and sign-off's ``parasitics``, ``slack``, ``electrical``
+and ``clocks`` alone; the DRC column is the ECO route's router count.

@@ -173,6 +173,52 @@ ECO on this layout
     ECO: 658 cells added, 1 resized, 1308 nets to route
     ECO: 81231 nets keep their wires, 1308 nets with guides to route
 
-The ECO's routing session (``flow/eco_route.tcl``, 12 threads) was still
-in its pass when this record was first written; its outcome follows below
-once it ends.
+Its routing session (``flow/eco_route.tcl``, 12 threads, 20:47 to 22:01)
+routed the 1,308 changed nets in one pass over every tile::
+
+    [INFO DRT-0199]   Number of violations = 14533.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    290      0    307      0     15      0     30      0
+    EOL                  0    478      0     89      0     73      0     13      0      5      0      3
+    Metal Spacing     1198   2283      0    835      0    343      0    312      0     47      0     37
+    Min Area             0      0      0      0      0      2      0      0      0      0      0      0
+    Recheck              0     21      0     18      0      6      0      2      0      0      0      0
+    Short                0   1423     24    394     16    256      3    248      0     21      0      9
+    eolKeepOut           0   4909      0    347      0    374      0     72      0     21      0      9
+    [INFO DRT-0267] cpu time = 12:46:14, elapsed time = 01:07:33, memory = 34357.96 (MB), peak = 36966.39 (MB)
+
+The ECO layout has 82,779 standard cells of 14,219 um2 without taps and
+fillers. The pass rechecked the whole layout, so its count is not comparable with
+the route's own: the route's 2,868 M2 recheck markers turned into real
+ones (M1 and M2 spacing, M2 and M3 shorts). Fill and the GDS then started
+from the ECO database (``make ROUTED=5_eco``), and sign-off ran on it with
+``--only parasitics,slack,electrical,clocks`` (``build/signoff-eco``). Its
+figures, the same in both modes except for setup in ``shift``, which kept
+its margin of about 0.7 ns:
+
+==========  ==========  ==========  ==============  ==============
+Corner      Setup WNS   Hold WNS    Hold, before    Hold misses
+==========  ==========  ==========  ==============  ==============
+SS          +18.9 ps    +6.1 ps     -13.0 ps        52 to 0
+TT          +184.7 ps   +4.9 ps     -14.9 ps        25 to 0
+FF          +226.1 ps   +2.7 ps     -24.3 ps        66 to 0
+==========  ==========  ==========  ==============  ==============
+
+::
+
+    FAIL  slack        36 of 37 items passed, 591 s
+            fail pending/*: nothing fails under the pending row ssn_tile:slack: remove the row
+    OPEN  electrical   7 of 13 items passed, 583 s
+            fail slew/func/SS: 7 pins over; worst clkbuf_leaf_64_clk_regs/A 0.2153 ns (at most 0.2)
+    OPEN  clocks       slew/func/TT 73.884 ps (at most 60), 97 of 16025 pins over;
+                       port_skew/func/SS/clk 0.10308 ns (at most 0.05), 150 of 419 port registers over
+    figures: period_ns=1 setup_slack_ns=0.018916 hold_slack_ns=0.002715
+    SIGNOFF FAIL ssn_tile (not signed off): 1 passed; failed: slack; open: clocks, electrical; not run: ...
+
+Every setup and hold item passes in both modes at every corner; the one
+failing item says that the pending row for slack no longer matches this
+layout. The slew misses left are on clock nets (leaf buffer inputs of the
+register tree), which ``repair_design`` does not touch. The routing, DRC
+and LVS checks were not run on the ECO layout. From commit 9601c7e the
+ECO is a stage of ``make signoff`` (``ROUTED = 5_eco``); no whole run from
+a clean checkout has run with it yet.

@@ -52,10 +52,14 @@ The design is **not signed off**. What stands:
   corner (+19.1 ps at SS); hold misses by 13.0 ps at SS (52 endpoints),
   14.9 ps at TT (25) and 24.3 ps at FF (66); 11 pins are over the 200 ps
   slew limit at SS. The ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`)
-  repairs them on the extracted wires (654 hold and 4 slew buffers on this
-  layout) and routes only the changed nets, but its routing pass still
-  costs as much as the route's own, so it is not yet part of `make
-  signoff`.
+  repaired that layout on its extracted wires (654 hold and 4 slew
+  buffers) and routed only the changed nets, in a pass that costs as much
+  as the route's own (67 minutes on 12 threads). Sign-off's `slack` on the
+  result passes every setup and hold item in both modes (hold +6.1, +4.9
+  and +2.7 ps at SS, TT and FF), and 7 clock-net pins stay over the slew
+  limit (`runs/signoff_clean_2.rst`). The ECO is a stage of `make signoff`
+  from commit 9601c7e on; no whole run from a clean checkout has run
+  with it yet, so the table below still shows the run without it.
 - **Mutants**: 29 of 30 and 18 of 20 are caught. Survivors 22 and 103 are
   proved by `make formal-mutants`, which CI runs, to change no port;
   104 is argued (`runs/mutant_survivors.rst`).
@@ -128,10 +132,10 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
 | `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing (bounded at its first pass, `ROUTE_END_ITER`), fill and hand-off views, GDS streamed by KLayout |
-| `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); `ROUTED=5_eco` makes fill and the hand-off views start from its database. The ECO is not yet part of `make signoff`, because its routing pass costs as much as the route's own (`runs/routing_attempts.rst`) |
+| `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS (about two hours on 8 to 14 threads, an hour of it detailed routing), then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included (about three and a half hours on 8 to 14 threads, two of them detailed routing and the ECO's routing), then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 
 ## Layout of the repository
