@@ -74,13 +74,14 @@ The design is **not signed off**. What stands:
 
 Figures below name the run and commit that gave them. The README was last
 brought up to date from the second whole sign-off run from a clean checkout,
-of a425501 (`runs/signoff_clean_2.rst`).
+of a425501, and from the ECO stage's run on its layout
+(`runs/signoff_clean_2.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | met at SS, TT and FF in `func` and `shift` (worst +19.1 ps at SS in `func`, +185.3 ps at TT, +265.0 ps at FF; TNS 0) | second clean sign-off run, a425501 (`runs/signoff_clean_2.rst`) |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -13.0 ps at SS (52 of 33,080 endpoints), -14.9 ps at TT (25), -24.3 ps at FF (66), in both modes (fail) | second clean sign-off run, a425501 |
-| Slew and load | Liberty and SDC limits, 200 ps | 11 pins over 200 ps at SS (worst 232.0 ps), 5 at TT, 7 at FF (fail) | second clean sign-off run, a425501 |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -13.0 ps at SS (52 of 33,080 endpoints), -14.9 ps at TT (25), -24.3 ps at FF (66), in both modes (fail); after the ECO stage on that layout +6.1, +4.9 and +2.7 ps (pass) | second clean sign-off run, a425501; ECO with sign-off's `slack`, fe44c68 (`runs/signoff_clean_2.rst`) |
+| Slew and load | Liberty and SDC limits, 200 ps | 11 pins over 200 ps at SS (worst 232.0 ps), 5 at TT, 7 at FF (fail); after the ECO stage 7, 5 and 7, all clock-net pins (worst 215.3 ps, fail) | second clean sign-off run, a425501; ECO, fe44c68 |
 | Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | 102 of 16,025 clock pins over 60 ps at TT (worst 73.9 ps); port skew 103.0 ps (SS), 91.0 ps (TT), 86.2 ps (FF) (fail) | second clean sign-off run, a425501 |
 | Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 355.5 to 575.7 ps at SS (fail); flop spread 220.2 ps at SS (fail); SRAM pins -147.5 to -111.3 ps (SS), -107.2 to -84.6 (TT), -85.0 to -69.8 (FF) (pass); local skew -76.5 ps setup at SS, +74.1 ps hold at FF (fail); `ring_clk` passes all | `make check-clock` in the second clean sign-off run, a425501 |
 | Routing | no overflow, no violations | global route: 0 overflow, 773,580 um; detailed route: 16,583 router violations after its first pass (bounded; 53 min on 14 threads); sign-off `routing`: 0 opens, 1,581 shorts, 9,879 markers (4,801 of them M2 end-of-line keep-out) (fail) | second clean sign-off run, a425501 |
