@@ -70,3 +70,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_step_cycles"
 max = 256
+
+# outline fixed at RTL freeze: 249.912 x 262.710 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 65650
+max = 65660
