@@ -260,3 +260,37 @@ Second review
      - Table-row gates have no reset term, and row write enables are held
        low during reset. Only gates of flops with a reset carry the term.
      - ``+test=core_reset`` (steps after the reset use the kept tables)
+
+Descriptor table
+----------------
+
+The cut of the descriptor table from 64 rows to 32 changed the architecture
+after the second review. The finding behind it was worked through against
+the requirements and the plan only, with no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 26
+     - The sequencer held 64 descriptors, while a full-size program has 20
+       groups at 6 or 7 lanes and 29 at 5 lanes, and no case used rows 24
+       to 63. Rows 32 to 63 and the sixth index bit were 1,345 flops, with
+       32 row clock gates, that served no program.
+     - minor
+     - The table holds 32 descriptors with a 5-bit index. Descriptors are
+       written only while the solver is stopped, so it never holds a second
+       program. A descriptor beat with an index above 31 is a bad beat,
+       ring reads of 0x0140 to 0x017f get a bad-address response, and a
+       program without a ``last`` bit ends at index 31. The change was
+       reviewed only by working the program sizes through at 5, 6 and 7
+       lanes against the requirements and the plan.
+     - ``+test=malformed``, whose second case ``descriptor_limit`` runs a
+       32-group program without a ``last`` bit against the model, writes a
+       descriptor beat at index 32 and reads row 32 through the ring;
+       ``test_descriptor_table_holds_32_rows``

@@ -153,9 +153,10 @@ the next step.
 Descriptors and operand lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The step program holds 64 descriptors and 256 operand-list entries. The step
-runs descriptors from index 0 up to and including the first one whose
-``last`` bit is set, or up to index 63.
+The step program holds 32 descriptors (index 0 to 31) and 256 operand-list
+entries. The step runs descriptors from index 0 up to and including the
+first one whose ``last`` bit is set, or up to index 31 when none of them has
+it set.
 
 =========  ==========  ==============================================================
 Bits       Field       Meaning
@@ -247,14 +248,15 @@ Type    Target           Fields
 2       raw bank word    [58:56] lane, [50:40] bank address, [38:0] stored word as given
 3       vector entry     [56] store, [46:40] entry, [31:0] value in port format
 4       lookup entry     [58:56] converter, [43:40] entry 0 to 11, [24] valid, [23:20] state, [19:10] mask, [9:0] key
-5       descriptor       [47:42] index, [41:0] descriptor
+5       descriptor       [47:42] index 0 to 31, [41:0] descriptor
 6       operand entry    [47:40] index, [7:0] entry
 7       diode flag       [51:48] flag, [41] valid, [40] polarity, [38:32] vector entry, [31:0] threshold
 ======  ===============  ========================================================================
 
-A beat of any other type, or one naming a lane at or above LANES or a lookup
-entry above 11, is discarded and sets ``STATUS.bad_beat``. Beats take effect
-in the order in which they were accepted.
+A beat of any other type, or one naming a lane at or above LANES, a lookup
+entry above 11 or a descriptor index above 31, is discarded and sets
+``STATUS.bad_beat``. Beats take effect in the order in which they were
+accepted.
 
 While the solver is stopped, every beat is written. While
 ``CONTROL.enable`` is 1, only coefficient and raw beats whose bank address
@@ -345,7 +347,7 @@ Address map
 Address             Contents                     Read data
 ==================  ===========================  ============================================
 0x0000 to 0x00ff    registers                    see Registers
-0x0100 + 2i         descriptor i, bits 31:0      i from 0 to 63
+0x0100 + 2i         descriptor i, bits 31:0      i from 0 to 31
 0x0101 + 2i         descriptor i, bits 41:32
 0x0200 + i          operand-list entry i         i from 0 to 255
 0x0300 + 16c + e    lookup entry e of converter  [24] valid, [23:20] state, [19:10] mask, [9:0] key
@@ -356,10 +358,11 @@ Address             Contents                     Read data
 0x4000 + 2048l + a  bank of lane l, address a    the corrected coefficient
 ==================  ===========================  ============================================
 
-Reads of unlisted addresses, of lookup entries 12 to 15 and of banks at or
-above LANES get a bad-address response. A write to a read-only register is
-answered done and changes nothing. Ring reads of lookup entries and
-diode-flag entries are served at once, because no step writes those tables.
+Reads of unlisted addresses (0x0140 to 0x01ff above the descriptors among
+them), of lookup entries 12 to 15 and of banks at or above LANES get a
+bad-address response. A write to a read-only register is answered done and
+changes nothing. Ring reads of lookup entries and diode-flag entries are
+served at once, because no step writes those tables.
 
 Registers
 ~~~~~~~~~

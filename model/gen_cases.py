@@ -2,7 +2,8 @@
 """Write the case folders under tests/cases that the testbench reads.
 
 Every folder holds meta.hex, load.hex, regs.hex, gates.hex, sources.hex and
-results.hex (reconfig also reload.hex), one hexadecimal word a line after a
+results.hex (reconfig also reload.hex, residual, fullscale and
+descriptor_limit also reads.hex), one hexadecimal word a line after a
 comment line.  The meta words are:
 
 ====  ============================================================
@@ -39,6 +40,7 @@ case by thousands of cycles.
 
 import itertools
 import os
+import random
 import shutil
 import sys
 
@@ -46,12 +48,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import workload  # noqa: E402
-from ssn_model import (MASK32, ONE_COEFFICIENT, ONE_PORT, PHASE_INJECTION, PHASE_NODAL,  # noqa: E402
+from ssn_model import (HALF, MASK32, ONE_COEFFICIENT, ONE_PORT, PHASE_INJECTION, PHASE_NODAL,  # noqa: E402
                        PHASE_STATE, REG_CONTROL, REG_DED_COUNT, REG_DIODE_FLAGS, REG_LOOKUP_MISS_COUNT,
                        REG_MALFORMED_COUNT, REG_OVERRUN_COUNT, REG_SEC_COUNT, REG_SWAP, REG_SWITCH_STATE,
                        TYPE_COEFFICIENT, TYPE_DESCRIPTOR, TYPE_FLAG, TYPE_LOOKUP, TYPE_OPERAND, Descriptor,
-                       Tile, coefficient_beat, lookup_beat, message_beats, operand_entry, port_value,
-                       raw_beat, secded_encode, to_fixed, vector_beat)
+                       Tile, coefficient_beat, descriptor_beat, lookup_beat, message_beats, operand_entry,
+                       port_value, raw_beat, secded_encode, to_fixed, vector_beat)
 
 CASES = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
 output = CASES
@@ -78,10 +80,10 @@ def bank_word(beat):
 class Run:
     """A tile driven through one case, with what the files need."""
 
-    def __init__(self, configuration, start_steps, residuals=True):
+    def __init__(self, configuration, start_steps, residuals=True, tile_class=RecordingTile):
         self.configuration = configuration
         self.start_steps = start_steps
-        self.tile = RecordingTile(workload.LANES, residuals)
+        self.tile = tile_class(workload.LANES, residuals)
         for beat in configuration.beats:
             self.tile.coefficient_beat(beat)
         for address, value in configuration.registers:
@@ -478,6 +480,255 @@ def residual():
     run.write("residual", [RESIDUAL_RESTART, cycles, len(reads), 1], {"reads.hex": (reads, 12)})
 
 
+FULLSCALE_STEPS = 4
+FULLSCALE_OPERANDS = 63
+FULLSCALE_STRIDE = 64
+FULLSCALE_BASES = (0, 128)
+FULLSCALE_ENTRIES = (112, 113)
+FULLSCALE_DESTS = (0, 6)
+FULLSCALE_GATE = 0x01
+COEFFICIENT_MIN = -(1 << 31)
+COEFFICIENT_MAX = (1 << 31) - 1
+OPERAND_MIN = -(1 << 23)
+OPERAND_MAX = (1 << 23) - 1
+
+
+def fullscale_coefficients(lane, low, high):
+    """One lane's row of coefficients, built from the two extreme values."""
+    half = FULLSCALE_OPERANDS // 2 + 1
+    rows = [[low] * FULLSCALE_OPERANDS, [high] * FULLSCALE_OPERANDS,
+            [(low, high)[i % 2] for i in range(FULLSCALE_OPERANDS)],
+            [high if i < half else low for i in range(FULLSCALE_OPERANDS)],
+            [low if i < half else high for i in range(FULLSCALE_OPERANDS)], [1] * FULLSCALE_OPERANDS]
+    return rows[lane]
+
+
+def fullscale_configuration():
+    """Rows of the maximum length, 63 operands, at the extreme coefficients and operands.
+
+    The first group is a state update of converter 0, so each lane starts
+    from its residual.  Converter 0 is in switching state 1 on even steps
+    (gate byte 0x01) and 0 on odd ones.  Even steps read operand entry 112
+    of store 0, which holds one operand step, and the state 1 coefficients
+    leave lanes 0 to 3 with a residual at one end of its range.  Odd steps
+    read entry 112 of store 1, which holds -8, with the state 0
+    coefficients at -2^31 (lane 0) and 2^31 - 1 (lane 1), so those rows
+    add 63 products of 2^54 and 2^23 - 2^54 to a residual of 2^27 - 1 and
+    -2^27.  These are the largest sums of each sign that a row can reach.
+    Their operands saturate, so the following even step starts from 0.
+
+    The second group has no converter and reads entry 113, which holds
+    8 - 2^-20 in store 0 and -8 in store 1.  Lanes 0 and 1 hold 2^31 - 1 and
+    -2^31.  Lanes 2 to 4 of both groups mix the two ends, so that the sum
+    swings by 2^54 from one product to the next.  Lane 5 holds 1, and in the
+    first group its residual carries from step to step.
+    """
+    lanes = workload.LANES
+    state_one = (HALF - 1, HALF, -HALF, -HALF - 1, 3, -3)
+    bases = (FULLSCALE_BASES[0], FULLSCALE_BASES[0] + FULLSCALE_STRIDE, FULLSCALE_BASES[1])
+    image = [dict() for _ in range(lanes)]
+    for lane in range(lanes):
+        rows = (fullscale_coefficients(lane, COEFFICIENT_MIN, COEFFICIENT_MAX),
+                [state_one[lane]] + [0] * (FULLSCALE_OPERANDS - 1),
+                fullscale_coefficients(lane, COEFFICIENT_MAX, COEFFICIENT_MIN))
+        for base, words in zip(bases, rows):
+            for i, word in enumerate(words):
+                image[lane][base + i] = word
+
+    operand_list = [operand_entry(entry, False) for entry in FULLSCALE_ENTRIES for _ in range(FULLSCALE_OPERANDS)]
+    program = [Descriptor(FULLSCALE_DESTS[0], lanes, 0, FULLSCALE_OPERANDS, FULLSCALE_BASES[0], 0, PHASE_STATE),
+               Descriptor(FULLSCALE_DESTS[1], lanes, FULLSCALE_OPERANDS, FULLSCALE_OPERANDS, FULLSCALE_BASES[1], 8,
+                          PHASE_INJECTION, last=True)]
+    catch_all = [(1, 0, 0, 0)] + [(0, 0, 0, 0)] * (workload.SWITCH_STATES - 1)
+    lookup = [[(1, 1, 0x0FF, FULLSCALE_GATE)] + catch_all[:-1]] + [catch_all] * (workload.CONVERTERS - 1)
+    flags = [(flag, 0, 0, 0, 0) for flag in range(16)]
+    vectors = [(0, FULLSCALE_ENTRIES[0], 1), (1, FULLSCALE_ENTRIES[0], OPERAND_MIN),
+               (0, FULLSCALE_ENTRIES[1], OPERAND_MAX), (1, FULLSCALE_ENTRIES[1], OPERAND_MIN)]
+    beats = workload.configuration_beats(image, program, operand_list, lookup, flags, vectors)
+    result_map = [dest + lane for dest in FULLSCALE_DESTS for lane in range(lanes)] + [127] * 4
+    registers = workload.layout_registers(result_map, FULLSCALE_STRIDE, FULLSCALE_BASES[1], FULLSCALE_OPERANDS)
+    return workload.Configuration(beats, registers, program, operand_list, result_map)
+
+
+def fullscale():
+    """Full-scale rows of 63 products.  Word 12 is the issue cycles of a step (126).
+
+    reads.hex holds word 14 ring reads that the bench makes once the solver
+    has stopped after the last step, in the format of regs.hex: both words
+    of lanes 0 and 1 of both groups in store 0 (step 3), the high words of
+    lanes 2 and 3 of both groups in store 0, and the low words of lanes 0
+    and 1 of the first group in store 1 (step 2), where the residuals show.
+    The result port shows only the saturated port values of these rows.
+    """
+    configuration = fullscale_configuration()
+    run = Run(configuration, 0)
+    for k in range(FULLSCALE_STEPS):
+        run.send_messages([[0] * 16])
+        run.step(FULLSCALE_GATE if k % 2 == 0 else 0)
+    full = run.tile.stores[0]
+    small = run.tile.stores[1]
+    product_max = COEFFICIENT_MIN * OPERAND_MIN
+    product_min = COEFFICIENT_MAX * OPERAND_MIN
+    largest = FULLSCALE_OPERANDS * product_max + HALF - 1
+    smallest = FULLSCALE_OPERANDS * product_min - HALF
+    assert product_max == 1 << 54 and product_min == (1 << 23) - (1 << 54)
+    assert full[FULLSCALE_DESTS[0]] == largest and full[FULLSCALE_DESTS[0] + 1] == smallest
+    assert full[FULLSCALE_DESTS[1]] == FULLSCALE_OPERANDS * product_min
+    assert full[FULLSCALE_DESTS[1] + 1] == FULLSCALE_OPERANDS * product_max
+    assert small[FULLSCALE_DESTS[1]] == FULLSCALE_OPERANDS * COEFFICIENT_MAX * OPERAND_MAX
+    assert small[FULLSCALE_DESTS[0]] == HALF - 1 and small[FULLSCALE_DESTS[0] + 1] == HALF
+    assert (1 << 59) < largest < (1 << 60) and -(1 << 60) < smallest < -(1 << 59)
+
+    reads = []
+    for dest in FULLSCALE_DESTS:
+        for lane in (0, 1):
+            reads += [0x800 + 2 * (dest + lane), 0x801 + 2 * (dest + lane)]
+        reads += [0x801 + 2 * (dest + lane) for lane in (2, 3)]
+    reads += [0x900 + 2 * (FULLSCALE_DESTS[0] + lane) for lane in (0, 1)]
+    reads = [address << 32 | run.tile.ring_read(address) for address in reads]
+    cycles = workload.issue_cycles(configuration.program)
+    assert cycles == 2 * FULLSCALE_OPERANDS
+    assert run.load_beats() == configuration.beats
+    run.write("fullscale", [cycles, 0, len(reads)], {"reads.hex": (reads, 12)})
+
+
+TABLE_STEPS = 3
+TABLE_GROUPS = 32
+TABLE_LANES = (1, 2, 3, 6)
+TABLE_CONSTANTS = range(112, 127)
+TABLE_SPARE_ENTRY = 127
+TABLE_STRIDE = 512
+TABLE_ROW = 16
+TABLE_SEED = 32
+
+
+class WideTableTile(RecordingTile):
+    """A tile with a 64-row descriptor table, to show what the descriptor_limit case catches."""
+
+    descriptor_count = 64
+
+
+def table_configuration():
+    """A program that fills all 32 descriptors, none with the last bit, and a descriptor beat at index 32.
+
+    Group g writes its rows from entry dest(g) on, with 1, 2, 3 and 6 lanes
+    in turn, so the 32 groups write entries 0 to 95 once each.  Every group
+    reads one to three constants (entries 112 to 126 of the current store),
+    its own lane 0 row of the step before, and, after group 0, lane 0 of the
+    group before it from the next store, so every row result depends on the
+    order of the whole program.  Every fourth group is a state update of
+    converter g / 4, and the others cover the injection phase, phase 3 and
+    the nodal phase with every converter number from 0 to 15.  Group g takes
+    its coefficients from bank address 16 g on, plus 512 times its
+    converter's state.  Converter c is in state 1 + c mod 3 when its gate
+    byte is 0x01 and in state 0 otherwise, and the gate bytes alternate from
+    step to step.
+
+    The beat at index 32 is a one-lane group with the last bit that writes
+    entry 127, which holds a known value in both stores and is never read.
+    A tile that writes that row runs it after group 31 and overwrites it.
+    """
+    lanes = workload.LANES
+    rng = random.Random(TABLE_SEED)
+    image = [dict() for _ in range(lanes)]
+    operand_list = []
+    program = []
+    dests = []
+    dest = 0
+    for g in range(TABLE_GROUPS):
+        dests.append(dest)
+        dest += TABLE_LANES[g % 4]
+    assert dest == workload.ENTRY_SOURCE
+
+    for g in range(TABLE_GROUPS):
+        group_lanes = TABLE_LANES[g % 4]
+        constants = [TABLE_CONSTANTS[(g + i * 5) % len(TABLE_CONSTANTS)] for i in range(1 + g % 3)]
+        start = len(operand_list)
+        operand_list += [operand_entry(entry, False) for entry in constants]
+        operand_list.append(operand_entry(dests[g], False))
+        if g > 0:
+            operand_list.append(operand_entry(dests[g - 1], True))
+        count = len(operand_list) - start
+        if g % 4 == 3:
+            converter, phase = g // 4, PHASE_STATE
+        elif g % 4 == 1:
+            converter, phase = 8 + g // 4, PHASE_NODAL
+        else:
+            converter, phase = (g // 2 + 3 * (g % 4)) % 8, 3 if g == 6 else PHASE_INJECTION
+        states = (0, 1 + converter % 3) if converter < workload.CONVERTERS else (0,)
+        for lane in range(group_lanes):
+            for state in states:
+                for i in range(count):
+                    if g > 0 and i == count - 1:
+                        value = rng.randrange(ONE_COEFFICIENT // 4, ONE_COEFFICIENT // 2)
+                    elif i == count - 2:
+                        value = rng.randrange(-ONE_COEFFICIENT // 4, ONE_COEFFICIENT // 4)
+                    else:
+                        value = rng.randrange(-ONE_COEFFICIENT // 2, ONE_COEFFICIENT // 2)
+                    image[lane][TABLE_ROW * g + state * TABLE_STRIDE + i] = value
+        program.append(Descriptor(dests[g], group_lanes, start, count, TABLE_ROW * g, converter, phase))
+
+    lookup = [[(1, 1 + c % 3, 0x0FF, 0x01), (1, 0, 0, 0)] + [(0, 0, 0, 0)] * (workload.SWITCH_STATES - 2)
+              for c in range(workload.CONVERTERS)]
+    flags = [(flag, 0, 0, 0, 0) for flag in range(16)]
+    vectors = [(store, entry, rng.randrange(-3 * ONE_PORT // 2, 3 * ONE_PORT // 2))
+               for store in (0, 1) for entry in TABLE_CONSTANTS]
+    vectors += [(0, entry, rng.randrange(-ONE_PORT, ONE_PORT)) for entry in dests]
+    vectors += [(store, TABLE_SPARE_ENTRY, 0x5A5A5A5A ^ store) for store in (0, 1)]
+    overflow = Descriptor(TABLE_SPARE_ENTRY, 1, 0, 1, 0, 8, PHASE_NODAL, last=True)
+    extra = [descriptor_beat(TABLE_GROUPS, overflow)]
+    beats = workload.configuration_beats(image, program, operand_list, lookup, flags, vectors, extra)
+    result_map = [dests[g] for g in range(1, TABLE_GROUPS, 2)]
+    registers = workload.layout_registers(result_map, TABLE_STRIDE, 0, 1024)
+    return workload.Configuration(beats, registers, program, operand_list, result_map), dests
+
+
+def table_run(tile_class=RecordingTile):
+    configuration, dests = table_configuration()
+    run = Run(configuration, 0, tile_class=tile_class)
+    for k in range(TABLE_STEPS):
+        run.send_messages([[0] * 16])
+        run.step(sum((0x01 if (c + k) % 2 == 0 else 0) << (8 * c) for c in range(workload.CONVERTERS)))
+    reads = [0x800 + 256 * (TABLE_STEPS % 2) + 2 * dests[g] for g in range(0, TABLE_GROUPS, 2)]
+    reads += [0x800 + 256 * store + 2 * TABLE_SPARE_ENTRY + word for store in (0, 1) for word in (0, 1)]
+    reads = [address << 32 | run.tile.ring_read(address) for address in reads]
+    return run, reads
+
+
+def descriptor_limit():
+    """All 32 descriptors in one program, a descriptor beat at index 32 and ring reads of row 32.
+
+    Word 12 is the issue cycles of a step without scoreboard waits.  The
+    descriptor beat at index 32 is the last beat before the vector beats in
+    load.hex and must be discarded (STATUS.bad_beat set).  reads.hex holds
+    word 14 ring reads that the bench makes once the solver has stopped
+    after the last step, in the format of regs.hex: the low word of lane 0
+    of every even group in the store that the last step wrote (the result
+    slots show the odd groups), then both words of entry 127 of store 0
+    and of store 1.  The bench also reads 0x0140, 0x0141 and 0x017f, which
+    must get a bad-address response.
+    """
+    run, reads = table_run()
+    program = run.configuration.program
+    assert len(program) == TABLE_GROUPS and not any(group.last for group in program)
+    assert all(len(trace.groups) == TABLE_GROUPS for trace in run.traces)
+    assert run.tile.status >> 11 & 1
+    for address in (0x140, 0x141, 0x17F):
+        try:
+            run.tile.ring_read(address)
+        except KeyError:
+            continue
+        raise AssertionError(f"row address 0x{address:03x} answered")
+    assert len(set(trace.states[0] for trace in run.traces)) == 2
+    run.check_normal()
+    wide, wide_reads = table_run(WideTableTile)
+    assert not wide.tile.status >> 11 & 1
+    assert wide.results == run.results and wide_reads[:-4] == reads[:-4] and wide_reads[-4:] != reads[-4:]
+    assert run.load_beats() == run.configuration.beats
+    cycles = workload.issue_cycles(program)
+    run.write("descriptor_limit", [cycles, 0, len(reads)], {"reads.hex": (reads, 12)})
+
+
 RECONFIG_STEPS = 12
 RECONFIG_SWAP = 6
 
@@ -707,6 +958,8 @@ def main(root=CASES):
     virus()
     dclink()
     residual()
+    fullscale()
+    descriptor_limit()
     reconfig(plant, initial)
     diode(plant, initial)
     secded(plant, initial)

@@ -42,7 +42,7 @@ ONE_PORT = 1 << PORT_FRACTION
 
 BANK_WORDS = 2048
 STORE_ENTRIES = 128
-DESCRIPTORS = 64
+DESCRIPTORS = 32
 OPERAND_ENTRIES = 256
 CONVERTERS = 8
 LOOKUP_ENTRIES = 12
@@ -285,6 +285,8 @@ class Tile:
     exists to show what the residuals buy and is not a mode of the tile.
     """
 
+    descriptor_count = DESCRIPTORS
+
     def __init__(self, lanes=6, residuals=True):
         if not 1 <= lanes <= 7:
             raise ValueError("LANES must be 1 to 7")
@@ -294,7 +296,7 @@ class Tile:
         self.decoded = [[None] * BANK_WORDS for _ in range(lanes)]
         self.stores = [[None] * STORE_ENTRIES for _ in range(2)]
         self.lookup = [[None] * LOOKUP_ENTRIES for _ in range(CONVERTERS)]
-        self.descriptors = [None] * DESCRIPTORS
+        self.descriptors = [None] * self.descriptor_count
         self.operands = [None] * OPERAND_ENTRIES
         self.flag_table = [None] * DIODE_FLAGS
         self.reset()
@@ -395,7 +397,7 @@ class Tile:
         """Ring read of a register or table, as the address map gives it."""
         if address < 0x100:
             return self.read_register(address)
-        if 0x100 <= address < 0x180:
+        if 0x100 <= address < 0x100 + 2 * self.descriptor_count:
             word = self._written(self.descriptors[(address - 0x100) >> 1], "descriptor")
             return word & MASK32 if address & 1 == 0 else word >> 32
         if 0x200 <= address < 0x300:
@@ -459,7 +461,10 @@ class Tile:
             self.lookup[beat >> 56 & 0x7][entry] = (beat >> 24 & 1, beat >> 20 & 0xF,
                                                      beat >> 10 & 0x3FF, beat & 0x3FF)
         elif kind == TYPE_DESCRIPTOR:
-            self.descriptors[beat >> 42 & 0x3F] = beat & MASK42
+            index = beat >> 42 & 0x3F
+            if index >= self.descriptor_count:
+                return self._bad_beat()
+            self.descriptors[index] = beat & MASK42
         elif kind == TYPE_OPERAND:
             self.operands[beat >> 40 & 0xFF] = beat & 0xFF
         elif kind == TYPE_FLAG:
@@ -550,7 +555,7 @@ class Tile:
 
     def program(self):
         groups = []
-        for index in range(DESCRIPTORS):
+        for index in range(self.descriptor_count):
             word = self._written(self.descriptors[index], f"descriptor {index}")
             groups.append(Descriptor.unpack(word))
             if groups[-1].last:

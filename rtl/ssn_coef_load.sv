@@ -31,7 +31,7 @@ module ssn_coef_load #(
   output logic [3:0]  flag_write_index,
   output logic [40:0] flag_write_data,
   output logic        descriptor_write_enable,
-  output logic [5:0]  descriptor_write_index,
+  output logic [4:0]  descriptor_write_index,
   output logic [41:0] descriptor_write_data,
   output logic        operand_write_enable,
   output logic [7:0]  operand_write_index,
@@ -168,7 +168,7 @@ module ssn_coef_load #(
   assign head_bank = (head_type == TYPE_COEFFICIENT || head_type == TYPE_RAW) && head_lane_ok;
   assign head_entry = head_type == TYPE_ENTRY;
   assign head_lookup = head_type == TYPE_LOOKUP && head[43:40] <= 4'd11;
-  assign head_descriptor = head_type == TYPE_DESCRIPTOR;
+  assign head_descriptor = head_type == TYPE_DESCRIPTOR && !head[47];
   assign head_operand = head_type == TYPE_OPERAND;
   assign head_flag = head_type == TYPE_FLAG;
   assign head_good = head_bank | head_entry | head_lookup | head_descriptor | head_operand | head_flag;
@@ -241,7 +241,7 @@ module ssn_coef_load #(
   assign lookup_write_data = command_word[24:0];
   assign flag_write_index = command_field[12:9];
   assign flag_write_data = {command_field[2:1], command_word};
-  assign descriptor_write_index = command_field[8:3];
+  assign descriptor_write_index = command_field[7:3];
   assign descriptor_write_data = {command_field[2:0], command_word};
   assign operand_write_index = command_field[8:1];
   assign operand_write_data = command_word[7:0];

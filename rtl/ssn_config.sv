@@ -136,7 +136,7 @@ module ssn_config #(
   // address decode
   assign register_space = access_address[15:8] == 8'h00;
   assign register_listed = register_space && (access_address[7:0] <= 8'h0e || access_address[7:4] == 4'h1);
-  assign descriptor_read = access_address[15:7] == 9'h002;
+  assign descriptor_read = access_address[15:6] == 10'h004;
   assign operand_read = access_address[15:8] == 8'h02;
   assign lookup_read = access_address[15:7] == 9'h006 && access_address[3:0] < 4'd12;
   assign flag_read = access_address[15:5] == 11'h020;

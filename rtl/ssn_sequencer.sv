@@ -23,7 +23,7 @@ module ssn_sequencer #(
   output logic                active_region,
   output logic                swap_pending,
   input  logic                descriptor_write_enable,
-  input  logic [5:0]          descriptor_write_index,
+  input  logic [4:0]          descriptor_write_index,
   input  logic [41:0]         descriptor_write_data,
   input  logic                operand_write_enable,
   input  logic [7:0]          operand_write_index,
@@ -72,16 +72,16 @@ module ssn_sequencer #(
   endfunction
 
   // step program tables
-  logic [41:0] descriptor_table [64];
+  logic [41:0] descriptor_table [32];
   logic [7:0]  operand_table [256];
 
-  for (genvar row = 0; row < 64; row++) begin : gen_descriptor
+  for (genvar row = 0; row < 32; row++) begin : gen_descriptor
     logic        row_clock;
     logic [41:0] row_data;
 
     ssn_clock_gate u_row_gate (
       .clk        (clk),
-      .enable     (descriptor_write_enable && rst_n && descriptor_write_index == 6'(row)),
+      .enable     (descriptor_write_enable && rst_n && descriptor_write_index == 5'(row)),
       .test_enable(scan_en),
       .gated_clk  (row_clock)
     );
@@ -170,14 +170,14 @@ module ssn_sequencer #(
   end
 
   // table reads, shared by the step and the ring while no step runs
-  logic [5:0]  descriptor_index;
-  logic [5:0]  descriptor_read_index;
+  logic [4:0]  descriptor_index;
+  logic [4:0]  descriptor_read_index;
   logic [41:0] descriptor_read;
   logic [7:0]  list_index;
   logic [7:0]  list_read_index;
   logic [7:0]  list_read;
 
-  assign descriptor_read_index = running ? descriptor_index : debug_address[6:1];
+  assign descriptor_read_index = running ? descriptor_index : debug_address[5:1];
   assign descriptor_read = descriptor_table[descriptor_read_index];
   assign list_read_index = running ? list_index : debug_address[7:0];
   assign list_read = operand_table[list_read_index];
@@ -210,15 +210,15 @@ module ssn_sequencer #(
 
   assign fetch = running && descriptor_more && (!next_valid || advance);
   assign read_lanes = (descriptor_read[9:7] == 3'd0 || 32'(descriptor_read[9:7]) > LANES) ? 3'(LANES) : descriptor_read[9:7];
-  assign read_final = descriptor_read[41] || descriptor_index == 6'd63;
+  assign read_final = descriptor_read[41] || descriptor_index == 5'd31;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      descriptor_index <= 6'd0;
+      descriptor_index <= 5'd0;
       descriptor_more <= 1'b1;
       next_valid <= 1'b0;
     end else if (fetch) begin
-      descriptor_index <= descriptor_index + 6'd1;
+      descriptor_index <= descriptor_index + 5'd1;
       descriptor_more <= !read_final;
       next_valid <= 1'b1;
     end else if (advance) begin

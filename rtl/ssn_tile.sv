@@ -109,7 +109,7 @@ module ssn_tile #(
   logic [3:0]  flag_write_index;
   logic [40:0] flag_write_data;
   logic        descriptor_write_enable;
-  logic [5:0]  descriptor_write_index;
+  logic [4:0]  descriptor_write_index;
   logic [41:0] descriptor_write_data;
   logic        operand_write_enable;
   logic [7:0]  operand_write_index;

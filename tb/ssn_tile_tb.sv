@@ -14,6 +14,8 @@ module ssn_tile_tb;
   localparam int RING_TIMEOUT = 800;
   localparam int MAX_ERRORS = 10;
   localparam int STEP_LIMIT = 256;
+  localparam int DESCRIPTORS = 32;
+  localparam int MAX_STORE_READS = 32;
 
   // the ring period is 20.002 ns so that its phase drifts across the core clock
   localparam real RING_HALF_PERIOD_NS = 10.001;
@@ -213,12 +215,12 @@ module ssn_tile_tb;
   int n_reload;
   int restart_step;
   bit restart_swap;
-  logic [47:0] store_read [0:15];
+  logic [47:0] store_read [0:MAX_STORE_READS-1];
   int n_store_reads;
 
   // tables as loaded, for ring reads
-  logic [41:0] shadow_descriptor [0:63];
-  bit descriptor_loaded [0:63];
+  logic [41:0] shadow_descriptor [0:DESCRIPTORS-1];
+  bit descriptor_loaded [0:DESCRIPTORS-1];
   logic [7:0] shadow_operand [0:255];
   bit operand_loaded [0:255];
   logic [24:0] shadow_lookup [0:127];
@@ -315,7 +317,13 @@ module ssn_tile_tb;
       restart_step = meta[12];
       restart_swap = meta[15] != 0;
       n_store_reads = meta[14];
-      if (n_store_reads < 1 || n_store_reads > 16)
+      if (n_store_reads < 1 || n_store_reads > MAX_STORE_READS)
+        abort_run($sformatf("case %s: %0d store reads", name, n_store_reads));
+      $readmemh({folder, "/reads.hex"}, store_read, 0, n_store_reads - 1);
+    end
+    if (name == "fullscale" || name == "descriptor_limit") begin
+      n_store_reads = meta[14];
+      if (n_store_reads < 1 || n_store_reads > MAX_STORE_READS)
         abort_run($sformatf("case %s: %0d store reads", name, n_store_reads));
       $readmemh({folder, "/reads.hex"}, store_read, 0, n_store_reads - 1);
     end
@@ -360,7 +368,7 @@ module ssn_tile_tb;
   endtask
 
   task automatic shadow_clear();
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < DESCRIPTORS; i++)
       descriptor_loaded[i] = 0;
     for (int i = 0; i < 256; i++)
       operand_loaded[i] = 0;
@@ -389,10 +397,11 @@ module ssn_tile_tb;
           shadow_lookup[lane * 16 + int'(beat[43:40])] = beat[24:0];
           lookup_loaded[lane * 16 + int'(beat[43:40])] = 1;
         end
-      4'd5: begin
-        shadow_descriptor[beat[47:42]] = beat[41:0];
-        descriptor_loaded[beat[47:42]] = 1;
-      end
+      4'd5:
+        if (beat[47:42] < DESCRIPTORS) begin
+          shadow_descriptor[beat[47:42]] = beat[41:0];
+          descriptor_loaded[beat[47:42]] = 1;
+        end
       4'd6: begin
         shadow_operand[beat[47:40]] = beat[7:0];
         operand_loaded[beat[47:40]] = 1;
@@ -1113,8 +1122,9 @@ module ssn_tile_tb;
     int corrected;
     int uncorrectable;
     count = 0;
-    for (int i = 0; i < 64; i++)
-      if (descriptor_loaded[i] && (i % 5 == 0 || i == 63 || !descriptor_loaded[i + 1 < 64 ? i + 1 : i])) begin
+    for (int i = 0; i < DESCRIPTORS; i++)
+      if (descriptor_loaded[i] && (i % 5 == 0 || i == DESCRIPTORS - 1
+                                   || !descriptor_loaded[i + 1 < DESCRIPTORS ? i + 1 : i])) begin
         check_descriptor(i);
         count++;
       end
@@ -1168,8 +1178,8 @@ module ssn_tile_tb;
     int lanes;
     logic [6:0] entry;
     logic [31:0] data;
-    last = 63;
-    for (int i = 62; i >= 0; i--)
+    last = DESCRIPTORS - 1;
+    for (int i = DESCRIPTORS - 2; i >= 0; i--)
       if (shadow_descriptor[i][41])
         last = i;
     lanes = int'(shadow_descriptor[last][9:7]);
@@ -1262,6 +1272,12 @@ module ssn_tile_tb;
     check_quiet_end();
   endtask
 
+  task automatic check_store_reads();
+    for (int i = 0; i < n_store_reads; i++)
+      ring_expect(store_read[i][47:32], store_read[i][31:0], 32'hffffffff,
+                  $sformatf("store word 0x%04h after the last step", store_read[i][47:32]));
+  endtask
+
   task automatic backpressure_case(input string name);
     read_case(name);
     configure();
@@ -1286,10 +1302,44 @@ module ssn_tile_tb;
     stop_solver();
 
     // stored words whose low bits the result port never shows
-    for (int i = 0; i < n_store_reads; i++)
-      ring_expect(store_read[i][47:32], store_read[i][31:0], 32'hffffffff,
-                  $sformatf("store word 0x%04h after the last step", store_read[i][47:32]));
+    check_store_reads();
     check_quiet_end();
+  endtask
+
+  task automatic fullscale_case();
+    run_case("fullscale");
+    stop_solver();
+    check_store_reads();
+    check_quiet_end();
+  endtask
+
+  // a program in every row and none with the last bit, a descriptor beat past the table and ring reads of it
+  task automatic descriptor_limit_case();
+    read_case("descriptor_limit");
+    configure();
+    ring_expect(REG_STATUS, 32'h1 << STATUS_BAD_BEAT, 32'h1 << STATUS_BAD_BEAT,
+                "STATUS.bad_beat after a descriptor beat at index 32");
+    start_traffic();
+    enable_solver();
+    wait_results(n_steps_run);
+    check_counters(1);
+    stop_solver();
+
+    // entry 127 shows whether a row 32 was written and run after row 31
+    check_store_reads();
+    ring_expect_status(0, 16'h0140, RESPONSE_BAD_ADDRESS, "read of descriptor row 32, bits 31:0");
+    ring_expect_status(0, 16'h0141, RESPONSE_BAD_ADDRESS, "read of descriptor row 32, bits 41:32");
+    ring_expect_status(0, 16'h017f, RESPONSE_BAD_ADDRESS, "read of descriptor row 63, bits 41:32");
+    check_descriptor(0);
+    check_descriptor(DESCRIPTORS - 1);
+    check_quiet_end();
+  endtask
+
+  // a second case in the same run starts from a power-on reset, because sign-off takes at most twelve runs
+  task automatic power_on_again();
+    monitor_armed = 0;
+    clear_traffic();
+    power_on_reset();
   endtask
 
   task automatic test_backpressure();
@@ -1297,6 +1347,8 @@ module ssn_tile_tb;
     coef_idle_percent = 35;
     src_idle_percent = 40;
     backpressure_case("residual");
+    power_on_again();
+    fullscale_case();
   endtask
 
   task automatic test_malformed();
@@ -1314,6 +1366,8 @@ module ssn_tile_tb;
     ring_expect(REG_MALFORMED_COUNT, 32'h0, 32'hffffffff, "MALFORMED_COUNT after a write");
     stop_solver();
     check_quiet_end();
+    power_on_again();
+    descriptor_limit_case();
   endtask
 
   task automatic test_secded();
@@ -1878,9 +1932,9 @@ module ssn_tile_tb;
       if (int'(data) < previous_count || int'(data) > n_steps)
         check_fail($sformatf("STEP_COUNT reads %0d after %0d", data, previous_count));
       previous_count = int'(data);
-      index = previous_count % 64;
+      index = previous_count % DESCRIPTORS;
       while (!descriptor_loaded[index])
-        index = (index + 1) % 64;
+        index = (index + 1) % DESCRIPTORS;
       check_descriptor(index);
       index = previous_count % 256;
       while (!operand_loaded[index])

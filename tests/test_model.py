@@ -85,6 +85,26 @@ def test_tile_counts_every_lane_read():
     assert results[1] == (model.ONE_COEFFICIENT ^ 1 << 3 ^ 1 << 20) >> 8
 
 
+def test_descriptor_table_holds_32_rows():
+    tile = small_tile([model.secded_encode(model.ONE_COEFFICIENT)] * 2)
+    tile.write_register(model.REG_CONTROL, 0)
+    assert tile.coefficient_beat(model.descriptor_beat(32, model.Descriptor(49, 1, 0, 1, 0, 8, 1, last=True))) is False
+    assert tile.status & model.STATUS_BAD_BEAT
+    assert tile.coefficient_beat(model.descriptor_beat(63, 0)) is False
+    for address in (0x140, 0x141, 0x17F):
+        with pytest.raises(KeyError):
+            tile.ring_read(address)
+
+    # without a last bit the program ends at index 31
+    for index in range(32):
+        tile.coefficient_beat(model.descriptor_beat(index, model.Descriptor(index, 1, 0, 1, 0, 8, 1)))
+    assert tile.ring_read(0x13E) == 31 | 1 << 7 | 1 << 18
+    tile.write_register(model.REG_CONTROL, 1 | 2 << 1)
+    tile.gate_sample(0)
+    tile.step()
+    assert len(tile.last_trace.groups) == 32
+
+
 # conversions
 
 def test_operand_rounds_half_up():
@@ -248,7 +268,7 @@ def test_case_files_replay(name):
     registers = (model.REG_OVERRUN_COUNT, model.REG_MALFORMED_COUNT, model.REG_SEC_COUNT, model.REG_DED_COUNT,
                  model.REG_LOOKUP_MISS_COUNT, model.REG_SWITCH_STATE, model.REG_DIODE_FLAGS)
     assert [len(tile.messages)] + [tile.read_register(address) for address in registers] == meta[4:12]
-    if name == "residual":
+    if name in ("residual", "fullscale", "descriptor_limit"):
         reads = read_words(folder, "reads.hex")
         assert len(reads) == meta[14]
         assert [word & model.MASK32 for word in reads] == [tile.ring_read(word >> 32) for word in reads]

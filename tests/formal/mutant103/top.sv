@@ -21,7 +21,7 @@ module top (
   input logic         coef_port_empty,
   input logic         lookup_done,
   input logic         descriptor_write_enable,
-  input logic [5:0]   descriptor_write_index,
+  input logic [4:0]   descriptor_write_index,
   input logic [41:0]  descriptor_write_data,
   input logic         operand_write_enable,
   input logic [7:0]   operand_write_index,
