@@ -5,12 +5,72 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
+# content stamps
+# Stages depend on stamps of the committed files and the settings that they
+# read instead of on file dates, to let a new clone reuse a build folder kept
+# outside the checkout. The stamps are renewed while make reads the rules rather
+# than by recipes, because make -n and make -q would otherwise report every stage
+# as out of date. The installed tools, the PDK, the make files, BUILD and the
+# thread counts are not stamped.
+STAMPS = $(BUILD)/stamps
+dry_run := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: stamp-changed
+
+# $(call stamp,FILES), the hash of each file
+# A new stamp takes the file's own date, so a build folder from before the stamps
+# is not rebuilt. A missing file is passed on for make to report.
+define hash_stamp
+for file in $(1); do [ -f $$file ] || echo $$file; done;
+sha256sum $(1) 2>/dev/null | while read -r hash file; do
+  stamp=$(STAMPS)/$$file.sha256;
+  old=;
+  [ -f $$stamp ] && read -r old < $$stamp;
+  if [ "$$hash" = "$$old" ]; then
+    echo $$stamp;
+  elif [ -n "$(dry_run)" ]; then
+    [ -n "$$old" ] && echo stamp-changed || echo $$file;
+  elif [ -n "$$old" ]; then
+    echo $$hash > $$stamp;
+    echo $$stamp;
+  else
+    mkdir -p $$(dirname $$stamp);
+    echo $$hash > $$stamp;
+    touch -r $$file $$stamp;
+    echo $$stamp;
+  fi;
+done
+endef
+stamp = $(if $(strip $(1)),$(shell $(hash_stamp)))
+
+# $(call settings,STAGE,NAMES), the values of the named variables
+# A new stamp is dated 1970 for the same reason.
+define value_stamp
+stamp=$(STAMPS)/$(1).settings;
+values=$$(printf '%s\n' $(foreach name,$(2),'$(name)=$(subst ','\'',$($(name)))'));
+if echo "$$values" | cmp -s - $$stamp; then
+  echo $$stamp;
+elif [ -n "$(dry_run)" ]; then
+  [ -f $$stamp ] && echo stamp-changed;
+elif [ -f $$stamp ]; then
+  echo "$$values" > $$stamp;
+  echo $$stamp;
+else
+  mkdir -p $(STAMPS);
+  echo "$$values" > $$stamp;
+  touch -d @0 $$stamp;
+  echo $$stamp;
+fi
+endef
+settings = $(shell $(value_stamp))
+
 include flow/synth.mk
 include flow/pnr.mk
 include flow/back.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
-.PHONY: all cases model-test bench trial ci early check-floorplan signoff checks clean
+.PHONY: all cases model-test bench trial ci early check-floorplan signoff checks stage-times clean
 
 all: place
 
@@ -69,15 +129,38 @@ ci: model-test
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 
-# every stage from the sources to GDS, sign-off in both modes, then the
-# project's own checks; every one runs even when one before it fails
+# every stage from the sources to GDS, the hand-off views, sign-off in both
+# modes, the project's own checks and the time of each stage; every one runs
+# even when one before it fails
 signoff: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	{ $(call timed,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT),8_signoff); } 2>&1 \
+	  | tee $(BUILD)/logs/8_signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	{ $(call timed,$(MAKE) --no-print-directory -k checks,9_checks); } 2>&1 | tee $(BUILD)/logs/9_checks.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory stage-times || status=1; \
 	exit $$status
 
 checks: scan-shift four-state ir check-layout check-clock check-floorplan
+
+# start, end and wall seconds of every logged step, from its log
+stage-times:
+	mkdir -p $(BUILD)/reports
+	status=0; total=0; \
+	{ printf '%-18s %-19s  %-19s %8s %7s\n' stage started ended seconds status; \
+	  for log in $(BUILD)/logs/*.log; do \
+	    stage=$$(basename $$log .log); \
+	    started=$$(sed -n "s/^stage $$stage started //p" $$log); \
+	    ended=($$(sed -n "s/^stage $$stage ended //p" $$log)); \
+	    if [ -z "$$started" ] || [ $${#ended[@]} -ne 8 ]; then \
+	      printf '%-18s %s\n' $$stage "no start or end line in $$log"; status=1; continue; fi; \
+	    printf '%-18s %-19s  %-19s %8s %7s\n' $$stage "$$started" "$${ended[0]} $${ended[1]}" $${ended[3]} $${ended[7]}; \
+	    total=$$((total + ended[3])); \
+	  done; \
+	  echo "sum of the stages: $$total s"; } > $(BUILD)/reports/stage_times.txt; \
+	cat $(BUILD)/reports/stage_times.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

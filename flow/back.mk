@@ -9,70 +9,83 @@ LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
 # the routed database that fill and the hand-off views start from, 5_eco or 5_route
 ROUTED ?= 5_eco
-SCAN_BAND ?= 10
+CLOCK_GROUP_SINKS ?= 16
+CLOCK_GROUP_SPAN ?= 32
+CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
+CLOCK_FREE_CELL ?= BUFx4f_ASAP7_75t_L
 MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
 
-export ROUTED HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SCAN_BAND MACRO_CLOCK_LEAD
+export ROUTED HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(FLOW_SDC) flow/corners.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_order.tcl
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/macro_clock.tcl flow/scan_order.tcl) \
+  $(call settings,4_1_tree,FLOW_SDC MACRO_HALO MACRO_CLOCK_LEAD CHAINS CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL)
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
 	test -s $@
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/stage_report.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts_repair.tcl flow/stage_report.tcl) \
+  $(call settings,4_cts,FLOW_SDC HOLD_MARGIN SETUP_MARGIN)
 	$(call logged,$(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
 	test -s $@
 
-$(BUILD)/reports/clock_%.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl flow/corners.tcl
+$(BUILD)/reports/clock_%.txt: $(BUILD)/4_cts.odb $(call stamp,$(FLOW_SDC_FILES) scripts/clock_report.tcl flow/corners.tcl) $(call settings,clock_report,FLOW_SDC)
 	$(call logged,CORNER=$* DATABASE=$< $(OPENROAD_TCL) scripts/clock_report.tcl,4_3_clock_$*)
 	test -s $@
 
-$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/stage_report.tcl
+$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/global_route.tcl flow/stage_report.tcl) \
+  $(call settings,5_grt,FLOW_SDC HOLD_MARGIN SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,$(OPENROAD_TCL) flow/global_route.tcl,5_1_grt)
 	test -s $@
 
-$(BUILD)/5_route.odb: $(BUILD)/5_grt.odb flow/detail_route.tcl
+$(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(call stamp,flow/detail_route.tcl) \
+  $(call settings,5_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITER)
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,5_2_route)
 	test -s $@
 
 # parasitics of the routed wires, in a session that writes no database
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(call stamp,flow/extract.tcl)
 	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_3_extract)
 	test -s $@
 
-$(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/routed_report.tcl flow/stage_report.tcl
+$(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/routed_report.tcl flow/stage_report.tcl) $(call settings,route_extracted,FLOW_SDC)
 	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_route.spef REPORT_STAGE=route_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_4_route_report)
 	test -s $@
 
 # timing repair on the extracted routed wires, then, in a session without the
 # timing data, routing of what it changed
-$(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/stage_report.tcl flow/corners.tcl
+$(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/eco.tcl flow/stage_report.tcl) \
+  $(call settings,5_eco_repair,FLOW_SDC HOLD_MARGIN SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_5_eco)
 	test -s $@
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb flow/eco_route.tcl
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb $(call stamp,flow/eco_route.tcl) \
+  $(call settings,5_eco,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITER)
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_6_eco_route)
 	test -s $@
 
-$(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb flow/extract.tcl
+$(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb $(call stamp,flow/extract.tcl)
 	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_7_eco_extract)
 	test -s $@
 
-$(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/routed_report.tcl flow/stage_report.tcl
+$(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/routed_report.tcl flow/stage_report.tcl) $(call settings,eco_extracted,FLOW_SDC)
 	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_8_eco_report)
 	test -s $@
 
-$(BUILD)/final.odb: $(BUILD)/$(ROUTED).odb flow/finish.tcl
+$(BUILD)/final.odb: $(BUILD)/$(ROUTED).odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/finish.tcl) $(call settings,final,FLOW_SDC ROUTED)
 	$(call logged,$(OPENROAD_TCL) flow/finish.tcl,6_1_finish)
 	test -s $@
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.odb
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+$(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,flow/gds.py)
 	$(call logged,$(PYTHON_EXE) flow/gds.py,6_2_gds)
 	test -s $@
 
-$(BUILD)/reports/route.png: $(BUILD)/final.odb flow/route_image.tcl
+$(BUILD)/reports/route.png: $(BUILD)/final.odb $(call stamp,flow/route_image.tcl)
 	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui flow/route_image.tcl,6_3_route_image)
 
 .PHONY: cts clock_report grt route route_report eco eco_report finish gds route_image

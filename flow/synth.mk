@@ -42,9 +42,10 @@ $(BUILD)/synth.v: export SYNTH_DRIVER := BUFx2_ASAP7_75t_$(SYNTH_FIRST_VT)
 $(BUILD)/synth.v: export SYNTH_LOAD := 3.898
 $(BUILD)/synth.v: export SYNTH_TIEHI := TIEHIx1_ASAP7_75t_$(SYNTH_FIRST_VT) H
 $(BUILD)/synth.v: export SYNTH_TIELO := TIELOx1_ASAP7_75t_$(SYNTH_FIRST_VT) L
-$(BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(addprefix $(BUILD)/lib/,$(SYNTH_LIB_NAMES))
+$(BUILD)/synth.v: $(addprefix $(BUILD)/lib/,$(SYNTH_LIB_NAMES)) $(call stamp,$(RTL_FILES) flow/synth.tcl) \
+  $(call settings,synth,SYNTH_TOP LANES RTL_FILES SYNTH_INCLUDE_DIRS SYNTH_PERIOD_PS SYNTH_VT)
 	mkdir -p $(BUILD)
-	yosys -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
+	$(call logged,yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log,1_synth)
 	cat $(BUILD)/synth_cells.txt
 
 .PHONY: synth

@@ -11,12 +11,10 @@ CLOCK_CHECK = $(BUILD)/check-clock
 # power for the IR maps from the sign-off run's extraction at its power corner
 # (SS), or "placement" to estimate the wires
 POWER_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-# the frozen outline and its keep-out (runs/rtl_freeze.rst), for the power map
-DIE_UM ?= 249.912 262.710
-KEEPOUT_UM ?= 112.428,148.770,137.428,173.770
 SCAN_OUT ?= $(BUILD)/scan-shift
 FOUR_STATE_OUT ?= $(BUILD)/four-state
 
+# the checks always run, so their scripts are plain prerequisites rather than stamps
 .PHONY: ir check-layout check-clock scan-shift four-state
 
 # every chain shifted through the netlist
@@ -34,8 +32,9 @@ ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.
 	$(call logged,$(OPENROAD_PY) flow/bumps.py $(DATABASE) $(IR_OUT),7_1_ir_bumps)
 	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_PARASITICS=$(POWER_PARASITICS) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
 	$(call logged,IR_DATABASE=$(DATABASE) IR_POWER=$(IR_OUT)/instances.tsv IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/ir_drop.tcl,7_3_ir_drop)
-	$(PYTHON) scripts/power_map.py $(IR_OUT)/instances.tsv $(DIE_UM) $(KEEPOUT_UM) $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt
-	$(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; cat $(IR_OUT)/power_map.rpt $(IR_OUT)/ir.rpt; test $$status -eq 0
+	$(PYTHON) scripts/power_map.py $(IR_OUT)/instances.tsv $(IR_OUT)/floorplan.txt $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt; \
+	  keepout=$$?; $(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; \
+	  cat $(IR_OUT)/power_map.rpt $(IR_OUT)/ir.rpt; test $$keepout -eq 0 -a $$status -eq 0
 
 # SLVT share, utilization and the keep-out
 check-layout: $(DATABASE)

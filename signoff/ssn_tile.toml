@@ -116,3 +116,13 @@ reason = "no coefficient-beat type defines bits 59 and 55 to 52, so synthesis dr
 
 [power]
 workload = "test=virus"
+
+# committed abstract and timing views against the ones that make handoff
+# writes beside the build folder
+[[rebuilt]]
+committed = "views/ssn_tile.lef"
+built = "$build/../handoff/ssn_tile.lef"
+
+[[rebuilt]]
+committed = "views/ssn_tile_*.lib"
+built = "$build/../handoff/ssn_tile_*.lib"
