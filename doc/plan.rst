@@ -86,27 +86,46 @@ lanes, so the planned size is the 6-lane count of about 65,400 cells at
 synthesis, where the first estimate was 52,000 instances. The difference is
 in the tables held in flops: the lookup unit with its 96 lookup entries, 16
 diode-flag entries and their ring read-back has about 14,800 cells, and the
-sequencer with 64 descriptors and 256 operand-list entries about 15,400. A
-lane is about 5,000 cells.
+sequencer with its 64 descriptors and 256 operand-list entries about 15,400.
+A lane is about 5,000 cells. The trial synthesis predates the cut of the
+descriptor table to 32 rows (see Step program), which takes 1,345 flops
+(32 rows of 42 bits and one bit of the descriptor index) and 32 row clock
+gates out of these counts.
+
+Step program
+~~~~~~~~~~~~
+
+The sequencer holds the step program in flops: 32 descriptors with a 5-bit
+index, and 256 operand-list entries. A descriptor selects the switching
+state of one converter, so every group of the injection and state-update
+phases serves a single converter, and the nodal phase takes 24 / ``LANES``
+groups rounded up. A full-size program therefore has 8 + 4 + 8 = 20 groups
+at 6 or 7 lanes and 8 + 5 + 16 = 29 groups at 5 lanes. Descriptors are
+written only while the solver is stopped, so the table never holds a second
+program beside the running one. The 29 groups need a 5-bit index, so the
+table has the 32 rows that the index addresses. The power-virus program has
+24 groups.
 
 Number formats and arithmetic
 -----------------------------
 
 Coefficients have 28 fractional bits and operands 20 (plus or minus 8 per
 unit), so the 56-bit product has 48 fractional bits and adds directly into
-the 64-bit accumulator. A row has at most 63 products of magnitude at most
-2^54, and a residual below 2^27, so its sum stays below 2^60 and the
-accumulator's saturation can never act. The lane therefore keeps the sum in
-61 bits, in carry-save form with one full-adder level in the loop, and
-resolves and sign-extends it in the cycle after the last product. The store
-keeps the full 64-bit value. The operand
-is the stored value rounded at bit 27 and saturated to 24 bits, so a state
-that changes by less than one operand step each step would not change at
-all. Each lane therefore keeps, for each converter, the residual of the state
-row it last wrote, and starts that row's next update from the residual. The
-state then carries the full stored precision from step to step, while the
-other terms see only the rounded operand. The model test of a slowly
-charging DC link shows the effect over 10,000 steps.
+the 64-bit accumulator. The operand count of a descriptor is a 6-bit field,
+so a row has at most 63 products. Each product lies between 2^23 - 2^54 and
+2^54, and a state row also adds a residual between -2^27 and 2^27 - 1. A
+row's sum therefore stays between -(63 x (2^54 - 2^23) + 2^27) and
+63 x 2^54 + 2^27 - 1, inside plus or minus 2^60, and the accumulator's
+saturation can never act. The lane keeps the sum in 61 bits, in carry-save
+form with one full-adder level in the loop, and resolves and sign-extends it
+in the cycle after the last product. The store keeps the full 64-bit value.
+The operand is the stored value rounded at bit 27 and saturated to 24
+bits, so a state that changes by less than one operand step each step would
+not change at all. Each lane therefore keeps, for each converter, the
+residual of the state row it last wrote, and starts that row's next update
+from the residual. The state then carries the full stored precision from
+step to step, while the other terms see only the rounded operand. The model
+test of a slowly charging DC link shows the effect over 10,000 steps.
 
 Memories
 --------
@@ -172,12 +191,11 @@ for a scan flop (DFFHQN to SDFH) after the floorplan, and the chains are
 stitched by location after global placement: 16 chains on ``clk`` and one
 on ``ring_clk``, so no chain mixes clocks and no lockup latch is needed.
 SDFH has only an inverted output, so each chain inverts at every stage.
-Once the clock tree is built, each chain keeps its flops but is stitched
-again in order of clock arrival, latest first, in bands of 10 ps at SS, so
-that a shift moves data from a later clock to an earlier one and the shift
-paths need few hold buffers. Every
-clock gate is an ``ICGx1`` behind ``ssn_clock_gate`` with its test enable on
-``scan_en``. Clock gating covers the lanes, every table row, the result
+Once the clock tree is built, each chain keeps its flops and is stitched
+again in the same walk over their legalized places, because the tree holds
+neighbouring flops within a few tens of ps and a hop then needs at most a
+small hold buffer. Every clock gate is an ``ICG`` cell behind
+``ssn_clock_gate`` with its test enable on ``scan_en``. Clock gating covers the lanes, every table row, the result
 buffers and the port buffers. Gates of flops that have a reset include the
 reset in their enable. Table rows have no reset, so their gate enable is the
 row write enable alone, held low during reset.
@@ -210,10 +228,26 @@ datapaths sit in the upper part of their channels near ``rd_out``. The ring
 node sits at the foot of the middle channel near the south pins.
 
 The keep-out for the chip's thermal and process monitor (25 x 25 um, no
-cells and no M1 to M5 routing) sits in the middle channel between lanes 2
-and 3, about 30 um above the die's center, where the lane power
-concentrates. Its place is confirmed by the instance power map of the first
-placed power-virus run.
+cells and no M1 to M5 routing) sits at the north end of the middle channel
+between lanes 2 and 3, just south of the vector stores, ``KEEPOUT_RISE``
+above the die's center (53 um), from (112.428, 171.720) to (137.428,
+196.720) um. The wires between the stores and lanes 2 and 3 pass it on
+either side or over it on M6 and M7.
+
+The monitor must sit where the tile runs hottest. It reads a temperature
+that the silicon spreads over tens of micrometers, so its place is judged on
+power averaged over a window and not on single cells. The map is the
+power-virus run's instance power at the sign-off power corner, in which
+every SRAM draws the specification's figure (4 mW per bank, 2 mW per store)
+spread evenly over its footprint. The power in a 50 x 50 um window, twice
+the keep-out's side, is summed at every 1 um step across the die, and the
+window that holds the most is the peak. The keep-out's center must lie
+within 25 um of the peak window's center. A keep-out that misses is moved
+within its channel by ``KEEPOUT_RISE``, since the channel and the outline
+are fixed. On the routed power-virus map of the second clean run the peak
+window was centred at (131.0, 208.0) um over both vector stores, 47.1 um from
+the keep-out's center at a rise of 30 um, so the keep-out was moved to the
+highest rise that clears the stores' halo, 24.5 um from the peak.
 
 Power grid and IR drop
 ----------------------
@@ -262,16 +296,29 @@ delays are 0.
 Clock tree
 ----------
 
-``clk`` and ``ring_clk`` get trees of their own. Behind the tree's root, the
-register tree of ``clk`` and the trees below the 576 clock gates are
-balanced by the tree builder. The SRAM clock pins are taken off the tree
-while it is built, because the builder would give them a tree of their own,
-and each SRAM then gets a buffer beside its pins. The SRAMs of the north
-strip and those of the south edge share a trunk buffer each, fed from the
-root's delay chain at the latest stage that still clocks every SRAM at least
-40 ps at SS before the earliest register that drives its inputs. The SRAM
-inputs then meet their 50 ps hold at FF with few buffers, and reads launch
-earlier, which their paths can afford.
+Every flop of ``clk`` and ``ring_clk`` is clocked through exactly one
+stage-one cell: a clock gate, or a buffer for the flops that no gate serves.
+Each stage-one cell is placed at the centre of a group of at most 16 flops
+within a half-perimeter of 32 um. Synthesis gives one gate to each enable,
+and the flops of one gate can lie up to 190 um apart, so a gate whose flops
+spread further is cloned, one clone a group, with the enable and test enable
+of the gate. Every gate is an ``ICGx4``, whose clock input load equals that
+of the smallest gate, so the stage's delay changes little with the size of
+the group (16 to 35 ps at TT). The buffers of free flops are ``BUFx4f``,
+whose delay at these loads is close to the gate's. The tree builder then
+balances only the nets from each clock port to the inputs of the stage-one
+cells, with a ``BUFx24`` root and ``BUFx12f`` buffers sized for M5 wires,
+and leaves the nets below them alone. Every flop is so the same number of
+stages from its port, and the builder never has to balance branches behind
+gates against free ones.
+
+The SRAM clock pins are taken off the tree while it is built, because the
+builder would give them a tree of their own. Each SRAM then gets a buffer
+beside its pins, hung on the tree net that feeds the stage-one cell nearest
+the pins, or on a net further up that path while the pins are later than
+40 ps at SS before the earliest register that drives one of their inputs.
+The SRAM inputs then meet their 50 ps hold at FF with few buffers, and reads
+launch earlier, which their paths can afford.
 
 The project's clock check holds the built tree to these limits:
 

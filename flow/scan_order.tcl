@@ -1,13 +1,11 @@
-# chains in clock-arrival order
-# Stitched by location before the tree, a chain hops between flops whose
-# clocks differ by up to 150 ps, and half of those hops missed hold. Each
-# chain keeps its flops but now visits them latest clock first, in bands of
-# SCAN_BAND ps at the slow corner, walking each band up or down its strip.
-# A shift then moves data from a later clock to an earlier one or an equal one.
-set band $::env(SCAN_BAND)
+# chains restitched by location after the tree
+# Each chain keeps its flops and visits them in the order of the stitch after
+# global placement, taken again from the legalized places. The tree keeps
+# neighbouring groups within a few tens of ps, so a hop between clock nets
+# needs at most a small hold buffer.
 set chain_count [expr {$::env(CHAINS) + 1}]
 set record [open $::env(BUILD)/reports/scan_chains_tree.txt w]
-puts $record "# chain\tflops\tbands\twire_um\tfirst\tlast"
+puts $record "# chain\tflops\tclock_changes\twire_um\tfirst\tlast"
 # repair buffers may sit on the ports and on long hops of a chain
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -75,44 +73,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan chain $chain: traced [llength $flops] flops but did not reach scan_out"
   }
 
-  set latest 0
-  set entries {}
+  # up the western half of the chain's strip and down the eastern half
+  set points {}
   foreach flop $flops {
-    set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    lappend entries [list $flop $arrival]
-  }
-  set ordered {}
-  foreach entry $entries {
-    lassign $entry flop arrival
-    set rank [expr {int(($latest - $arrival) / $band)}]
     lassign [$flop getLocation] x y
-    set y [expr {$rank % 2 ? -$y : $y}]
-    lappend ordered [list $rank $y $x $flop]
+    lappend points [list $x $y $flop]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+  set points [lsort -integer -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set ordered [concat [lsort -integer -index 1 [lrange $points 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $points $half end]]]
 
   set previous $first_net
   set wire 0
-  lassign [[lindex $ordered 0 3] getLocation] last_x last_y
+  set clock_changes 0
+  lassign [lindex $ordered 0] last_x last_y
+  set last_clock ""
   foreach entry $ordered {
-    set flop [lindex $entry 3]
+    lassign $entry x y flop
     set pin [$flop findITerm SI]
     $pin disconnect
     $pin connect $previous
     set previous [[$flop findITerm QN] getNet]
-    lassign [$flop getLocation] x y
+    set clock [[$flop findITerm CLK] getNet]
+    if {$last_clock ne "" && $clock ne $last_clock} { incr clock_changes }
     set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
     set last_x $x
     set last_y $y
+    set last_clock $clock
   }
   $out_pin disconnect
   $out_pin connect $previous
-  set bands [expr {[lindex $ordered end 0] + 1}]
   set wire [expr {$wire / double([$block getDbUnitsPerMicron])}]
-  puts $record [format "%d\t%d\t%d\t%.0f\t%s\t%s" $chain [llength $flops] $bands $wire \
-    [[lindex $ordered 0 3] getName] [[lindex $ordered end 3] getName]]
-  puts [format "scan chain %d: %d flops in %d bands, %.0f um" $chain [llength $flops] $bands $wire]
+  puts $record [format "%d\t%d\t%d\t%.0f\t%s\t%s" $chain [llength $flops] $clock_changes $wire \
+    [[lindex $ordered 0 2] getName] [[lindex $ordered end 2] getName]]
+  puts [format "scan chain %d: %d flops, %d hops between clock nets, %.0f um" $chain [llength $flops] $clock_changes $wire]
 }
 close $record
 

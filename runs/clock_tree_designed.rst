@@ -1,0 +1,81 @@
+Designed clock tree and chains restitched by location
+=====================================================
+
+The stock tree of the second clean run (commit a425501) spread flop insertion
+over 234 ps at SS at the tree stage, and 220 ps at sign-off. The builder put
+the 576 clock gates early on the tree, built a subtree of one to three levels
+below each, and padded the free register tree with a chain of delay buffers
+to meet them. The chains, restitched in order of clock arrival to keep shift
+hold, grew from 40 to 69 mm of wire, and hold repair added 6,334 buffers at
+the tree stage and 7,028 by global route.
+
+Structure
+---------
+
+The tree is now built in two parts (``flow/clock_gates.tcl``,
+``flow/cts.tcl``). Every flop is clocked through exactly one stage-one cell,
+a clock gate or a ``BUFx4f`` for free flops, placed at the centre of a group
+of at most ``CLOCK_GROUP_SINKS`` flops within a half-perimeter of
+``CLOCK_GROUP_SPAN`` um, found by halving the longer side of a gate's flops
+until every group fits. A gate with more than one group is cloned, with the
+gate's enable and test enable on every clone. The tree builder is then given
+only the port nets (``clock_tree_synthesis -clk_nets {clk ring_clk}``), so it
+balances the stage-one inputs and leaves the nets below them alone. After
+the tree the SRAM buffers are hung on the tree path above the nearest
+stage-one cell (``flow/macro_clock.tcl``), and each chain keeps its flops and
+is stitched again in its walk over the legalized places
+(``flow/scan_order.tcl``).
+
+Both runs below start from the placed database of the second clean run
+(``3_place.odb`` of a425501, 64-row descriptor table), so they compare the
+trees alone. Figures are from ``scripts/clock_report.tcl`` on the database
+after the tree stage, with placement parasitics.
+
+Runs
+----
+
+The first run (group of at most 16 flops within 24 um, ``ICGx2``) cloned 1,666
+gates into 2,239 gates and 189 free-flop buffers. Its spread at SS was 80 ps,
+but 313 gates drove their flops with more than 60 ps of slew at SS (91.5 ps
+worst, 61.0 ps at TT), because an ``ICGx2`` drove up to 16 flops, and 203
+groups held a single flop. The ``ICG`` cells all load their clock input with
+2.27 fF, whatever their drive, so the second run used ``ICGx4`` and groups of
+32 um (1,347 clones, 1,927 gates and 190 buffers). Its gates drive their
+flops with at most 41.3 ps of slew at TT, and the stage's delay runs from
+16.1 to 34.5 ps at TT (mean 24.1 ps), against 15.4 to 25.7 ps for the
+buffers.
+
+The clones load the enables and test enables of their gates. Timing repair
+after the tree found up to 679 ps of slew on them, so ``repair_design`` now
+runs after the stage-one cells are placed and before the tree is built; the
+second run predates that line and relied on the repair after the tree.
+
+=============================================  ==============  ==============
+Figure, after the tree stage, placement RC     stock tree      designed tree
+=============================================  ==============  ==============
+flop insertion at SS (ps)                      385.7 to 620.2  375.2 to 442.6
+spread at SS, TT and FF (ps)                   234.4, 191.3,   67.3, 57.8,
+                                               167.0           52.8
+local setup skew, worst at SS (ps)             -62.0           -28.9
+local hold skew, worst at FF (ps)              +49.9           +24.5
+SRAM pins from the flops' mean at SS (ps)      -116.9 to       -123.4 to
+                                               -101.3          -96.8
+hold before repair at SS, worst and TNS (ps)   -173.0,         -52.9,
+                                               -32,471.8       -7,990.1
+hold buffers after the tree's repair           6,334           2,572
+cells after the tree's repair                  81,340          76,104
+scan chain wire, 16 chains of clk (mm)         69.0            43.3
+=============================================  ==============  ==============
+
+The chains stitched by location before the tree held 39.8 mm; the walk after
+the tree adds 3.5 mm as cells move in legalization. The figures of both
+trees' repair, and of global routing, are in the table of runs.
+
+Open points
+-----------
+
+The stage-one inputs still arrive over 53 ps at SS (356 to 409 ps in the
+first run), later in the south channels than in the north strip, which is
+most of the remaining spread. The gates' delay grows with their group (14
+ps for one flop, 35 ps for 16 at TT). Neither is corrected yet. Sign-off's
+port-register skew and clock-pin slew have not been measured on this tree.
