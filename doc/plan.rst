@@ -254,8 +254,14 @@ Power grid and IR drop
 
 M1 and M2 carry the followpin rails, M5 and M7 vertical straps, M6
 horizontal straps, and M8 and M9 wide straps that carry power only. The banks
-are joined from M5 to their M4 pins. The rails and M5 stop at the keep-out,
-and an M5 and M6 ring around it ties every cut rail. Bumps lie on a 48 um
+are joined from M5 to their M4 pins. The M1 and M2 rails are joined by one
+V1 cut every 0.72 um, which adds under 0.1 mV at the hottest rows against
+cuts at the minimum pitch and leaves the router a tenth of the cuts to load
+(runs/rail_vias.rst). The rails and M5 stop at the keep-out, and an M5 and
+M6 ring around it ties every cut rail. The M1 to M5 routing obstructions
+reach past the keep-out by a margin of each layer (42 to 71 nm, its half
+width, end-of-line keep-out and via enclosure), so that no wire that
+respects them puts metal inside. Bumps lie on a 48 um
 pitch, VDD and VSS alternating, with the array centered on the tile, and each
 bump feeds its net's M9 straps over a 16 um footprint.
 

@@ -15,7 +15,8 @@ read_sdc $::env(FLOW_SDC)
 # The bank row holds LANES banks, a 28 um channel for each pair of lanes and
 # 60 um for the pair beside the keep-out: 6 x 20.33 + 2 x 28 + 60 = 237.98 um.
 # The core is that row in whole sites (238.032 um) and as many rows tall as
-# UTILIZATION of cells and macros needs. The die adds CORE_MARGIN on every side
+# UTILIZATION of cells and macros needs, unless DIE_HEIGHT fixes it. The die
+# adds CORE_MARGIN on every side
 # (5.94 um, a multiple of 0.54 um, so that the rows and the M1 and M2 tracks
 # keep the platform's phase), 249.912 um in all.
 set db [ord::get_db]
@@ -49,6 +50,12 @@ set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set margin $::env(CORE_MARGIN)
 set core_width [expr {ceil($row_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {round(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze, so a later netlist keeps its height
+# and only the utilization changes.
+if {$::env(DIE_HEIGHT) ne ""} {
+  set core_height [expr {round(($::env(DIE_HEIGHT) - 2 * $margin) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

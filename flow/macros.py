@@ -140,20 +140,37 @@ keepout_x = snap_down((channel_west + channel_east - keepout_size) // 2, core.xM
 keepout_y = snap_down((die.yMin() + die.yMax()) // 2 + keepout_rise - keepout_size // 2, core.yMin(), row_height)
 keepout = (keepout_x, keepout_y, keepout_x + keepout_size, keepout_y + keepout_size)
 odb.dbBlockage_create(block, *keepout)
-for layer in ("M1", "M2", "M3", "M4", "M5"):
-    odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(layer), *keepout)
 
-# rows stop at the keep-out, so its rails stop there too; a row whose rail lies
-# on the keep-out's edge goes as well, since the obstruction cuts that rail
+# each routing obstruction reaches past the keep-out by a margin of its layer,
+# so that a wire whose center line ends on the obstruction's edge keeps its
+# half width, a via's enclosure and its end-of-line keep-out outside the
+# keep-out. From the technology LEF, in nm:
+#   M1   9 + 31 EOLKEEPOUT forward extension + 2 VIA12 enclosure = 42
+#   M2   9 + 31 ENDTOEND and EOLKEEPOUT + 5 VIA12 and VIA23 = 45
+#   M3   9 + 31 ENDTOEND and EOLKEEPOUT + 8 VIA34 = 48
+#   M4  12 + 48 EOLKEEPOUT forward extension + 11 VIA34 and VIA45 = 71
+#   M5  12 + 48 EOLKEEPOUT forward extension + 11 VIA45 and VIA56 = 71
+obstruction_margins = {"M1": 0.042, "M2": 0.045, "M3": 0.048, "M4": 0.071, "M5": 0.071}
+for layer, margin in obstruction_margins.items():
+    grow = round(margin * dbu)
+    odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(layer),
+                             keepout[0] - grow, keepout[1] - grow, keepout[2] + grow, keepout[3] + grow)
+
+# rows stop short of the widest obstruction by the room an M5 strap needs to
+# land on a rail beside it (0.072 um wide-metal spacing and a 0.023 um via
+# pad), so that no cell lies under an obstruction and no rail is left without
+# straps along the keep-out. A row with a rail inside that fence goes as well.
+reach = round((max(obstruction_margins.values()) + 0.072 + 0.023) * dbu)
+fence = (keepout[0] - reach, keepout[1] - reach, keepout[2] + reach, keepout[3] + reach)
 for row in list(block.getRows()):
     box = row.getBBox()
-    if not (box.xMin() < keepout[2] and keepout[0] < box.xMax()
-            and box.yMin() <= keepout[3] and keepout[1] <= box.yMax()):
+    if not (box.xMin() < fence[2] and fence[0] < box.xMax()
+            and box.yMin() <= fence[3] and fence[1] <= box.yMax()):
         continue
     name, row_site, orient, spacing = row.getName(), row.getSite(), row.getOrient(), row.getSpacing()
     odb.dbRow_destroy(row)
-    west_sites = (keepout[0] - box.xMin()) // spacing
-    row_east = box.xMin() + -((box.xMin() - keepout[2]) // spacing) * spacing
+    west_sites = (fence[0] - box.xMin()) // spacing
+    row_east = box.xMin() + -((box.xMin() - fence[2]) // spacing) * spacing
     east_sites = (box.xMax() - row_east) // spacing
     if west_sites > 0:
         odb.dbRow_create(block, f"{name}_west", row_site, box.xMin(), box.yMin(), orient, "HORIZONTAL", west_sites, spacing)

@@ -25,7 +25,12 @@ def um(value):
 def bits(name):
     """Bits of a port in index order, or the port itself."""
     found = [bterm for bterm in block.getBTerms() if re.fullmatch(re.escape(name) + r"(\[\d+\])?", bterm.getName())]
-    return sorted(found, key=lambda bterm: int(re.search(r"\[(\d+)\]$", bterm.getName() + "[0]").group(1)))
+
+    def index(bterm):
+        match = re.search(r"\[(\d+)\]$", bterm.getName())
+        return int(match.group(1)) if match else 0
+
+    return sorted(found, key=index)
 
 
 def group(*names):

@@ -77,7 +77,16 @@ used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst i
            if inst.getMaster().getType() != "CORE_WELLTAP")
 utilization = 100 * used / (core.dx() * core.dy())
 target = float(settings["UTILIZATION"])
-judge("utilization", abs(utilization - target) <= 1.0, f"{utilization:.2f}% of the core at floorplan, target {target:g}% +-1")
+die_height = floorplan.getDieArea().dy() / floorplan.getDbUnitsPerMicron()
+if settings.get("DIE_HEIGHT"):
+    # The outline was sized at UTILIZATION and fixed at RTL freeze, so a later
+    # netlist is held to the frozen height and its utilization is shown.
+    frozen = float(settings["DIE_HEIGHT"])
+    judge("outline", abs(die_height - frozen) < 0.001,
+          f"die height {die_height:.3f} um, fixed at RTL freeze at {frozen:.3f} um; "
+          f"{utilization:.2f}% of the core at floorplan, sized at {target:g}% at the freeze")
+else:
+    judge("utilization", abs(utilization - target) <= 1.0, f"{utilization:.2f}% of the core at floorplan, target {target:g}% +-1")
 
 block = load(arguments.placed)
 tech = block.getDataBase().getTech()
@@ -136,8 +145,16 @@ if len(keepouts) != 1:
     judge("keep-out", False, f"{len(keepouts)} hard placement blockages of {um(size):g} um square")
 else:
     rect = keepouts[0]
+    # each obstruction covers the keep-out and a margin of its layer (at most 0.1 um)
+    margin = dbu // 10
+
+    def covers(box):
+        return (box.xMin() <= rect.xMin() and box.yMin() <= rect.yMin() and rect.xMax() <= box.xMax() and rect.yMax() <= box.yMax()
+                and rect.xMin() - box.xMin() <= margin and box.xMax() - rect.xMax() <= margin
+                and rect.yMin() - box.yMin() <= margin and box.yMax() - rect.yMax() <= margin)
+
     obstructed = sorted(obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
-                        if coords(obstruction.getBBox()) == coords(rect))
+                        if covers(obstruction.getBBox()))
     west = max((inst.getBBox().xMax() for lane, inst in banks.items() if lane == 2), default=0)
     east = min((inst.getBBox().xMin() for lane, inst in banks.items() if lane == 3), default=0)
     rise = um((rect.yMin() + rect.yMax()) - (die.yMin() + die.yMax())) / 2

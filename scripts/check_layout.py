@@ -159,15 +159,25 @@ else:
         for inst in doomed:
             odb.dbInst_destroy(inst)
         print(f"spoiled: {len(doomed)} cells taken out of the floorplan")
+        old_die = floorplan.getDieArea()
+        floorplan.setDieArea(odb.Rect(old_die.xMin(), old_die.yMin(), old_die.xMax(), old_die.yMax() - 270))
+        print("spoiled: the floorplan's die one row shorter")
     planned = floorplan.getCoreArea()
     used = sum(area(inst) for inst in floorplan.getInsts() if inst.getMaster().getType() != "CORE_WELLTAP")
     utilization = 100 * used / (planned.dx() * planned.dy())
     outline = floorplan.getDieArea()
     same = coords(outline) == coords(die)
-    judge("utilization", same and abs(utilization - target) <= 1.0,
-          f"{utilization:.2f}% of the core at floorplan, target {target:g}% +-1"
-          + ("" if same else f", but the floorplan's die of {um(outline.dx()):.3f} x {um(outline.dy()):.3f} um "
-             f"is not the routed one's {um(die.dx()):.3f} x {um(die.dy()):.3f} um"))
+    mismatch = "" if same else (f", but the floorplan's die of {um(outline.dx()):.3f} x {um(outline.dy()):.3f} um "
+                                f"is not the routed one's {um(die.dx()):.3f} x {um(die.dy()):.3f} um")
+    if settings.get("DIE_HEIGHT"):
+        # sized at UTILIZATION and fixed at RTL freeze; a later netlist keeps the outline
+        frozen = float(settings["DIE_HEIGHT"])
+        judge("outline", same and abs(um(outline.dy()) - frozen) < 0.001,
+              f"die height {um(outline.dy()):.3f} um, fixed at RTL freeze at {frozen:.3f} um; "
+              f"{utilization:.2f}% of the core at floorplan, sized at {target:g}% at the freeze" + mismatch)
+    else:
+        judge("utilization", same and abs(utilization - target) <= 1.0,
+              f"{utilization:.2f}% of the core at floorplan, target {target:g}% +-1" + mismatch)
 
 # keep-out
 if len(keepouts) != 1:
