@@ -1,6 +1,7 @@
 import argparse
 import csv
 import os
+import re
 import subprocess
 import sys
 
@@ -12,6 +13,7 @@ parser.add_argument("images", help="folder for ir_<rail>_<percent>.png")
 parser.add_argument("--level", type=float, default=1.25, help="multiple of virus power that the limit applies to")
 parser.add_argument("--limit", type=float, default=3.0, help="specification's drop limit per rail, in percent of the supply")
 parser.add_argument("--width", type=int, default=480)
+parser.add_argument("--bump", type=float, default=float(os.environ.get("BUMP_SIZE", 16)), help="side of a bump, um")
 arguments = parser.parse_args()
 
 failures = []
@@ -23,7 +25,7 @@ def fail(message):
 
 
 # summary of the run
-layout = {"keepout": [], "macro": [], "sources": {}, "voltages": {}, "power": {}}
+layout = {"keepout": [], "macro": [], "sources": {}, "voltages": {}, "power": {}, "spots": {}}
 try:
     with open(arguments.summary) as stream:
         for line in stream:
@@ -42,7 +44,16 @@ try:
                 layout["voltages"][(fields[0], float(fields[1]))] = fields[2]
             elif key == "power":
                 layout["power"][float(fields[0])] = float(fields[1])
-except (OSError, ValueError, IndexError) as error:
+            elif key == "spot":
+                net, level, rank = fields[0], float(fields[1]), int(fields[2])
+                spot = {"x": float(fields[3]), "y": float(fields[4]), "drop": float(fields[5]), "instance": fields[6], "near": {}}
+                layout["spots"].setdefault((net, level), {})[rank] = spot
+            elif key == "near":
+                net, level, rank, kind = fields[0], float(fields[1]), int(fields[2]), fields[3]
+                layout["spots"][(net, level)][rank]["near"][kind] = " ".join(fields[4:])
+            else:
+                raise ValueError(f"line not understood: {line.strip()}")
+except (OSError, ValueError, IndexError, KeyError) as error:
     sys.exit(f"FAIL cannot read {arguments.summary}: {error}")
 for key in ("supply_v", "die"):
     if key not in layout:
@@ -94,6 +105,22 @@ for net in ("VDD", "VSS"):
         print(f"{net} {level:.2f} x: worst {worst[3] * 1e3:6.2f} mV {percent:5.2f}%, mean {mean * 1e3:6.2f} mV"
               f" over {len(points)} terminals, at ({worst[1]:.2f}, {worst[2]:.2f}) {worst[0]}  {verdict}")
 
+        # the worst places and what lies around them
+        spots = layout["spots"].get((net, level), {})
+        if 1 not in spots:
+            fail(f"{net} at {level:.2f} x: no hot spots in {arguments.summary}")
+            continue
+        if abs(spots[1]["drop"] - worst[3]) > 1e-6:
+            fail(f"{net} at {level:.2f} x: first hot spot {spots[1]['drop'] * 1e3:.3f} mV, worst terminal {worst[3] * 1e3:.3f} mV")
+        for rank, spot in sorted(spots.items()):
+            print(f"  spot {rank} at ({spot['x']:.2f}, {spot['y']:.2f}) um, {spot['drop'] * 1e3:.2f} mV"
+                  f" {100 * spot['drop'] / supply:.2f}%, {spot['instance']}")
+            for kind in ("cells", "clock", "power", "macro", "straps", "ends", "vias"):
+                if kind in spot["near"]:
+                    print(f"    {spot['near'][kind]}")
+                else:
+                    fail(f"{net} at {level:.2f} x, spot {rank}: no {kind} line")
+
 # maps on a shared scale per rail, north up
 palette = numpy.array([(68, 1, 84), (72, 36, 117), (65, 68, 135), (53, 95, 141), (42, 120, 142), (33, 145, 140),
                        (34, 168, 132), (68, 191, 112), (122, 209, 81), (189, 223, 38), (230, 228, 25), (253, 231, 37)],
@@ -119,6 +146,12 @@ def box_cells(box):
     return row0, row1, column0, column1
 
 
+def frame(image, box, colour):
+    row0, row1, column0, column1 = box_cells(box)
+    image[row0:row1 + 1, [column0, column1]] = colour
+    image[[row0, row1], column0:column1 + 1] = colour
+
+
 def feed_points(path):
     points = []
     with open(path) as stream:
@@ -130,7 +163,6 @@ def feed_points(path):
 
 
 macros = {macro[0]: macro[1:] for macro in layout["macro"]}
-bump_um = 16
 os.makedirs(arguments.images, exist_ok=True)
 for net in ("VDD", "VSS"):
     solved = [level for level in levels if (net, level) in results]
@@ -156,21 +188,30 @@ for net in ("VDD", "VSS"):
         image = palette[index]
         image[drop < 0] = empty
 
-        # keep-out outline and the rail's own bumps, as the span of their feed points
+        # macros in white, keep-out in red, the rail's own bumps as black
+        # squares around their feed points, and the worst point in magenta
+        for box in macros.values():
+            frame(image, box, (255, 255, 255))
         for box in layout["keepout"]:
-            row0, row1, column0, column1 = box_cells(box)
-            image[row0:row1 + 1, [column0, column1]] = outline
-            image[[row0, row1], column0:column1 + 1] = outline
+            frame(image, box, outline)
         bumps = []
         for x, y in feeds:
-            group = next((bump for bump in bumps if abs(bump[0] - x) < bump_um and abs(bump[1] - y) < bump_um), None)
+            group = next((bump for bump in bumps if abs(bump[0] - x) < arguments.bump and abs(bump[1] - y) < arguments.bump), None)
             if group is None:
                 bumps.append([x, y, x, y])
             else:
                 group[:] = [min(group[0], x), min(group[1], y), max(group[2], x), max(group[3], y)]
         for bump in bumps:
-            row, column = cell((bump[0] + bump[2]) / 2, (bump[1] + bump[3]) / 2)
-            image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = marker
+            x, y = (bump[0] + bump[2]) / 2, (bump[1] + bump[3]) / 2
+            frame(image, (x - arguments.bump / 2, y - arguments.bump / 2, x + arguments.bump / 2, y + arguments.bump / 2), marker)
+        for x, y in feeds:
+            image[cell(x, y)] = marker
+        spot = layout["spots"].get((net, level), {}).get(1)
+        if spot:
+            row, column = cell(spot["x"], spot["y"])
+            image[max(row - 3, 0):row + 4, column] = (255, 0, 255)
+            image[row, max(column - 3, 0):column + 4] = (255, 0, 255)
+            frame(image, (spot["x"] - 4 * bin_um, spot["y"] - 4 * bin_um, spot["x"] + 4 * bin_um, spot["y"] + 4 * bin_um), (255, 0, 255))
 
         image = numpy.flipud(image)
         image = numpy.kron(image, numpy.ones((4, 4, 1), dtype=numpy.uint8))
@@ -183,13 +224,24 @@ for net in ("VDD", "VSS"):
             stream.write(image.tobytes())
         worst = max(point[3] for point in results[(net, level)])
         title = f"{net} drop at {level:.2f} x virus power ({layout['power'][level]:.1f} mW), worst {worst * 1e3:.1f} mV ({100 * worst / supply:.2f}%)"
+        caption = ["black: bumps and feed points, white: SRAMs, red: keep-out, magenta: worst point"]
+        if spot:
+            near = spot["near"]
+            nearest = re.search(r"nearest (.*?) \d+\.\d um", near.get("cells", ""))
+            clock = near.get("clock", "").split(" (")[0]
+            caption += [f"worst at ({spot['x']:.1f}, {spot['y']:.1f}) um, {spot['drop'] * 1e3:.2f} mV ({100 * spot['drop'] / supply:.2f}%), {clock}",
+                        f"nearest cell {nearest.group(1) if nearest else 'none'}",
+                        near.get("macro", "").replace(".u_lane.u_bank.u_macro", " bank").replace(".u_store.u_macro", ""),
+                        "nearest strap (um): " + near.get("straps", "").split("um: ")[-1]]
         png = raw[:-4] + ".png"
         subprocess.run(["convert", raw, "-background", "white", "-fill", "black", "+antialias", "-font", "DejaVu-Sans", "-pointsize", "13",
                         "-gravity", "north", "-splice", "0x20", "-annotate", "+0+3", title,
                         "-gravity", "south", "-splice", "0x18",
                         "-gravity", "southwest", "-annotate", "+4+2", "0 mV",
                         "-gravity", "southeast", "-annotate", "+4+2", f"{scale * 1e3:.1f} mV",
-                        "-colors", "16", "-strip", png], check=True)
+                        "-pointsize", "11", "-gravity", "south", "-splice", f"0x{15 * len(caption) + 4}",
+                        "-gravity", "southwest", "-annotate", "+4+2", "\n".join(caption),
+                        "-colors", "32", "-strip", png], check=True)
         os.remove(raw)
         print(f"{net} {level:.2f} x: map {png}")
 
