@@ -2,7 +2,7 @@
 HOLD_MARGIN ?= 5
 SETUP_MARGIN ?= 0
 ROUTE_THREADS ?= 14
-ROUTE_END_ITER ?= 0
+ROUTE_END_ITER ?= 64
 MIN_CLOCK_LAYER ?= M4
 # M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
 LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2

@@ -6,13 +6,9 @@ set start [clock seconds]
 # the layers of global routing: M8 and M9 carry the power grid only
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The iterations are bounded so that a run which does not converge still ends
-# with a database and its violations listed. ROUTE_END_ITER = 0 stops after the
-# first pass: at placement densities of 0.60 and 0.48 the first pass took 12
-# CPU hours and left about 20,000 violations, and the second went at half the
-# speed of the first (runs/routed_first.rst). With SDFHx2 scan flops and less
-# of M2 and M3 in global routing it took 10.9 hours for 16,642 violations
-# (runs/routing_attempts.rst), so a converging route is open.
+# The router runs up to ROUTE_END_ITER passes and stops early once no
+# violation is left. Every fifth pass writes its markers to the report, so a
+# run that stops converging can be read before it is stopped.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
   -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 

@@ -68,8 +68,36 @@ scan chain wire, 16 chains of clk (mm)         69.0            43.3
 =============================================  ==============  ==============
 
 The chains stitched by location before the tree held 39.8 mm; the walk after
-the tree adds 3.5 mm as cells move in legalization. The figures of both
-trees' repair, and of global routing, are in the table of runs.
+the tree adds 3.5 mm as cells move in legalization.
+
+Global routing of the second run (``global_route.tcl`` with its repair, 8
+threads, 24 min), against that of the second clean run::
+
+    ss: setup WNS -7.8 ps, TNS -109.6 ps; hold worst 17.3 ps, TNS 0.0 ps
+    ff: setup WNS 245.8 ps, TNS 0.0 ps; hold worst 2.3 ps, TNS 0.0 ps
+    cells 76701, area 13344.1 um2, SLVT 0.4%, buffers 9607, of them hold buffers 2969
+
+=============================================  ==============  ==============
+Figure at global route, after repair           stock tree      designed tree
+=============================================  ==============  ==============
+setup WNS and TNS at SS (ps)                   -27.8, -912     -7.8, -109.6
+hold, worst of SS and FF (ps)                  -22.8           +2.3
+hold buffers                                   7,028           2,969
+cells                                          82,121          76,701
+wire (um), overflow                            773,580, 0      730,856, 0
+bin density, 10 um, 99th percentile and max    0.65, 0.68      0.57, 0.63
+=============================================  ==============  ==============
+
+The density figures are from ``scripts/density_map.py`` (cell area over the
+free row area of each 10 um bin). On the second clean run's first routing
+pass the router's markers rose steadily with the density of their bin, from
+35 a bin at 0.3 to 0.4 to 74 a bin at 0.6 to 0.7, and 43% of them lay between
+y = 180 and 240 um, where the bins are no fuller than elsewhere
+(``scripts/route_markers.py``). The markers show no density
+at which routing breaks down, so the script's limit of 0.80 is not derived
+from the router. It sits above the densest bin of either run and only
+guards against a placement that packs a region, and no partial blockage was
+added.
 
 Open points
 -----------

@@ -46,6 +46,9 @@ ECO on clean 2     fe44c68  final layout (p)    +18.9 ps    0           +2.7 ps 
 ECO, first try     3e1c12d  ECO route (n)                                                                          routing_attempts.rst
 ECO, second try    c55fd50  ECO route (n)                                                                          routing_attempts.rst
 rail via test      c55fd50  detailed route (o)                                                                     routing_attempts.rst
+designed tree 1    (q)      clock tree                                                                             clock_tree_designed.rst
+designed tree 2    (q)      clock tree, repair  +2.1 ps     0           +1.0 ps                          13,271 (c)   clock_tree_designed.rst
+designed tree grt  (q)      global route        -7.8 ps     -109.6 ps   +2.3 ps   0                      13,344 (c)   clock_tree_designed.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -68,4 +71,8 @@ miss left in repair; its detailed route stopped in the first pass (30% and
 without the M1 to M2 rail via arrays, stopped at 20%; a time and memory
 measurement only. (p) The ECO stage on the routed layout of the second clean
 run, then fill, GDS and sign-off's ``parasitics``, ``slack``, ``electrical``
-and ``clocks`` alone; the DRC column is the ECO route's router count.
+and ``clocks`` alone; the DRC column is the ECO route's router count. (q) The
+designed tree on the placed database of the second clean run (64-row
+descriptor table), from the working tree before 6db7988, which adds
+``repair_design`` after the stage-one cells and places the SRAM buffers in
+one pass; the first with 24 um groups and ``ICGx2``, the second as committed.
