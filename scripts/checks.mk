@@ -25,7 +25,7 @@ scan-shift: $(NETLIST) scripts/scan_shift.py tb/scan_shift_tb.sv
 four-state: $(NETLIST) scripts/four_state.py scripts/scan_shift.py tb/four_state_tb.sv
 	$(PYTHON) scripts/four_state.py $(NETLIST) $(FOUR_STATE_OUT)
 
-# static IR drop at 1.0 and 1.25 times virus power, with its maps
+# static IR drop at 1.0 and 1.25 times the power of the virus steps, with its maps
 ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.tcl scripts/ir_map.py
 	mkdir -p $(IR_OUT)
 	test "$(POWER_PARASITICS)" = placement || test -s $(POWER_PARASITICS) || { echo "ir: $(POWER_PARASITICS) not found; run the sign-off first"; exit 1; }

@@ -10,9 +10,16 @@ if {$::env(POWER_PARASITICS) eq "placement"} {
   read_spef $::env(POWER_PARASITICS)
 }
 
-# activity of the power-virus run on this netlist
+# activity of the power-virus steps on this netlist
 namespace eval ::so {}
 source $::env(POWER_ACTIVITY)
+
+# sign-off's power window opens long after the reset, so rst_n toggles only in an activity of the whole run,
+# whose load and checks would dilute the power
+if {[info exists ::so::activity(rst_n)] && [lindex $::so::activity(rst_n) 0] > 0} {
+  puts "power map: rst_n toggles in $::env(POWER_ACTIVITY), so it covers the whole virus run and not the steps"
+  exit 1
+}
 
 report_power -digits 4 > $::env(POWER_OUT)/power.rpt
 set block [ord::get_db_block]

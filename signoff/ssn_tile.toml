@@ -116,6 +116,9 @@ reason = "no coefficient-beat type defines bits 59 and 55 to 52, so synthesis dr
 
 [power]
 workload = "test=virus"
+# power over the steps alone, since the load before them and the checks after them take a third of the run
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 # committed abstract and timing views against the ones that make handoff
 # writes beside the build folder

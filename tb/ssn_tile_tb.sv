@@ -1265,9 +1265,31 @@ module ssn_tile_tb;
     check_quiet_end();
   endtask
 
+  // the first beat of source message 1 waits for step 0 to start, and the last result message follows the
+  // last step, so these two transfers bound the virus steps for the power window
+  int virus_source_beats = 0;
+  int virus_result_beats = 0;
+  realtime virus_from_ns = 0.0;
+  realtime virus_to_ns = 0.0;
+
+  always @(posedge clk) begin
+    if (src_valid && src_ready) begin
+      if (virus_source_beats == 4)
+        virus_from_ns = $realtime;
+      virus_source_beats++;
+    end
+    if (res_valid && res_ready) begin
+      if (virus_result_beats == 4 * (n_steps_run - 1))
+        virus_to_ns = $realtime;
+      virus_result_beats++;
+    end
+  end
+
   task automatic test_virus();
     power_on_reset();
     run_case("virus");
+    $display("FIGURE virus_from_ns %0.3f", virus_from_ns);
+    $display("FIGURE virus_to_ns %0.3f", virus_to_ns);
     stop_solver();
     check_quiet_end();
   endtask
