@@ -89,6 +89,12 @@ macro halo, and keeping the tree's delay buffers off the first few
 micrometres of the rows beside the banks. How much either gains is not
 known.
 
+The maps in ``doc/images`` were drawn again on the same layout with the
+power counted over the virus steps alone (runs/virus_window.rst): 66.7 mW at
+1.25 times, worst 9.43 mV (1.50%) on VDD and 10.59 mV (1.68%) on VSS, at the
+same places as above. The figures in this record are from the run over the
+whole bench run.
+
 .. image:: ../doc/images/ir_vdd_125.png
 
 .. image:: ../doc/images/ir_vss_125.png
