@@ -294,3 +294,95 @@ the requirements and the plan only, with no review of its own.
        32-group program without a ``last`` bit against the model, writes a
        descriptor beat at index 32 and reads row 32 through the ring;
        ``test_descriptor_table_holds_32_rows``
+
+Review of the first closure pass
+--------------------------------
+
+The layout, flow and records of the first whole sign-off runs were read,
+not run, against the requirements. Its findings are numbered on from the
+rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 27
+     - Every routing attempt was judged after the router's first pass, so
+       16,600 markers after it did not show that the route cannot
+       converge.
+     - serious
+     - Detailed routing runs up to 64 passes and stops when clean
+       (``ROUTE_END_ITER``), and the routing row no longer claims that the
+       route does not converge.
+     - ``runs/route_passes.rst``
+   * - 28
+     - The stock tree spread flop insertion over 220 ps at SS. Chains
+       restitched by clock arrival grew to 69 mm, hold repair added 7,000
+       buffers at the west ports and in the north strip, and port
+       registers sat 103 ps from the mean.
+     - serious
+     - The designed tree below, chains restitched by location after it.
+     - ``runs/clock_tree_designed.rst``
+   * - 29
+     - The tree was the builder's stock result, not a structure planned
+       from the floorplan.
+     - serious
+     - Every flop hangs on one gate or free-flop buffer placed at the
+       centre of a compact group, gates cloned by location, and the builder
+       balances only the port nets to those cells (``flow/clock_gates.tcl``).
+     - ``runs/clock_tree_designed.rst``
+   * - 30
+     - The ECO's routing of 1,308 nets cost a whole pass, because every
+       tile of an unconverged layout was checked again.
+     - minor
+     - Not yet measured again: it needs a converged route.
+     - open
+   * - 31
+     - Stages were rebuilt by file date, so a kept build folder served no
+       new checkout.
+     - minor
+     - Content stamps of scripts and settings (``$(call stamp)``,
+       ``$(call settings)``), and stage times in every log.
+     - ``runs/content_stamps.rst``
+   * - 32
+     - The 64-row descriptor table served no program beyond row 29.
+     - minor
+     - Row 26.
+     - ``+test=malformed``
+   * - 33
+     - The keep-out's routing obstruction was the keep-out itself, so
+       routed shapes reached inside along its edge.
+     - minor
+     - The M1 to M5 obstructions reach past it by each layer's half width,
+       end-of-line keep-out and via enclosure. The 27 shapes came from a
+       route stopped after its first pass, 250 to 277 nm inside, which a
+       converged route would not leave.
+     - ``runs/keepout_obstruction.rst``, ``make check-layout``
+   * - 34
+     - The keep-out's place had no stated criterion.
+     - minor
+     - The specification states it (peak 50 um window of virus power,
+       SRAMs included, within 25 um), and the keep-out moved to a rise of
+       53 um, 24.5 um from the peak.
+     - ``runs/ir_hotspots.rst``, ``make ir``
+   * - 35
+     - Sign-off's SRAM power adds ``macro_mw`` to the Liberty power, so
+       its virus power and drop err high, with 0.09 points of margin.
+     - minor
+     - Kept, as the setting is documented so. The virus power now counts
+       only the virus steps, which takes the margin to 0.06 points on the
+       second clean run's layout. The item is read in every run.
+     - ``runs/virus_window.rst``
+   * - 36
+     - The accumulator's saturation was argued unreachable without a
+       stated bound or a bench run at the bound.
+     - minor
+     - The specification states the 6-bit operand count and the sum's
+       bound, and a case drives 63 full-scale products of each sign
+       against the model.
+     - ``+test=backpressure`` (case ``fullscale``)

@@ -311,12 +311,17 @@ spread further is cloned, one clone a group, with the enable and test enable
 of the gate. Every gate is an ``ICGx4``, whose clock input load equals that
 of the smallest gate, so the stage's delay changes little with the size of
 the group (16 to 35 ps at TT). The buffers of free flops are ``BUFx4f``,
-whose delay at these loads is close to the gate's. The tree builder then
-balances only the nets from each clock port to the inputs of the stage-one
-cells, with a ``BUFx24`` root and ``BUFx12f`` buffers sized for M5 wires,
-and leaves the nets below them alone. Every flop is so the same number of
-stages from its port, and the builder never has to balance branches behind
-gates against free ones.
+whose delay at these loads is close to the gate's. The stage-one cells of ``clk`` hang on taps, one ``BUFx16f`` for each
+40 um square of the core that holds any, placed at the centre of its cells.
+The tree builder then balances only the net from each clock port to its taps
+(or, on ``ring_clk``, to its stage-one cells) and each tap's net to its
+stage-one cells, with a ``BUFx24`` root and ``BUFx12f`` buffers sized for M5
+wires, and leaves the nets below the stage-one cells alone. Every flop is so
+the same number of stages from its port, and the builder never has to
+balance branches behind gates against free ones. The builder balances the
+taps only roughly, so a tap whose flops are clocked early on average gets a
+``BUFx4f`` in front of it for every 15 ps that it leads the latest tap, in up
+to three rounds.
 
 The SRAM clock pins are taken off the tree while it is built, because the
 builder would give them a tree of their own. Each SRAM then gets a buffer

@@ -110,3 +110,40 @@ foreach port {clk ring_clk} {
   puts [format "%s: %d clock gates, %d clones, %d free flops behind %d buffers, %d cells in stage one" \
     $port [llength $gates] $clones [llength $free] $index $cells]
 }
+
+# taps of clk on a grid
+# The builder's H-tree over the stage-one cells ran branches down a channel
+# and back up to the north strip, 80 ps late. The stage-one cells of clk now
+# hang on a tap buffer for each CLOCK_TAP_PITCH um square of the core, placed
+# at the centre of its cells, and the builder balances the port net to the
+# taps, which lie on a regular grid, and each tap's net to its cells.
+set tap_pitch [expr {round($::env(CLOCK_TAP_PITCH) * [$block getDbUnitsPerMicron])}]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set root [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set squares {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+  set point [sink_point $iterm]
+  set key [expr {([lindex $point 1] - [$core xMin]) / $tap_pitch}],[expr {([lindex $point 2] - [$core yMin]) / $tap_pitch}]
+  dict lappend squares $key $point
+}
+set tap_nets {}
+set index 0
+dict for {key points} $squares {
+  set tap [odb::dbInst_create $block $tap_master "clkbuf_tap_$index"]
+  set net [odb::dbNet_create $block "clknet_tap_$index"]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$tap findITerm A] connect $root
+  place_at_centre $tap $points
+  lappend tap_nets [$net getName]
+  incr index
+}
+puts [format "clk: %d taps on a %g um grid, %.1f stage-one cells a tap" $index $::env(CLOCK_TAP_PITCH) \
+  [expr {double($stage_cells) / $index}]]

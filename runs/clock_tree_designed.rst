@@ -99,11 +99,52 @@ from the router. It sits above the densest bin of either run and only
 guards against a placement that packs a region, and no partial blockage was
 added.
 
+Taps and their balance
+----------------------
+
+The whole run of the 32-row netlist with the keep-out at its new place
+(``runs/route_passes.rst``) built the same structure with a spread of 124
+ps at SS, a local setup skew of -92.8 ps and SRAM pins up to 166.6 ps before
+the flops' mean. A late gate's path ran from the root at (125.2, 138.8) um
+down the east side of the middle channel to a branch at (151.7, 36.2) um and
+back up through a repeater at (200.3, 111.2) um to a leaf buffer at (174.7,
+178.7) um, 452 ps at its input against a mean of 375 ps: the builder's H-tree
+split the stage-one cells, which fill the channels' upper halves and the
+north strip, at region centres far from them.
+
+The stage-one cells of ``clk`` now hang on taps, one for each 40 um square
+that holds any (42), and the builder is given the port net and the 42 tap
+nets. Every tap's subtree came out two levels deep and the trunk three, but
+the taps' flops still arrived 263 to 368 ps on average, from region to
+region (third run, spread 107 ps at SS). Each early tap then gets buffers in
+front of it, one for each 15 ps that it leads the latest tap: 103, 39 and 10
+buffers in three rounds took the taps' means to 360 to 383 ps (fourth run).
+All three start from the placed database of that whole run:
+
+=============================================  ========  ========  ========
+Figure, after the tree stage, placement RC     no taps   taps      balanced
+=============================================  ========  ========  ========
+flop insertion at SS (ps)                      368.1 to  349.2 to  418.3 to
+                                               492.1     456.5     472.5
+spread at SS, TT and FF (ps)                   124.1,    107.2,    54.2,
+                                               107.7,    91.2,     43.9,
+                                               98.5      82.5      44.3
+local setup skew, worst at SS (ps)             -92.8     -62.9     -25.6
+local hold skew, worst at FF (ps)              +89.0     +60.2     +31.6
+SRAM pins from the flops' mean at SS (ps)      -166.6 to -175.0 to -81.4 to
+                                               -65.6     -73.7     -57.7
+=============================================  ========  ========  ========
+
+The balanced tree meets every limit of the specification's clock table at
+every corner on placement parasitics.
+
 Open points
 -----------
 
-The stage-one inputs still arrive over 53 ps at SS (356 to 409 ps in the
-first run), later in the south channels than in the north strip, which is
-most of the remaining spread. The gates' delay grows with their group (14
-ps for one flop, 35 ps for 16 at TT). Neither is corrected yet. Sign-off's
-port-register skew and clock-pin slew have not been measured on this tree.
+The gates' delay grows with their group (14 ps for one flop, 35 ps for 16
+at TT), which is most of the spread left within a tap. The balanced tree has
+not yet been through repair, routing or sign-off, so sign-off's port-register
+skew and clock-pin slew are not measured on it. On the second run at global
+route, a throw-away script that takes every register behind an input port
+or ahead of an output port put them at most 39 ps from the flops' mean at SS
+(none over 50 ps), against up to 103 ps in the second clean run's sign-off.
