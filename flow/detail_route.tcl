@@ -7,10 +7,10 @@ set start [clock seconds]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The router runs up to ROUTE_END_ITER passes and stops early once no
-# violation is left. Every fifth pass writes its markers to the report, so a
-# run that stops converging can be read before it is stopped.
+# violation is left. Every pass writes its markers to a report of its own,
+# so a run that stops converging can be read before it is stopped.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD)/maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms it
 check_antennas -report_file $reports/route_antennas.rpt

@@ -39,12 +39,43 @@ Bin density (10 um): median 0.41, 99th percentile 0.54, highest 0.60.
 Passes
 ------
 
-==========  ===========  ==========  =============  ==========
-Pass        Violations   Wall time   CPU time       Peak memory
-==========  ===========  ==========  =============  ==========
-0           13,842       16 min 15   3 h 29         23.1 GB
-==========  ===========  ==========  =============  ==========
+The route converged after seven passes, with no violation left, in 42 min
+51 s of routing (48 min 37 s for the stage) and 8.8 CPU hours on 14
+threads, peak 24.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 08:48:45, elapsed time = 00:42:51, memory = 20428.59 (MB), peak = 24525.65 (MB)
+    Total wire length = 556373 um.
+    Total number of vias = 782814.
+
+==========  ===========  ==========  ==========  ===========
+Pass        Violations   Wall time   CPU time    Peak memory
+==========  ===========  ==========  ==========  ===========
+0           13,842       16 min 15   3 h 29      23.1 GB
+1           1,058        20 min 47   4 h 20      24.5 GB
+2           400          3 min 47    43 min      24.5 GB
+3           10           1 min 17    14 min      24.5 GB
+4           2            20 s        30 s
+5           2            2 s         2 s
+6           0            17 s        3 min
+==========  ===========  ==========  ==========  ===========
 
 The first pass took 16 minutes against 53 on the second clean run's layout
-(16,583 violations, 11.4 CPU hours, 36.3 GB), with the rail vias a tenth as
-many and 9,500 fewer cells.
+(16,583 violations, 11.4 CPU hours, 36.3 GB), with a tenth of the rail vias
+and 9,500 fewer cells. Its violations by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    183      0    127      0     12      0      1      0
+    EOL                  0    463      0     75      0     35      0     12      0      0      0      0
+    Metal Spacing       99    300      0    649      0     62      0     37      0      0      0      0
+    Recheck             14   2843      0   1860      0    465      0     43      0      4      0      1
+    Short                0   1199      4    170      9     76      6     79      1      3      0      0
+    eolKeepOut           0   4518      0    223      0    238      0     31      0      0      0      0
+
+The earlier attempts were stopped after the first pass, so whether those
+layouts would also have converged is not known. What changed between the
+second clean run and this one is the tree (a third of the hold buffers), the
+rail vias, the descriptor cut and the keep-out's place, and no run
+separates their shares. The first pass's markers were written to a report
+only every fifth pass then, so their spread by band of the die is not
+recorded for this run. The flow now writes a report after every pass.
