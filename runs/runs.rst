@@ -49,6 +49,10 @@ rail via test      c55fd50  detailed route (o)                                  
 designed tree 1    (q)      clock tree                                                                             clock_tree_designed.rst
 designed tree 2    (q)      clock tree, repair  +2.1 ps     0           +1.0 ps                          13,271 (c)   clock_tree_designed.rst
 designed tree grt  (q)      global route        -7.8 ps     -109.6 ps   +2.3 ps   0                      13,344 (c)   clock_tree_designed.rst
+whole run 3 grt    cbc4129  global route        -7.4 ps     -61.8 ps    -3.5 ps   0                      12,404 (c)   route_passes.rst
+whole run 3 route  d9e85ef  detailed route (r)                                              0 (e)        12,404 (c)   route_passes.rst
+balanced taps      59cd993  clock tree                                                                             clock_tree_designed.rst
+balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -75,4 +79,6 @@ and ``clocks`` alone; the DRC column is the ECO route's router count. (q) The
 designed tree on the placed database of the second clean run (64-row
 descriptor table), from the working tree before 6db7988, which adds
 ``repair_design`` after the stage-one cells and places the SRAM buffers in
-one pass; the first with 24 um groups and ``ICGx2``, the second as committed.
+one pass; the first with 24 um groups and ``ICGx2``, the second as committed. (r) Converged
+in seven passes; the DRC column counts the router's violations after the
+last pass.
