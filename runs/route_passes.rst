@@ -79,3 +79,35 @@ rail vias, the descriptor cut and the keep-out's place, and no run
 separates their shares. The first pass's markers were written to a report
 only every fifth pass then, so their spread by band of the die is not
 recorded for this run. The flow now writes a report after every pass.
+
+ECO stage on the converged route
+--------------------------------
+
+The extracted routed layout missed hold by 1.5 ps at SS and 3.5 ps at FF
+(264 endpoints) and met setup by 26.4 ps at SS. The repair session
+(``flow/eco.tcl``, 230 s) added 260 hold buffers and one slew buffer and left
+522 nets to route, 72,811 keeping their wires. The routing session
+(``flow/eco_route.tcl``) again went over every tile in each pass, now of a
+clean layout:
+
+==========  ===========  ==========
+Pass        Violations   Wall time
+==========  ===========  ==========
+0           130          15 min 16
+1           18           about 15 min
+2 to 8      16, then 13  about 3 min each
+==========  ===========  ==========
+
+The last 13 did not move: nine M2 spacing markers between clock-tree nets
+(the root nets of ``clk`` and ``ring_clk`` and two trunk nets, which carry
+the tree's double-spacing rule) and the rails, and four shorts between kept
+clock nets below stage one and new hold-buffer nets (for example
+``clknet_free_clk_107`` against ``net15511`` on M2 at (6.655, 213.336) um).
+Nets that keep their wires have no guides, so the router does not move
+them, and the new nets could not get round them. At 3 minutes a pass the
+router's 64 passes would have taken three more hours, so the stage was
+stopped after 45 minutes, and the whole run went on from the converged
+route without the ECO (``ROUTED=5_route``). Finding the cause of the 13, for
+example by letting the ECO reroute the clock nets beside new cells, is the
+next work on the ECO stage; its cost of a pass over every tile (15 minutes
+here, 67 on the unconverged layout) also stands.
