@@ -51,6 +51,7 @@ designed tree 2    (q)      clock tree, repair  +2.1 ps     0           +1.0 ps 
 designed tree grt  (q)      global route        -7.8 ps     -109.6 ps   +2.3 ps   0                      13,344 (c)   clock_tree_designed.rst
 whole run 3 grt    cbc4129  global route        -7.4 ps     -61.8 ps    -3.5 ps   0                      12,404 (c)   route_passes.rst
 whole run 3 route  d9e85ef  detailed route (r)                                              0 (e)        12,404 (c)   route_passes.rst
+whole run 3        d9e85ef  final layout (j)    +26.4 ps    0           -15.7 ps            0 (k)        12,404 (c)   signoff_run_3.rst
 balanced taps      59cd993  clock tree                                                                             clock_tree_designed.rst
 balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================

@@ -11,97 +11,85 @@ review findings with their tests are in `doc/design_review.rst`.
 
 ![Routed tile](doc/images/routed.png)
 
-The picture is the routed tile of the second whole sign-off run from a
-clean checkout, of commit a425501 (`runs/signoff_clean_2.rst`, `make
-route_image`, scaled with ImageMagick): six banks along the south edge, the
-lanes' logic in the channels between their pin edges and in the north strip
-with the two stores, and the keep-out in the middle channel, crossed only on
-M6 and above. Its detailed routing was stopped after the first pass, so the
-layout still holds 16,583 router violations.
+The picture is the routed tile of the third whole sign-off run, of commit
+d9e85ef (`runs/signoff_run_3.rst`, `make route_image`, scaled with
+ImageMagick): six banks along the south edge, the lanes' logic in the
+channels between their pin edges and in the north strip with the two
+stores, and the keep-out at the north end of the middle channel, crossed
+only on M6 and above. Its detailed route converged with no violation.
 
 ## Status
 
 The design is **not signed off**. What stands:
 
-- **RTL freeze** at commit 5323fc4, with the outline 249.912 x 262.710 um
-  (65,654 um2) at 52% starting utilization (`runs/rtl_freeze.rst`).
-- **`make signoff` from a clean checkout** of a425501 rebuilt every stage
-  from the sources to GDS in two hours, ran every check of sign-off in
-  both modes at SS, TT and FF in one more, then the project's checks, in
-  3 h 40 min in all (`runs/signoff_clean_2.rst`). The verdict is
-  **SIGNOFF OPEN**: 22 checks pass, and `routing`, `drc`, `lvs`, `slack`,
-  `clocks` and `electrical` fail with their rows in `signoff/pending`. Of
-  the project's checks, the keep-out's signal wires and the clock tree's
-  insertion, spread and local skew fail. The first such run, of c8da7ee,
-  is `runs/signoff_clean.rst`.
-- **Detailed routing does not converge**. Its first pass takes 11 to 12 CPU
-  hours (53 minutes on 14 threads, 36 GB) and leaves about 16,600
-  violations, and every later pass touches nearly every tile again, so the
-  flow stops after the first pass (`ROUTE_END_ITER = 0`) and the layout
-  has shorts. Global routing has plenty of room (M2 and M3 at 43%, M4 and
-  above under 28%); the markers sit on M2 and M3 at the cells' pins.
-  Placement density, padding the marker-dense gates, the SDFHx2 scan flop
-  and moving wire from M2 and M3 to M4 and M5 were the attempts
-  (`runs/routing_attempts.rst`); the last two are the flow's defaults and
-  took the first pass from 19,606 to 16,583 violations. Most of a pass's
-  time goes on the router's design-rule checks of each tile's fixed
-  shapes, not on the nets being routed; the arrays of vias that join the M1
-  and M2 rails hold 3.6 million of the 3.85 million V1 cuts and cost about
-  a tenth of the time and two fifths of the memory. Routing stays open.
-- **Timing on the extracted layout**: setup is met in both modes at every
-  corner (+19.1 ps at SS); hold misses by 13.0 ps at SS (52 endpoints),
-  14.9 ps at TT (25) and 24.3 ps at FF (66); 11 pins are over the 200 ps
-  slew limit at SS. The ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`)
-  repaired that layout on its extracted wires (654 hold and 4 slew
-  buffers) and routed only the changed nets, in a pass that costs as much
-  as the route's own (67 minutes on 12 threads). Sign-off's `slack` on the
-  result passes every setup and hold item in both modes (hold +6.1, +4.9
-  and +2.7 ps at SS, TT and FF), and 7 clock-net pins stay over the slew
-  limit (`runs/signoff_clean_2.rst`). The ECO is a stage of `make signoff`
-  from commit 9601c7e on; no whole run from a clean checkout has run
-  with it yet, so the table below still shows the run without it.
+- **RTL**: frozen at commit 5323fc4 with the outline 249.912 x 262.710 um
+  (65,654 um2) at 52% starting utilization (`runs/rtl_freeze.rst`). A
+  review finding then cut the sequencer's descriptor table from 64 rows to
+  32, sized to the largest program (aa75147, design review row 26); the
+  outline stays, so the 32-row netlist starts at 51.0% of the core.
+- **Third whole run** (`make signoff` of a clean clone of d9e85ef,
+  `runs/signoff_run_3.rst`): detailed routing converged in seven passes
+  (13,842 violations after the first, 0 after the seventh, 43 minutes on 14
+  threads, `runs/route_passes.rst`), and sign-off's `routing` (0 shorts, 0
+  opens), `drc` and `lvs` pass. Verdict **SIGNOFF FAIL**: those three
+  failed only because their rows were still listed as pending (now
+  removed), `ir` fails (VSS 2.49% against 2.4% at vector store 1, with the
+  virus power counted over its steps alone), `rebuilt` failed on the
+  previous run's views (now renewed), and `slack` (hold -15.7 ps at SS),
+  `clocks` (one port register 55.6 ps from the mean at SS) and
+  `electrical` (one pin at 201.3 ps) are open. 21 checks pass.
+- **ECO stage**: on the converged route it added 260 hold buffers and one
+  slew buffer, but its routing stopped converging at 13 markers between
+  kept clock nets and the rails or new nets, and each of its passes still
+  covers every tile (15 minutes). The third run went on without it, which
+  is why hold and slew miss (`runs/route_passes.rst`).
+- **Clock tree**: designed from the floorplan (`flow/clock_gates.tcl`,
+  `flow/cts.tcl`): every flop behind one gate or free-flop buffer at the
+  centre of a compact group, gates cloned by location, taps on a 40 um grid
+  balanced by buffers. The third run predates the taps; with them the
+  tree meets every limit of the specification's clock table at placement
+  and global route (SS spread 59.2 ps against 220 ps for the stock tree,
+  `runs/clock_tree_designed.rst`), not yet through sign-off.
+- **Make**: stages rebuild on the content of their scripts and settings,
+  not on dates, and log their times (`runs/content_stamps.rst`);
+  `make handoff` builds the hand-off views, and the committed LEF and
+  Liberty come from the third run (`views/`).
 - **Mutants**: 29 of 30 and 18 of 20 are caught. Survivors 22 and 103 are
   proved by `make formal-mutants`, which CI runs, to change no port;
   104 is argued (`runs/mutant_survivors.rst`).
-- **IR drop** passes in sign-off at virus power (2.31%) and in `make ir` at
-  1.25 times (1.63%). Sign-off counts the SRAMs' power twice, their Liberty
-  figure plus the specification's, so its 75.8 mW and its drop err high.
-- **Open**: detailed routing and what follows from its shorts (routing,
-  LVS, DRC), hold and slew, clock-pin slew and port skew, the clock tree's
-  insertion, spread and local skew, 27 signal shapes inside the keep-out
-  along its north edge, and whether the keep-out sits where the tile runs
-  hottest. Each miss is a row in `signoff/pending`.
+- **Open**: IR drop at the stores, the ECO stage's routing and with it
+  hold and slew, port-register skew on a layout with the balanced taps,
+  the keep-out's place on the new layout, and the renewed views of the next
+  layout. Each miss is a row in `signoff/pending`. Release 1.0 is not yet
+  declared: it waits for a whole run of the final design.
 
 Figures below name the run and commit that gave them. The README was last
-brought up to date from the second whole sign-off run from a clean checkout,
-of a425501, and from the ECO stage's run on its layout
-(`runs/signoff_clean_2.rst`).
+brought up to date from the third whole run, of d9e85ef
+(`runs/signoff_run_3.rst`), and from the tree runs of 59cd993
+(`runs/clock_tree_designed.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | met at SS, TT and FF in `func` and `shift` (worst +19.1 ps at SS in `func`, +185.3 ps at TT, +265.0 ps at FF; TNS 0) | second clean sign-off run, a425501 (`runs/signoff_clean_2.rst`) |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -13.0 ps at SS (52 of 33,080 endpoints), -14.9 ps at TT (25), -24.3 ps at FF (66), in both modes (fail); after the ECO stage on that layout +6.1, +4.9 and +2.7 ps (pass) | second clean sign-off run, a425501; ECO with sign-off's `slack`, fe44c68 (`runs/signoff_clean_2.rst`) |
-| Slew and load | Liberty and SDC limits, 200 ps | 11 pins over 200 ps at SS (worst 232.0 ps), 5 at TT, 7 at FF (fail); after the ECO stage 7, 5 and 7, all clock-net pins (worst 215.3 ps, fail) | second clean sign-off run, a425501; ECO, fe44c68 |
-| Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | 102 of 16,025 clock pins over 60 ps at TT (worst 73.9 ps); port skew 103.0 ps (SS), 91.0 ps (TT), 86.2 ps (FF) (fail) | second clean sign-off run, a425501 |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 355.5 to 575.7 ps at SS (fail); flop spread 220.2 ps at SS (fail); SRAM pins -147.5 to -111.3 ps (SS), -107.2 to -84.6 (TT), -85.0 to -69.8 (FF) (pass); local skew -76.5 ps setup at SS, +74.1 ps hold at FF (fail); `ring_clk` passes all | `make check-clock` in the second clean sign-off run, a425501 |
-| Routing | no overflow, no violations | global route: 0 overflow, 773,580 um; detailed route: 16,583 router violations after its first pass (bounded; 53 min on 14 threads); sign-off `routing`: 0 opens, 1,581 shorts, 9,879 markers (4,801 of them M2 end-of-line keep-out) (fail) | second clean sign-off run, a425501 |
-| DRC and LVS | none | DRC on 135 of 675 windows: 341 markers in 15 rules (V4 spacing 93, M4 bends 79, M4 spacing 108), 110,009 more in 17 rules that stock blocks also break, not judged (fail); LVS: 1,175 shorts (fail) | second clean sign-off run, a425501 |
-| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (988 to 989 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the final netlist | second clean sign-off run, a425501 |
-| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | second clean sign-off run, a425501 |
-| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | second clean sign-off run, a425501 |
-| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | second clean sign-off run, a425501 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued (`runs/mutant_survivors.rst`) | second clean sign-off run, a425501; proofs at 8411f54 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | second clean sign-off run, a425501 |
-| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `crossings`, `structure`, `equiv`, `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass | second clean sign-off run, a425501 |
-| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass on the extracted layout | second clean sign-off run, a425501 |
-| SLVT share | at most 35% of cells | 0.5% (444 of 82,121 logic cells) | `make check-layout`, second clean sign-off run, a425501 |
-| Utilization | 52% at floorplan | 52.00% at floorplan; final: cells 36.50% of the core less the macros, cells and macros 58.71% of the core | `make check-layout`, second clean sign-off run, a425501 |
-| Keep-out | 25 x 25 um, no cells, no M1 to M5 | 0 cells, 0 supply shapes, 0 pins; 27 M1 to M5 shapes of routed nets inside along its north edge (fail) | `make check-layout`, second clean sign-off run, a425501 |
-| Size | about 52,000 instances planned (ceiling 104,000) | 65,493 cells at synthesis (`size` passes), 82,121 standard cells after global-route repair without taps and fillers | second clean sign-off run, a425501 |
-| Power-virus power | (input to IR) | 75.83 mW at SS on the virus run (sign-off `power`, passes), of which 56.17 mW in the SRAMs (Liberty plus the specification's 28 mW); 47.25 mW in `make ir`, which gives the SRAMs the specification's 28 mW alone | second clean sign-off run, a425501 |
-| Static IR drop | 3% at 1.25x power-virus power | sign-off `ir` at virus power, SS: VDD 2.17%, VSS 2.31% against 2.4% (3% over 1.25), pass; `make ir` at 1.25x: VDD 1.43%, VSS 1.63%, pass | second clean sign-off run, a425501 |
-| Keep-out where the tile runs hottest | confirmed by the power map | hottest 25 um window of cells directly south of it, 3.8 um from its edge; with the SRAMs, 46 um north (open) | `make ir`, second clean sign-off run, a425501 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; `routing`, `drc`, `lvs`, `slack`, `clocks`, `electrical` fail, each with its row in `signoff/pending` | second clean sign-off run, a425501 |
+| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | met at SS, TT and FF in `func` and `shift` (worst +26.4 ps at SS in `func`, +257.7 ps at TT, +302.0 ps at FF; TNS 0) | third whole run, d9e85ef |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -15.7 ps at SS (88 of 31,287 endpoints), -13.4 ps at TT (128), -13.9 ps at FF (235), both modes, worst `gate_vec[33]` to `u_lookup.sample_data[33]_reg/D` (fail, ECO stage left out) | third whole run, d9e85ef |
+| Slew and load | Liberty and SDC limits, 200 ps | one pin at 201.3 ps at SS (`wire12017/A`) (fail); TT and FF pass | third whole run, d9e85ef |
+| Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | clock-pin slew 39.9 ps at TT (pass); port skew 55.6 ps (SS), 52.1 ps (TT), 49.8 ps (FF), one of 419 registers (fail) | third whole run, d9e85ef (tree without taps) |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | with balanced taps, global-route RC: insertion 411.9 to 471.1 ps at SS, spread 59.2 ps, SRAM pins -89.6 to -63.2 ps, local skew -31.4 ps setup at SS and +31.1 ps hold at FF (pass); the third run's tree without taps: see `make check-clock` in its record | tree runs, 59cd993 (`runs/clock_tree_designed.rst`); third whole run |
+| Routing | no overflow, no violations | global route: 0 overflow, 698,447 um; detailed route: 0 violations after 7 passes (43 min on 14 threads, 24.5 GB); sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | third whole run, d9e85ef |
+| DRC and LVS | none | DRC: no marker in the judged rules (110,166 in 17 rules that stock blocks also break, not judged); LVS: 0 shorts, 0 opens (pass) | third whole run, d9e85ef |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (904 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the final netlist; 40.8 mm of chain wire on `clk` | third whole run, d9e85ef |
+| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | third whole run, d9e85ef |
+| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | third whole run, d9e85ef |
+| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 51.0% of the core at floorplan with the 32-row table | third whole run, d9e85ef |
+| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | third whole run, d9e85ef |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | third whole run, d9e85ef |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | third whole run, d9e85ef |
+| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `crossings`, `structure`, `equiv` (cloned clock gates included), `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass | third whole run, d9e85ef |
+| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | third whole run, d9e85ef |
+| Size | about 52,000 instances planned (ceiling 104,000) | 61,904 cells at synthesis (`size` passes), 72,623 placed cells, 61,759 logic cells | third whole run, d9e85ef |
+| Power-virus power | (input to IR) | 80.77 mW at SS over the virus steps (sign-off `power`), 56.47 mW of it in the SRAMs (Liberty plus the specification's 28 mW) | third whole run, d9e85ef |
+| Static IR drop | 3% at 1.25x power-virus power | sign-off `ir` at virus power, SS: VDD 2.17%, VSS 2.49% against 2.4% (fail, at vector store 1) | third whole run, d9e85ef |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; `routing`, `drc`, `lvs` pass but for stale pending rows; `ir`, `rebuilt` fail; `slack`, `clocks`, `electrical` open | third whole run, d9e85ef |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -132,11 +120,13 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make synth`, `make trial` | synthesis, and cell counts at 5, 6 and 7 lanes |
 | `make floorplan`, `pdn`, `place` | the flow stages through detailed placement, each saving a database in `build/ssn_tile` |
-| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing (bounded at its first pass, `ROUTE_END_ITER`), fill and hand-off views, GDS streamed by KLayout |
+| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree, global and detailed routing (up to `ROUTE_END_ITER` passes, stopping when clean), fill, GDS streamed by KLayout |
+| `make handoff`, `make views` | the hand-off set in `build/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode), and the committed LEF and Liberty renewed from it (`views/README.rst`) |
+| `make stage-times` | start, end and seconds of every logged stage in `reports/stage_times.txt` |
 | `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, the ECO stage included (about three and a half hours on 8 to 14 threads, two of them detailed routing and the ECO's routing), then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below and the stage times (about four hours on 8 to 14 threads); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 
 ## Layout of the repository
@@ -153,4 +143,5 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and their records |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, integration notes |
+| `views/` | committed abstract and timing views |
