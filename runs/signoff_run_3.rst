@@ -84,3 +84,34 @@ Stage times (``reports/stage_times.txt`` of the run, seconds): synthesis
 route 1,143, detailed route 2,926, extraction 51, ECO repair 230, ECO route
 stopped after about 2,700, finish and GDS 106, hand-off views 1,241 (of
 which sign-off's extraction 610), sign-off 2,165.
+
+Project checks
+--------------
+
+``make checks`` in the same run (the lines of each script)::
+
+    SCAN SHIFT PASS   (17 chains, 904 flops on clk, 204 on ring_clk)
+    FOUR STATE PASS
+    power map: keep-out centre 24.5 um from the peak window's centre (dx -6.1, dy -23.8), at most 25 um  PASS
+    VDD 1.25 x: worst  10.72 mV  1.70%, at (97.85, 154.17)  PASS (limit 3%)
+    VSS 1.25 x: worst  10.90 mV  1.73%, at (152.23, 63.18) clkbuf_5_22_0_clk  PASS (limit 3%)
+    PASS slvt share: 324 of 72623 logic cells, 0.4%, limit 35%
+    PASS outline: die height 262.710 um, fixed at RTL freeze; 50.99% of the core at floorplan
+    PASS keep-out signal wires: 0 M1 to M5 shapes of 73072 routed nets inside
+    PASS clk insertion at ss: flops 320.8 to 422.0 ps, mean 356.5, SRAM pins up to 269.6, limit 550 ps
+    FAIL clk spread at ss: 101.2 ps over 14470 flops, limit 100 ps
+    FAIL clk SRAM pins at ss: 10 of 10 pins, -161.3 to -87.0 ps from the flops' mean, limits -150 and +0 ps
+    FAIL clk setup skew at ss: -74.4 ps worst over 757 paths, limit -50 ps
+    PASS clk hold skew at ff: +37.2 ps worst over 1000 paths, limit +50 ps
+
+The keep-out at its new place meets its criterion on this layout's own
+power-virus map (51.75 mW in ``make ir``, the SRAMs at the specification's
+figures), and no routed shape lies inside it, so both keep-out rows are
+gone from signoff/pending. ``make ir`` at 1.25 times virus power passes on
+both rails. The clock check fails on the tree without the balanced taps,
+as the tree stage's reports predicted (runs/clock_tree_designed.rst).
+
+``make stage-times`` ended with an error, as it should: the log of the tree
+stage was overwritten by the stopped restart and that of the ECO route has
+no end line. The other stages add up to 10,560 s (2 h 56 min), to which the
+tree's 293 s and a converging ECO stage belong.
