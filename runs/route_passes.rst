@@ -111,3 +111,28 @@ route without the ECO (``ROUTED=5_route``). Finding the cause of the 13, for
 example by letting the ECO reroute the clock nets beside new cells, is the
 next work on the ECO stage; its cost of a pass over every tile (15 minutes
 here, 67 on the unconverged layout) also stands.
+
+Second converged route: the balanced taps
+-----------------------------------------
+
+The layout of the balanced taps (a clone of 59cd993 that took the whole
+run's placed database, then global routing as recorded in
+runs/clock_tree_designed.rst) was routed the same way at commit 8e0ebb2, on
+10 threads at low priority beside the third run's sign-off:
+
+==========  ===========  ==========
+Pass        Violations   Wall time
+==========  ===========  ==========
+0           14,667       30 min 19
+1           1,010        34 min 34
+2           447          5 min 48
+3           11           2 min 22
+4, 5        11, 11       17 s
+6           0            1 min 48
+==========  ===========  ==========
+
+It also converged in seven passes, in 81 minutes of routing (4,904 s for the
+stage), peak 23.7 GB. Two layouts that differ in their clock tree both
+converging makes it likely that the route converges on this floorplan and
+grid in general, but no layout of the older grid was let run its passes, so
+what made the difference is not settled.

@@ -54,6 +54,7 @@ whole run 3 route  d9e85ef  detailed route (r)                                  
 whole run 3        d9e85ef  final layout (j)    +26.4 ps    0           -15.7 ps            0 (k)        12,404 (c)   signoff_run_3.rst
 balanced taps      59cd993  clock tree                                                                             clock_tree_designed.rst
 balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
+balanced taps rte  8e0ebb2  detailed route (r)                                              0 (e)        12,472 (c)   route_passes.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
