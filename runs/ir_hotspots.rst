@@ -89,11 +89,12 @@ macro halo, and keeping the tree's delay buffers off the first few
 micrometres of the rows beside the banks. How much either gains is not
 known.
 
-The maps in ``doc/images`` were drawn again on the same layout with the
-power counted over the virus steps alone (runs/virus_window.rst): 66.7 mW at
-1.25 times, worst 9.43 mV (1.50%) on VDD and 10.59 mV (1.68%) on VSS, at the
-same places as above. The figures in this record are from the run over the
-whole bench run.
+The maps in ``doc/images`` now come from the third whole run's layout
+(runs/signoff_run_3.rst), with the keep-out at its new place and the power
+counted over the virus steps alone: at 1.25 times, 10.72 mV (1.70%) on VDD
+at (97.85, 154.17) um and 10.90 mV (1.73%) on VSS at (152.23, 63.18) um,
+beside ``clkbuf_5_22_0_clk``. The figures in the text above are those of the
+second clean run over the whole bench run.
 
 .. image:: ../doc/images/ir_vdd_125.png
 
