@@ -153,13 +153,55 @@ Global routing had no overflow and 696,101 um of wire. The 152 tap buffers
 cost no hold buffers against the unbalanced tree of the whole run (3,239
 against 3,135 at global route, 2,880 against 2,915 after the tree).
 
+Sign-off on the balanced taps
+-----------------------------
+
+The balanced taps' layout was routed to convergence (runs/route_passes.rst,
+"Second converged route"), finished without the ECO stage and judged by
+sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical`` alone
+(commit 8e0ebb2, ``signoff run --only``), then by ``make check-clock`` on
+sign-off's extraction::
+
+    port_skew/func/SS/clk pass 0.0301 ns (at most 0.05); 0 of 419 port registers over
+    port_skew/func/TT/clk pass 0.020496 ns (at most 0.05); 0 of 419 port registers over
+    port_skew/func/FF/clk pass 0.019564 ns (at most 0.05); 0 of 419 port registers over
+    slew/func/TT pass 41.789 ps (at most 60); 0 of 14680 pins over
+    PASS clk insertion at ss: flops 367.6 to 432.2 ps, mean 406.0, SRAM pins up to 357.2, limit 550 ps
+    PASS clk spread at ss: 64.6 ps over 14470 flops, limit 100 ps
+    PASS clk SRAM pins at ss: 10 of 10 pins, -93.1 to -48.8 ps from the flops' mean
+    PASS clk setup skew at ss: -28.2 ps worst over 658 paths, limit -50 ps
+    PASS clk hold skew at ff: +30.7 ps worst over 1000 paths, limit +50 ps
+    clock check: 0 failed
+
+============================================  =============  ============  ============
+Figure, sign-off extraction                   second clean   third whole   balanced
+                                              run            run           taps
+============================================  =============  ============  ============
+flop insertion at SS (ps)                     355.5 to 575.7 320.8 to      367.6 to
+                                                             422.0         432.2
+spread at SS (ps)                             220.2          101.2         64.6
+port-register skew, SS, TT, FF (ps)           103.0, 91.0,   55.6, 52.1,   30.1, 20.5,
+                                              86.2           49.8          19.6
+clock-pin slew at TT, worst (ps)              73.9           39.9          41.8
+local setup skew at SS, hold skew at FF (ps)  -76.5, +74.1   -74.4, +37.2  -28.2, +30.7
+setup at SS, TT, FF in func (ps)              +19.1, +185.3, +26.4,        +25.9,
+                                              +265.0         +257.7,       +242.1,
+                                                             +302.0        +286.4
+hold at SS, TT, FF (ps), without ECO          -13.0, -14.9,  -15.7, -13.4, +6.5, +1.5,
+                                              -24.3          -13.9         -7.5
+============================================  =============  ============  ============
+
+Every item of sign-off's ``clocks`` and ``electrical`` passes on this
+layout, and only 25 hold endpoints miss, at FF (-7.5 ps worst, from
+``u_result_out.gen_buffer[1].gen_slot[5].value[28]_reg/QN`` to a scan input),
+which the ECO stage is there to repair. No whole run has yet judged this
+layout's routing, DRC, LVS, power and IR.
+
 Open points
 -----------
 
 The gates' delay grows with their group (14 ps for one flop, 35 ps for 16
-at TT), which is most of the spread left within a tap. The balanced tree has
-not yet been through repair, routing or sign-off, so sign-off's port-register
-skew and clock-pin slew are not measured on it. On the second run at global
+at TT), which is most of the spread left within a tap. On the second run at global
 route, a throw-away script that takes every register behind an input port
 or ahead of an output port put them at most 39 ps from the flops' mean at SS
 (none over 50 ps), against up to 103 ps in the second clean run's sign-off.

@@ -55,6 +55,7 @@ whole run 3        d9e85ef  final layout (j)    +26.4 ps    0           -15.7 ps
 balanced taps      59cd993  clock tree                                                                             clock_tree_designed.rst
 balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
 balanced taps rte  8e0ebb2  detailed route (r)                                              0 (e)        12,472 (c)   route_passes.rst
+balanced taps, so  8e0ebb2  final layout (s)    +25.9 ps    0           -7.5 ps                          12,472 (c)   clock_tree_designed.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -83,4 +84,6 @@ descriptor table), from the working tree before 6db7988, which adds
 ``repair_design`` after the stage-one cells and places the SRAM buffers in
 one pass; the first with 24 um groups and ``ICGx2``, the second as committed. (r) Converged
 in seven passes; the DRC column counts the router's violations after the
-last pass.
+last pass. (s) Sign-off's
+``parasitics``, ``slack``, ``clocks`` and ``electrical`` alone, on the
+converged route without the ECO stage.
