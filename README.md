@@ -46,10 +46,12 @@ The design is **not signed off**. What stands:
 - **Clock tree**: designed from the floorplan (`flow/clock_gates.tcl`,
   `flow/cts.tcl`): every flop behind one gate or free-flop buffer at the
   centre of a compact group, gates cloned by location, taps on a 40 um grid
-  balanced by buffers. The third run predates the taps; with them the
-  tree meets every limit of the specification's clock table at placement
-  and global route (SS spread 59.2 ps against 220 ps for the stock tree,
-  `runs/clock_tree_designed.rst`), not yet through sign-off.
+  balanced by buffers. The third run predates the taps. With them, on a
+  second converged route judged by sign-off's `clocks`, `electrical` and
+  `slack` alone, `clocks` and `electrical` pass (port skew 30.1 ps at SS
+  against 103 ps for the stock tree), `make check-clock` passes every limit
+  (SS spread 64.6 ps against 220 ps), and hold misses only at FF, by
+  7.5 ps without the ECO (`runs/clock_tree_designed.rst`).
 - **Make**: stages rebuild on the content of their scripts and settings,
   not on dates, and log their times (`runs/content_stamps.rst`);
   `make handoff` builds the hand-off views, and the committed LEF and
@@ -58,9 +60,8 @@ The design is **not signed off**. What stands:
   proved by `make formal-mutants`, which CI runs, to change no port;
   104 is argued (`runs/mutant_survivors.rst`).
 - **Open**: IR drop at the stores, the ECO stage's routing and with it
-  hold and slew, port-register skew on a layout with the balanced taps,
-  the keep-out's place on the new layout, and the renewed views of the next
-  layout. Each miss is a row in `signoff/pending`. Release 1.0 is not yet
+  hold, a whole run of the layout with the balanced taps, and the renewed
+  views of the next layout. Each miss is a row in `signoff/pending`. Release 1.0 is not yet
   declared: it waits for a whole run of the final design.
 
 Figures below name the run and commit that gave them. The README was last
@@ -71,10 +72,10 @@ brought up to date from the third whole run, of d9e85ef
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | met at SS, TT and FF in `func` and `shift` (worst +26.4 ps at SS in `func`, +257.7 ps at TT, +302.0 ps at FF; TNS 0) | third whole run, d9e85ef |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -15.7 ps at SS (88 of 31,287 endpoints), -13.4 ps at TT (128), -13.9 ps at FF (235), both modes, worst `gate_vec[33]` to `u_lookup.sample_data[33]_reg/D` (fail, ECO stage left out) | third whole run, d9e85ef |
-| Slew and load | Liberty and SDC limits, 200 ps | one pin at 201.3 ps at SS (`wire12017/A`) (fail); TT and FF pass | third whole run, d9e85ef |
-| Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | clock-pin slew 39.9 ps at TT (pass); port skew 55.6 ps (SS), 52.1 ps (TT), 49.8 ps (FF), one of 419 registers (fail) | third whole run, d9e85ef (tree without taps) |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | with balanced taps, global-route RC: insertion 411.9 to 471.1 ps at SS, spread 59.2 ps, SRAM pins -89.6 to -63.2 ps, local skew -31.4 ps setup at SS and +31.1 ps hold at FF (pass); the third run's tree without taps: see `make check-clock` in its record | tree runs, 59cd993 (`runs/clock_tree_designed.rst`); third whole run |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | -15.7 ps at SS (88 of 31,287 endpoints), -13.4 ps at TT (128), -13.9 ps at FF (235), both modes, worst `gate_vec[33]` to `u_lookup.sample_data[33]_reg/D` (fail, ECO stage left out); balanced taps: +6.5 ps at SS, +1.5 ps at TT, -7.5 ps at FF (25 endpoints, fail) | third whole run, d9e85ef; balanced taps, sign-off `--only`, 8e0ebb2 |
+| Slew and load | Liberty and SDC limits, 200 ps | one pin at 201.3 ps at SS (`wire12017/A`) (fail); balanced taps: no pin over (pass) | third whole run, d9e85ef; balanced taps, 8e0ebb2 |
+| Clock tree, sign-off | clock-pin slew 60 ps, port register skew 50 ps | balanced taps: clock-pin slew 41.8 ps at TT, port skew 30.1 ps (SS), 20.5 ps (TT), 19.6 ps (FF) (pass); the third run's tree without taps: 55.6 ps at SS on one of 419 registers (fail) | balanced taps, sign-off `--only`, 8e0ebb2 (`runs/clock_tree_designed.rst`); third whole run |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | balanced taps, `make check-clock` on sign-off's extraction: insertion 367.6 to 432.2 ps at SS, spread 64.6 ps, SRAM pins -93.1 to -48.8 ps, local skew -28.2 ps setup at SS and +30.7 ps hold at FF (pass); the third run's tree without taps: spread 101.2 ps, SRAM pins to -161.3 ps, setup skew -74.4 ps (fail) | balanced taps, 8e0ebb2; third whole run, d9e85ef |
 | Routing | no overflow, no violations | global route: 0 overflow, 698,447 um; detailed route: 0 violations after 7 passes (43 min on 14 threads, 24.5 GB); sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | third whole run, d9e85ef |
 | DRC and LVS | none | DRC: no marker in the judged rules (110,166 in 17 rules that stock blocks also break, not judged); LVS: 0 shorts, 0 opens (pass) | third whole run, d9e85ef |
 | Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (904 flops on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the final netlist; 40.8 mm of chain wire on `clk` | third whole run, d9e85ef |
