@@ -317,8 +317,8 @@ rows above.
        converge.
      - serious
      - Detailed routing runs up to 64 passes and stops when clean
-       (``ROUTE_END_ITER``), and the routing row no longer claims that the
-       route does not converge.
+       (``ROUTE_END_ITER``). Two layouts converged in seven passes, and
+       sign-off's routing, DRC and LVS pass on the first.
      - ``runs/route_passes.rst``
    * - 28
      - The stock tree spread flop insertion over 220 ps at SS. Chains
@@ -361,14 +361,15 @@ rows above.
      - The M1 to M5 obstructions reach past it by each layer's half width,
        end-of-line keep-out and via enclosure. The 27 shapes came from a
        route stopped after its first pass, 250 to 277 nm inside, which a
-       converged route would not leave.
+       converged route would not leave. The third whole run has none.
      - ``runs/keepout_obstruction.rst``, ``make check-layout``
    * - 34
      - The keep-out's place had no stated criterion.
      - minor
      - The specification states it (peak 50 um window of virus power,
        SRAMs included, within 25 um), and the keep-out moved to a rise of
-       53 um, 24.5 um from the peak.
+       53 um, 24.5 um from the peak on the maps of both the second clean
+       run and the third whole run.
      - ``runs/ir_hotspots.rst``, ``make ir``
    * - 35
      - Sign-off's SRAM power adds ``macro_mw`` to the Liberty power, so
