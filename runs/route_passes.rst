@@ -136,3 +136,15 @@ stage), peak 23.7 GB. Two layouts that differ in their clock tree both
 converging makes it likely that the route converges on this floorplan and
 grid in general, but no layout of the older grid was let run its passes, so
 what made the difference is not settled.
+
+A second ECO try: kept nets beside the new cells routed again
+--------------------------------------------------------------
+
+On a copy of the same converged route, the repair session also took the
+wires off every kept net whose global-route guide on M1 to M3 met a new
+cell's outline grown by 0.5 um (3,141 nets beside the 261 new cells, 3,663
+nets routed in all). The routing session then went 6,537, 172, 5, 5, 5, 5
+in its first six passes (about 20 minutes for each of the first two), and
+was stopped at the end of the session with 5 markers left. The change
+halved what stuck but did not converge, so it is not part of the flow; it
+is the starting point for the next try.
