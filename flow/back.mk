@@ -1,5 +1,13 @@
 # clock tree, routing and finishing
 HOLD_MARGIN ?= 5
+# The ECO repairs on sign-off's extraction of the routed wires, so its margin
+# is small: on the balanced taps' layout 246 endpoints had 0 to 5 ps of hold
+# slack at FF and 2,023 had 5 to 10 (runs/eco_stage.rst)
+ECO_HOLD_MARGIN ?= 1
+# kept wires whose M1 to M3 guides pass within this many um of a new or
+# resized cell are routed again with the ECO's nets
+ECO_CLEARANCE ?= 0.5
+ECO_ROUTE_END_ITER ?= 16
 SETUP_MARGIN ?= 0
 ROUTE_THREADS ?= 14
 ROUTE_END_ITER ?= 64
@@ -18,7 +26,7 @@ CLOCK_TAP_STEP ?= 15
 MACRO_CLOCK_LEAD ?= 40
 PYTHON_EXE ?= python3
 
-export ROUTED HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP
+export ECO_EXTRACTION ROUTED HOLD_MARGIN ECO_HOLD_MARGIN ECO_CLEARANCE ECO_ROUTE_END_ITER SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/macro_clock.tcl flow/scan_order.tcl) \
@@ -57,24 +65,33 @@ $(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 
 # timing repair on the extracted routed wires, then, in a session without the
 # timing data, routing of what it changed
-$(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+# sign-off's extraction of the routed database, for the ECO: sign-off reads
+# the database named final.odb in the folder that it is given
+ECO_EXTRACTION = $(BUILD)/eco_extraction
+$(ECO_EXTRACTION)/parasitics/SS.spef: $(BUILD)/5_route.odb
+	rm -rf $(ECO_EXTRACTION) && mkdir -p $(ECO_EXTRACTION)/database
+	ln -s ../../5_route.odb $(ECO_EXTRACTION)/database/final.odb
+	$(call logged,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only parasitics -D build=$(ECO_EXTRACTION)/database --out $(ECO_EXTRACTION),5_5_eco_extract)
+	test -s $@ && test -s $(ECO_EXTRACTION)/parasitics/FF.spef
+
+$(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(ECO_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/eco.tcl flow/stage_report.tcl) \
-  $(call settings,5_eco_repair,FLOW_SDC HOLD_MARGIN SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
-	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_5_eco)
+  $(call settings,5_eco_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_CLEARANCE SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_6_eco)
 	test -s $@
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb $(call stamp,flow/eco_route.tcl) \
-  $(call settings,5_eco,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITER)
-	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_6_eco_route)
+  $(call settings,5_eco,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
+	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_7_eco_route)
 	test -s $@
 
 $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb $(call stamp,flow/extract.tcl)
-	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_7_eco_extract)
+	$(call logged,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_8_eco_extract)
 	test -s $@
 
 $(BUILD)/reports/eco_extracted.rpt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/routed_report.tcl flow/stage_report.tcl) $(call settings,eco_extracted,FLOW_SDC)
-	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_8_eco_report)
+	$(call logged,REPORT_ODB=$< REPORT_SPEF=$(BUILD)/5_eco.spef REPORT_STAGE=eco_extracted $(OPENROAD_TCL) flow/routed_report.tcl,5_9_eco_report)
 	test -s $@
 
 $(BUILD)/final.odb: $(BUILD)/$(ROUTED).odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/finish.tcl) $(call settings,final,FLOW_SDC ROUTED)

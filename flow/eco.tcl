@@ -1,7 +1,6 @@
-# Not yet a stage of make signoff (runs/routing_attempts.rst).
 # ECO on the routed database, first session: timing repair at SS and FF on
-# parasitics extracted from the routed wires (flow/extract.tcl, in a session of
-# its own, since extraction drops the router's patch wires from the database),
+# parasitics that sign-off extracts from the routed wires (in a run of its
+# own, ahead of this session),
 # legalization of the new cells and new global routes for the nets that
 # changed. flow/eco_route.tcl routes them in a session of its own, without the
 # timing data in memory. The database is written before any further
@@ -23,9 +22,15 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# One extraction serves both corners: the platform has one set of rules.
+# Sign-off's own extraction of the routed database, one file for each
+# corner, so that the ECO repairs what sign-off would judge. The flow's one
+# extraction (flow/extract.tcl) read 1.5 and 3.5 ps of hold miss at SS and FF
+# on the third whole run, where sign-off read 15.7 and 13.9
+# (runs/signoff_run_3.rst).
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/5_route.spef
+  set spef $::env(ECO_EXTRACTION)/parasitics/[string toupper $corner].spef
+  if {![file exists $spef]} { error "eco: $spef not found" }
+  read_spef -corner $corner $spef
 }
 
 # each signal net's pins, with their cells' masters and places
@@ -60,8 +65,11 @@ global_route -start_incremental
 # slew misses left by the global-route repair (28 at SS, up to 223 ps against
 # 200, in the first run at density 0.48), then setup and hold
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The stages before routing repair hold with HOLD_MARGIN, which covers the
+# change from global-route estimates to extracted wires; here the wires are
+# extracted, so the ECO repairs only what misses by its own, smaller margin.
+repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move: every other placed cell is locked while
 # they are legalized, and placed again after.
@@ -92,6 +100,47 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
+# Kept wires next to a new or resized cell are routed again too. On the
+# converged route of the third whole run, the routing of the new nets alone
+# stuck at 13 markers against kept clock wires beside the new hold buffers,
+# which the router could not move, having no guides for them
+# (runs/route_passes.rst). A kept net goes when a global-route guide of it
+# on M1 to M3 meets a changed cell's outline grown by ECO_CLEARANCE um.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($::env(ECO_CLEARANCE) * $dbu)}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 3} continue
+    set box [$guide getBox]
+    foreach cell $changed {
+      lassign $cell x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: $cleared kept nets beside [llength $changed] changed cells routed again"
+
 set new_cells 0
 set resized 0
 foreach inst [$block getInsts] {

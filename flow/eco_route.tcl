@@ -9,16 +9,29 @@ set start [clock seconds]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
-
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
+# nets with guides are the ones flow/eco.tcl took the wires off
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getGuides]] > 0} { incr guided }
+}
+file delete -force $reports/eco_drc.rpt
+if {$guided == 0} {
+  # nothing changed: the routed database goes on as it is, and no pass runs
+  set summary "eco route: no net to route, 0 passes"
+} else {
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
+  if {![file exists $reports/eco_drc.rpt]} {
+    error "eco route: the router wrote no violation report"
+  }
   set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]
+  set summary [format "eco route: %d nets, %d router violations" $guided $violations]
 }
 set figure_file [open $build/figures.txt a]
-puts $figure_file [format "%s eco route: %d router violations, %d s" \
-  [clock format [clock seconds] -format %H:%M] $violations [expr {[clock seconds] - $start}]]
+puts $figure_file [format "%s %s, %d s" \
+  [clock format [clock seconds] -format %H:%M] $summary [expr {[clock seconds] - $start}]]
 close $figure_file
+puts $summary
 
 write_db $build/5_eco.odb

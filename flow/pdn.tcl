@@ -91,12 +91,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# banks and stores: M5 straps over the macro joined down to its M4 pins
-define_pdn_grid -macro -name sram -cells {fakeram7_2048x39 fakeregfile_128x64} -voltage_domains CORE \
+# banks: M5 straps over the macro joined down to its M4 pins
+define_pdn_grid -macro -name sram -cells {fakeram7_2048x39} -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing [expr {$pitch / 4 - 0.12}] -pitch [expr {$pitch / 2}] -offset 0.672 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# stores: the same M5 straps, and M7 straps of each net every 2.688 um in
+# place of the core's one pair across the store. A store draws 7.5 mW at
+# sign-off's virus power on 8.36 x 33.6 um, ten times a bank's density, and
+# with one M7 strap of each net over it the third whole run dropped 2.49% on
+# VSS at store 1 (runs/store_grid.rst).
+define_pdn_grid -macro -name store -cells {fakeregfile_128x64} -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing [expr {$pitch / 4 - 0.12}] -pitch [expr {$pitch / 2}] -offset 0.672 -snap_to_grid
+add_pdn_stripe -grid store -layer M7 -width 0.544 -spacing [expr {$pitch / 4 - 0.544}] -pitch [expr {$pitch / 2}] -offset 0.672 -snap_to_grid
+add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid store -layers {M7 M8}
 
 pdngen
 
