@@ -66,12 +66,13 @@ $(BUILD)/reports/route_extracted.rpt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 # timing repair on the extracted routed wires, then, in a session without the
 # timing data, routing of what it changed
 # sign-off's extraction of the routed database, for the ECO: sign-off reads
-# the database named final.odb in the folder that it is given
+# the database named final.odb in the folder that it is given, and writes
+# into a folder of its own
 ECO_EXTRACTION = $(BUILD)/eco_extraction
 $(ECO_EXTRACTION)/parasitics/SS.spef: $(BUILD)/5_route.odb
-	rm -rf $(ECO_EXTRACTION) && mkdir -p $(ECO_EXTRACTION)/database
-	ln -s ../../5_route.odb $(ECO_EXTRACTION)/database/final.odb
-	$(call logged,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only parasitics -D build=$(ECO_EXTRACTION)/database --out $(ECO_EXTRACTION),5_5_eco_extract)
+	rm -rf $(ECO_EXTRACTION) $(BUILD)/eco_database && mkdir -p $(BUILD)/eco_database
+	ln -s ../5_route.odb $(BUILD)/eco_database/final.odb
+	$(call logged,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/eco_database --out $(ECO_EXTRACTION),5_5_eco_extract)
 	test -s $@ && test -s $(ECO_EXTRACTION)/parasitics/FF.spef
 
 $(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(ECO_EXTRACTION)/parasitics/SS.spef \
