@@ -148,3 +148,27 @@ in its first six passes (about 20 minutes for each of the first two), and
 was stopped at the end of the session with 5 markers left. The change
 halved what stuck but did not converge, so it is not part of the flow; it
 is the starting point for the next try.
+
+Fourth whole run: the store grid
+--------------------------------
+
+The fourth whole run (a clean clone of f46b76a, later brought to 3440284
+before its ECO stages, which changed no input of the stages up to
+detailed routing; runs/signoff_run_4.rst) has the balanced taps and the
+store grid (runs/store_grid.rst). Its route, on 14 threads alone on the
+machine:
+
+==========  ===========  ==========
+Pass        Violations   Wall time
+==========  ===========  ==========
+0           14,397       18 min 01
+1           1,118        22 min 16
+2           407          6 min 02
+3           10           2 min 06
+4, 5        7, 7         22 s
+6           0            1 min 18
+==========  ===========  ==========
+
+It converged in seven passes again, in 50 min 12 s of routing (3,310 s
+for the stage, 10.5 CPU hours), peak 24.5 GB. That is the third layout in
+a row to converge in seven passes.
