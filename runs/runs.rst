@@ -56,6 +56,12 @@ balanced taps      59cd993  clock tree                                          
 balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
 balanced taps rte  8e0ebb2  detailed route (r)                                              0 (e)        12,472 (c)   route_passes.rst
 balanced taps, so  8e0ebb2  final layout (s)    +25.9 ps    0           -7.5 ps                          12,472 (c)   clock_tree_designed.rst
+store grid IR      f46b76a  final layout (t)                                                                          store_grid.rst
+ECO trial          f46b76a  ECO route (u)                                                   935 (e)                   eco_stage.rst
+whole run 4 grt    f46b76a  global route        -7.4 ps     -33.0 ps    -5.2 ps   0                      12,470 (c)   signoff_run_4.rst
+whole run 4 route  0f4b6b2  detailed route (r)                                              0 (e)        12,470 (c)   route_passes.rst
+whole run 4 ECO    3440284  ECO route (r)       +18.7 ps    0           +0.2 ps             0 (e)        12,474 (c)   signoff_run_4.rst
+whole run 4        3440284  final layout (j)    +18.7 ps    0           +0.2 ps             0 (k)        12,474 (c)   signoff_run_4.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -86,4 +92,8 @@ one pass; the first with 24 um groups and ``ICGx2``, the second as committed. (r
 in seven passes; the DRC column counts the router's violations after the
 last pass. (s) Sign-off's
 ``parasitics``, ``slack``, ``clocks`` and ``electrical`` alone, on the
-converged route without the ECO stage.
+converged route without the ECO stage. (t) The third whole run's
+``final.odb`` with its supply grid built again by ``flow/pdn.tcl`` of
+f46b76a, signal wires kept; sign-off's ``power`` and ``ir`` alone. (u) The
+ECO stage run by hand on the balanced taps' route, stopped in the second
+pass; the DRC column is the router's count after the first.
