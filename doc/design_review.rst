@@ -340,8 +340,12 @@ rows above.
      - The ECO's routing of 1,308 nets cost a whole pass, because every
        tile of an unconverged layout was checked again.
      - minor
-     - Not yet measured again: it needs a converged route.
-     - open
+     - Measured again on the fourth whole run's converged route: the ECO
+       stage rerouted 896 nets (49 hold and 3 slew buffers and the kept
+       nets beside them) in six passes, 1,298, 11, 6, 1, 1 and 0 markers,
+       in 1,945 s on 14 threads, about three quarters of the whole route's
+       time. The fifth whole run's figures are in its record.
+     - ``runs/eco_stage.rst``
    * - 31
      - Stages were rebuilt by file date, so a kept build folder served no
        new checkout.
@@ -377,8 +381,10 @@ rows above.
      - minor
      - Kept, as the setting is documented so. The virus power now counts
        only the virus steps, which takes the margin to 0.06 points on the
-       second clean run's layout. The item is read in every run.
-     - ``runs/virus_window.rst``
+       second clean run's layout. The item is read in every run: the
+       third whole run missed it (VSS 2.49% at a vector store), and the
+       store grid took the fourth to 2.19% (0.21 points of margin).
+     - ``runs/virus_window.rst``, ``runs/store_grid.rst``
    * - 36
      - The accumulator's saturation was argued unreachable without a
        stated bound or a bench run at the bound.

@@ -83,3 +83,23 @@ rule in the converged route, but the ECO's router checks kept wires again.
 The rule is a routing choice, not a rule of the kit, so ``flow/eco.tcl`` now
 takes it off every net before the ECO's routing; the wires keep their
 shapes. The fourth whole run is the first to route the ECO so.
+
+Fourth whole run
+----------------
+
+The fourth whole run (runs/signoff_run_4.rst, scripts of 3440284) ran the
+stage on its converged route (0 router violations after seven passes):
+
+- repair: before it, SS hold -5.0 ps and FF hold -10.1 ps on sign-off's
+  extraction, 50 endpoints missed. ``repair_timing`` added 49 hold buffers
+  and ``repair_design`` 3 slew buffers; 896 nets were routed again.
+- routing: six passes, with 1,298, 11, 6, 1, 1 and 0 violations after them,
+  1,945 s on 14 threads. The tree's double-spacing rule was off, and no
+  marker stuck on a kept clock net.
+- sign-off on the result: hold +8.5 ps at SS, +4.2 ps at TT and +0.17 ps at
+  FF (worst a scan hop into ``gen_slot[3].value[19]``), setup +18.7 ps at
+  SS, and no slew or load miss. The FF margin is thin: the stage repairs to
+  1 ps on the same extraction that sign-off reads, and a hop that it judged
+  just met keeps what the legalized buffers leave.
+
+The fifth whole run's stage is in its record (runs/signoff_run_5.rst).
