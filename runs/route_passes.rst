@@ -172,3 +172,27 @@ Pass        Violations   Wall time
 It converged in seven passes again, in 50 min 12 s of routing (3,310 s
 for the stage, 10.5 CPU hours), peak 24.5 GB. That is the third layout in
 a row to converge in seven passes.
+
+Fifth whole run
+---------------
+
+The fifth whole run (a clean clone of 2a02b7d, the fourth run's scripts;
+runs/signoff_run_5.rst), on 14 threads alone on the machine:
+
+==========  ===========  ==========
+Pass        Violations   Wall time
+==========  ===========  ==========
+0           14,329       12 min 50
+1           1,067        15 min 24
+2           443          3 min 44
+3           8            1 min 16
+4, 5        1, 1         10 s
+6           0            22 s
+==========  ===========  ==========
+
+It converged in seven passes, in 33 min 51 s of routing (2,279 s for the
+stage, 7.1 CPU hours), peak 24.4 GB: the fourth layout in a row to converge
+in seven passes. Its first pass differs from the fourth run's (14,397) with
+the same scripts, thread count and inputs, so the router's result is not
+repeated exactly from run to run here; the wires, and with them the
+Liberty views, differ (runs/signoff_run_5.rst).

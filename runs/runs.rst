@@ -62,6 +62,11 @@ whole run 4 grt    f46b76a  global route        -7.4 ps     -33.0 ps    -5.2 ps 
 whole run 4 route  0f4b6b2  detailed route (r)                                              0 (e)        12,470 (c)   route_passes.rst
 whole run 4 ECO    3440284  ECO route (r)       +18.7 ps    0           +0.2 ps             0 (e)        12,474 (c)   signoff_run_4.rst
 whole run 4        3440284  final layout (j)    +18.7 ps    0           +0.2 ps             0 (k)        12,474 (c)   signoff_run_4.rst
+whole run 5 grt    2a02b7d  global route        -7.4 ps     -33.0 ps    -5.2 ps   0                      12,470 (c)   signoff_run_5.rst
+whole run 5 route  2a02b7d  detailed route (r)                                              0 (e)        12,470 (c)   route_passes.rst
+whole run 5 ECO    2a02b7d  ECO route (r)       +19.1 ps    0           +0.4 ps             0 (e)        12,474 (c)   signoff_run_5.rst
+whole run 5        2a02b7d  final layout (j)    +19.1 ps    0           +0.4 ps             0 (k)        12,474 (c)   signoff_run_5.rst
+release sign-off   51ab917  final layout (v)    +19.1 ps    0           +0.4 ps             0 (k)        12,474 (c)   release_1_0.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -96,4 +101,6 @@ converged route without the ECO stage. (t) The third whole run's
 ``final.odb`` with its supply grid built again by ``flow/pdn.tcl`` of
 f46b76a, signal wires kept; sign-off's ``power`` and ``ir`` alone. (u) The
 ECO stage run by hand on the balanced taps' route, stopped in the second
-pass; the DRC column is the router's count after the first.
+pass; the DRC column is the router's count after the first. (v) Sign-off alone
+(``signoff run --release``) on the fifth whole run's build folder, with its
+views committed; no stage ran again.
