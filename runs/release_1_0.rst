@@ -106,3 +106,9 @@ No item of sign-off is open. What the figures do not show:
 - No test patterns beyond the scan-shift simulation were generated, and no
   fault coverage is known. Two tiles that feed each other were not
   simulated.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 0a7b62f beside the lock folder, with an
+empty HOME, passed in 17 min 6 s (17:43 to 18:00 on 2026-12-22).
