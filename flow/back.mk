@@ -1,9 +1,16 @@
 # clock tree, routing and finishing
 HOLD_MARGIN ?= 5
-# The ECO repairs on sign-off's extraction of the routed wires, so its margin
-# is small: on the balanced taps' layout 246 endpoints had 0 to 5 ps of hold
-# slack at FF and 2,023 had 5 to 10 (runs/eco_stage.rst)
-ECO_HOLD_MARGIN ?= 1
+# The ECO repairs hold on sign-off's extraction of the routed wires, and
+# sign-off then extracts the ECO's own layout, whose new buffers and rerouted
+# wires move hold again. Sign-off's worst hold came out 0.6 ps (fifth whole
+# run) and 1.2 ps (clean checkout of release 1.0) below the ECO's target of
+# 1 ps, which left 0.4 ps and -0.2 ps at FF. The ECO's target is the margin
+# that sign-off is to keep at every corner, HOLD_SIGNOFF_MARGIN, plus
+# ECO_HOLD_GAP, the larger measured gap taken one and a half times (1.8 ps)
+# and rounded up to 2 ps (runs/repeatability.rst).
+HOLD_SIGNOFF_MARGIN ?= 2
+ECO_HOLD_GAP ?= 2
+ECO_HOLD_MARGIN ?= $(shell echo $$(($(HOLD_SIGNOFF_MARGIN) + $(ECO_HOLD_GAP))))
 # kept wires whose M1 to M3 guides pass within this many um of a new or
 # resized cell are routed again with the ECO's nets
 ECO_CLEARANCE ?= 0.5
@@ -24,19 +31,34 @@ CLOCK_FREE_CELL ?= BUFx4f_ASAP7_75t_L
 CLOCK_TAP_PITCH ?= 40
 CLOCK_TAP_STEP ?= 15
 MACRO_CLOCK_LEAD ?= 40
+# chains visit the flops by clock subtree (subtree) or by location alone (location)
+SCAN_ORDER ?= subtree
+# scan_en tree: leaves of at most this many SE pins within this span (um),
+# first branches of at most this many inputs within a span (um), and
+# branches of two above them (flow/scan_enable_tree.tcl)
+SCAN_ENABLE_LEAF_SINKS ?= 24
+SCAN_ENABLE_LEAF_SPAN ?= 30
+SCAN_ENABLE_BRANCH_FANOUT ?= 8
+SCAN_ENABLE_BRANCH_SPAN ?= 60
+SCAN_ENABLE_LEAF_CELL ?= BUFx4f_ASAP7_75t_R
+SCAN_ENABLE_BRANCH_CELL ?= BUFx12f_ASAP7_75t_R
+# the ring domain's root, which drives all of its leaves
+SCAN_ENABLE_ROOT_CELL ?= BUFx24_ASAP7_75t_R
 PYTHON_EXE ?= python3
 
-export ECO_EXTRACTION ROUTED HOLD_MARGIN ECO_HOLD_MARGIN ECO_CLEARANCE ECO_ROUTE_END_ITER SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP
+export ECO_EXTRACTION ROUTED HOLD_MARGIN ECO_HOLD_MARGIN ECO_CLEARANCE ECO_ROUTE_END_ITER SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP SCAN_ORDER SCAN_ENABLE_LEAF_SINKS SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_BRANCH_FANOUT SCAN_ENABLE_BRANCH_SPAN SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL SCAN_ENABLE_ROOT_CELL
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb \
-  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/macro_clock.tcl flow/scan_order.tcl) \
-  $(call settings,4_1_tree,FLOW_SDC MACRO_HALO MACRO_CLOCK_LEAD CHAINS CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP)
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/macro_clock.tcl flow/scan_order.tcl) \
+  $(call settings,4_1_tree,FLOW_SDC MACRO_HALO MACRO_CLOCK_LEAD CHAINS CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP SCAN_ORDER SCAN_ENABLE_LEAF_SINKS SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_BRANCH_FANOUT SCAN_ENABLE_BRANCH_SPAN SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL SCAN_ENABLE_ROOT_CELL)
 	$(call logged,$(OPENROAD_TCL) flow/cts.tcl,4_1_tree)
 	test -s $@
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts_repair.tcl flow/stage_report.tcl) \
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts_repair.tcl flow/cts_place.tcl flow/stage_report.tcl) \
   $(call settings,4_cts,FLOW_SDC HOLD_MARGIN SETUP_MARGIN)
 	$(call logged,$(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
+	test -s $(BUILD)/4_2_repaired.odb
+	$(call logged,$(OPENROAD_TCL) flow/cts_place.tcl,4_2_cts_place)
 	test -s $@
 
 $(BUILD)/reports/clock_%.txt: $(BUILD)/4_cts.odb $(call stamp,$(FLOW_SDC_FILES) scripts/clock_report.tcl flow/corners.tcl) $(call settings,clock_report,FLOW_SDC)

@@ -26,13 +26,8 @@ repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env
 # repair then finishes them.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-stage_report cts
-# tree, repair and hold buffers reach the supplies (sign-off's grid check
-# found 18,708 supply pins on no net in the first full run)
-global_connect
-write_db $::env(BUILD)/4_cts.odb
+# The cells are legalized and mirrored in a session of their own
+# (flow/cts_place.tcl). In this session, after the resizer's threads,
+# optimize_mirroring mirrored 22,342 to 22,353 cells in four runs from one
+# tree database, each time another set (runs/repeatability.rst).
+write_db $::env(BUILD)/4_2_repaired.odb
