@@ -131,14 +131,17 @@ ci: model-test
 
 # every stage from the sources to GDS, the hand-off views, sign-off in both
 # modes, the project's own checks and the time of each stage; every one runs
-# even when one before it fails
+# even when one before it fails. The views of the three corners, and the
+# checks, run TAIL_JOBS at a time, each with its output kept together.
+TAIL_JOBS ?= 3
 signoff: $(BUILD)/final.gds
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -j $(TAIL_JOBS) -O handoff || status=1; \
 	{ $(call timed,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT),8_signoff); } 2>&1 \
 	  | tee $(BUILD)/logs/8_signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	{ $(call timed,$(MAKE) --no-print-directory -k checks,9_checks); } 2>&1 | tee $(BUILD)/logs/9_checks.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	{ $(call timed,$(MAKE) --no-print-directory -k -j $(TAIL_JOBS) -O checks,9_checks); } 2>&1 | tee $(BUILD)/logs/9_checks.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory scan-report 2>&1 | tee $(BUILD)/logs/9_scan_report.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory stage-times || status=1; \
 	exit $$status
 

@@ -30,6 +30,7 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # stage one: clock gates and free-flop buffers by location
 source flow/clock_gates.tcl
+source flow/scan_enable_tree.tcl
 
 # the clones load the enables and test enables of their gates
 estimate_parasitics -placement

@@ -70,6 +70,10 @@ repair_design
 # extracted, so the ECO repairs only what misses by its own, smaller margin.
 repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# the ECO's own figure after repair, on sign-off's extraction for the kept
+# wires and the resizer's estimates for the changed ones; sign-off's
+# extraction of the ECO's layout is compared with it
+stage_report eco_repaired
 
 # Only new and resized cells move: every other placed cell is locked while
 # they are legalized, and placed again after.

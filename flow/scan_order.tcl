@@ -1,11 +1,22 @@
-# chains restitched by location after the tree
-# Each chain keeps its flops and visits them in the order of the stitch after
-# global placement, taken again from the legalized places. The tree keeps
-# neighbouring groups within a few tens of ps, so a hop between clock nets
-# needs at most a small hold buffer.
+# chains restitched by clock subtree after the tree
+# Each chain keeps its flops, and visits them tap subtree by tap subtree, in
+# the order of falling clock arrival: a hop from one subtree to another then
+# goes from a later clock to an earlier one, and needs no hold buffer. Within
+# a tap subtree the chain visits the flops of each stage-one cell (clock gate
+# or free-flop buffer) together, again from the latest cell to the earliest,
+# and each cell's flops by location, nearest first. Chains ordered by location
+# alone crossed tap subtrees at random: the worst hold hop at FF of the clean
+# checkout of release 1.0 went from a flop clocked at 213.0 ps to one clocked
+# at 273.1 ps, bridged by two hold buffers and still 0.2 ps short.
+# SCAN_ORDER = location keeps the order of release 1.0 (up the western half of
+# the chain's strip and down the eastern half), for comparison.
 set chain_count [expr {$::env(CHAINS) + 1}]
 set record [open $::env(BUILD)/reports/scan_chains_tree.txt w]
-puts $record "# chain\tflops\tclock_changes\twire_um\tfirst\tlast"
+# a hop counts as later where the capturing flop's clock arrives over 10 ps
+# after the launching flop's (the latest arrival of the corners loaded, SS, in
+# this session's placement estimate; times in ps, the library's unit)
+set scan_later_step 10
+puts $record "# chain\tflops\tclock_changes\tlater_hops\tlatest_rise_ps\twire_um\tfirst\tlast"
 # repair buffers may sit on the ports and on long hops of a chain
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -23,6 +34,98 @@ proc scan_load {net} {
     }
   }
   return ""
+}
+
+
+# the tap above a flop: the first clkbuf_tap_N up its clock path, or the
+# clock port where the path has no tap (ring_clk)
+proc clock_tap {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set level 0} {$level < 32} {incr level} {
+    if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "scan: no driver on clock net [$net getName] of [$flop getName]" }
+    if {[regexp {^clkbuf_tap_[0-9]+$} [$driver getName]]} { return [$driver getName] }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { error "scan: clock cell [$driver getName] has neither CLK nor A" }
+    set net [$input getNet]
+  }
+  error "scan: no tap within 32 levels above [$flop getName]"
+}
+
+proc clock_arrival {flop} {
+  return [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+}
+
+# the flops of one group by location: nearest first, from the point given
+proc nearest_first {entries x y} {
+  set ordered {}
+  while {[llength $entries] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    lappend ordered $entry
+    set entries [lreplace $entries $best $best]
+    lassign $entry x y
+  }
+  return $ordered
+}
+
+# groups by falling mean arrival; a group is {mean entries}
+proc by_falling_arrival {groups} {
+  set list {}
+  dict for {key entries} $groups {
+    set sum 0.0
+    foreach entry $entries { set sum [expr {$sum + [lindex $entry 3]}] }
+    lappend list [list [expr {$sum / [llength $entries]}] $key $entries]
+  }
+  return [lsort -real -decreasing -index 0 $list]
+}
+
+# tap subtrees from the latest to the earliest, within each the stage-one
+# cells from the latest to the earliest, within each the flops nearest first;
+# entries are {x y flop arrival}
+proc scan_subtree_order {flops chain} {
+  set taps [dict create]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    dict lappend taps [clock_tap $flop] [list $x $y $flop [clock_arrival $flop]]
+  }
+  # the chain starts at its scan_in port's side of the first group
+  set box [[$::block findBTerm "scan_in\[$chain\]"] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ordered {}
+  foreach tap [by_falling_arrival $taps] {
+    set cells [dict create]
+    foreach entry [lindex $tap 2] {
+      set cell [[lindex [lmap iterm [[[[lindex $entry 2] findITerm CLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+      }] 0] getInst]
+      dict lappend cells [$cell getName] $entry
+    }
+    foreach cell [by_falling_arrival $cells] {
+      foreach entry [nearest_first [lindex $cell 2] $x $y] {
+        lappend ordered $entry
+        lassign $entry x y
+      }
+    }
+  }
+  return $ordered
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -73,24 +176,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan chain $chain: traced [llength $flops] flops but did not reach scan_out"
   }
 
-  # up the western half of the chain's strip and down the eastern half
-  set points {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    lappend points [list $x $y $flop]
+  if {$::env(SCAN_ORDER) eq "location"} {
+    # up the western half of the chain's strip and down the eastern half
+    set points {}
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      lappend points [list $x $y $flop]
+    }
+    set points [lsort -integer -index 0 $points]
+    set half [expr {[llength $points] / 2}]
+    set ordered [concat [lsort -integer -index 1 [lrange $points 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $points $half end]]]
+  } else {
+    set ordered [scan_subtree_order $flops $chain]
   }
-  set points [lsort -integer -index 0 $points]
-  set half [expr {[llength $points] / 2}]
-  set ordered [concat [lsort -integer -index 1 [lrange $points 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $points $half end]]]
 
   set previous $first_net
   set wire 0
   set clock_changes 0
   lassign [lindex $ordered 0] last_x last_y
   set last_clock ""
+  set last_arrival ""
+  set later_hops 0
+  set latest_rise 0.0
   foreach entry $ordered {
     lassign $entry x y flop
+    set arrival [clock_arrival $flop]
+    if {$last_arrival ne ""} {
+      set rise [expr {$arrival - $last_arrival}]
+      if {$rise > $::scan_later_step} { incr later_hops }
+      if {$rise > $latest_rise} { set latest_rise $rise }
+    }
+    set last_arrival $arrival
     set pin [$flop findITerm SI]
     $pin disconnect
     $pin connect $previous
@@ -105,9 +222,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $out_pin disconnect
   $out_pin connect $previous
   set wire [expr {$wire / double([$block getDbUnitsPerMicron])}]
-  puts $record [format "%d\t%d\t%d\t%.0f\t%s\t%s" $chain [llength $flops] $clock_changes $wire \
-    [[lindex $ordered 0 2] getName] [[lindex $ordered end 2] getName]]
-  puts [format "scan chain %d: %d flops, %d hops between clock nets, %.0f um" $chain [llength $flops] $clock_changes $wire]
+  puts $record [format "%d\t%d\t%d\t%d\t%.1f\t%.0f\t%s\t%s" $chain [llength $flops] $clock_changes \
+    $later_hops $latest_rise $wire [[lindex $ordered 0 2] getName] [[lindex $ordered end 2] getName]]
+  puts [format "scan chain %d: %d flops, %d hops between clock nets, %d hops to a clock over %g ps later (latest %.1f ps), %.0f um" \
+    $chain [llength $flops] $clock_changes $later_hops $::scan_later_step $latest_rise $wire]
 }
 close $record
 

@@ -52,3 +52,24 @@ check-clock: $(DATABASE)
 	    || { tail -n 25 $(CLOCK_CHECK)/clock_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_clock.py $(CLOCK_CHECK)/reports
+
+# buffers on the scan hops after global route and in the final layout, and
+# the slew on the scan_en tree at every corner on sign-off's extraction; a
+# report, run after sign-off, that fails only where it cannot be made
+SCAN_REPORT ?= $(BUILD)/scan-report
+.PHONY: scan-report
+scan-report: $(DATABASE) $(BUILD)/5_grt.odb
+	mkdir -p $(SCAN_REPORT)
+	for stage in 5_grt final; do \
+	  DATABASE=$(BUILD)/$$stage.odb SCAN_HOPS=$(SCAN_REPORT)/scan_hops_$$stage.txt \
+	    $(OPENROAD_TCL) scripts/scan_hops.tcl > $(SCAN_REPORT)/scan_hops_$$stage.log 2>&1 \
+	    || { tail -n 25 $(SCAN_REPORT)/scan_hops_$$stage.log; exit 1; }; \
+	done
+	for corner in $(CLOCK_CORNERS); do \
+	  parasitics=$(SIGNOFF_OUT)/parasitics/$${corner^^}.spef; \
+	  test -s $$parasitics || { echo "scan-report: $$parasitics not found; run the sign-off first"; exit 1; }; \
+	  DATABASE=$(DATABASE) CORNER=$$corner PARASITICS=$$parasitics SCAN_ENABLE_OUT=$(SCAN_REPORT)/scan_enable_$$corner.txt \
+	    $(OPENROAD_TCL) scripts/scan_enable_slew.tcl > $(SCAN_REPORT)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -n 25 $(SCAN_REPORT)/scan_enable_$$corner.log; exit 1; }; \
+	done
+	cat $(SCAN_REPORT)/scan_hops_5_grt.txt $(SCAN_REPORT)/scan_hops_final.txt $(foreach corner,$(CLOCK_CORNERS),$(SCAN_REPORT)/scan_enable_$(corner).txt)
