@@ -93,7 +93,8 @@ No item of sign-off is open. What the figures do not show:
 - Hold at FF has 0.4 ps to spare, on a scan hop
   (``gen_lane[5].u_lane.accumulator_carry[21]_reg`` to
   ``u_result_out.gen_buffer[1].gen_slot[14].value[25]_reg/SI``): the ECO
-  repairs to 1 ps, and sign-off's view takes most of it back.
+  repairs to 1 ps, and sign-off's view takes most of it back. A clean
+  checkout of the release missed hold there by 0.18 ps (below).
 - The detailed route does not repeat exactly at a fixed thread count (the
   fourth and fifth runs' first passes: 14,397 and 14,329 violations with
   the same inputs), so a new whole run gives other wires and Liberty views,
@@ -106,6 +107,30 @@ No item of sign-off is open. What the figures do not show:
 - No test patterns beyond the scan-shift simulation were generated, and no
   fault coverage is known. Two tiles that feed each other were not
   simulated.
+
+A clean checkout does not sign off
+----------------------------------
+
+The verdict above was given on the fifth run's own build folder, after its
+views had been renewed from that folder. It does not hold for a clean
+checkout of the release. ``make signoff ROUTE_THREADS=14 NUM_THREADS=8`` in
+a clean clone of eaf8d1c with an empty build folder, from 18:40 to 20:15 on
+2026-12-22, gave **SIGNOFF FAIL**, 27 checks passed:
+
+- ``slack`` failed on hold in both modes at FF, -0.18 ps, on the scan hop
+  from ``u_result_out.gen_buffer[0].gen_slot[11].value[15]_reg/QN`` to
+  ``u_result_out.gen_buffer[1].gen_slot[7].value[25]_reg/SI`` (1 of 31,287
+  endpoints);
+- ``rebuilt`` failed on the three Liberty views, which differed from the
+  committed ones in 71 (FF), 80 (TT) and 138 (SS) entries.
+
+Every other item passed, ``record`` included, and so did every project
+check. The run matched the fourth and fifth runs in every figure up to
+global route, and then took another course in the detailed route (first
+pass 14,425 violations). The cause is in runs/repeatability.rst: the runs
+had parted already at the repair after the tree, in the orientation of a few
+cells. Release 1.0.1 (runs/release_1_0_1.rst) is the release made to sign
+off from a clean checkout.
 
 Continuous integration
 ----------------------
