@@ -2,9 +2,9 @@
 HOLD_MARGIN ?= 5
 # The ECO repairs hold on sign-off's extraction of the routed wires, and
 # sign-off then extracts the ECO's own layout, whose new buffers and rerouted
-# wires move hold again. Sign-off's worst hold came out 0.6 ps (fifth whole
-# run) and 1.2 ps (clean checkout of release 1.0) below the ECO's target of
-# 1 ps, which left 0.4 ps and -0.2 ps at FF. The ECO's target is the margin
+# wires move hold again. Sign-off's worst hold came out 0.8 ps (fourth whole
+# run), 0.6 ps (fifth) and 1.2 ps (clean checkout of release 1.0) below the
+# ECO's target of 1 ps, at FF each time. The ECO's target is the margin
 # that sign-off is to keep at every corner, HOLD_SIGNOFF_MARGIN, plus
 # ECO_HOLD_GAP, the larger measured gap taken one and a half times (1.8 ps)
 # and rounded up to 2 ps (runs/repeatability.rst).
