@@ -103,3 +103,38 @@ stage on its converged route (0 router violations after seven passes):
   just met keeps what the legalized buffers leave.
 
 The fifth whole run's stage is in its record (runs/signoff_run_5.rst).
+
+Hold target from the measured gaps (release 1.0.1)
+--------------------------------------------------
+
+The stage repaired hold to 1 ps (``ECO_HOLD_MARGIN``) on sign-off's
+extraction of the routed layout, and sign-off's extraction of the stage's
+own layout then took part of it back, at FF each time:
+
+===========================================  ==========  ============  ======
+Run                                          ECO target  Sign-off, FF  Gap
+===========================================  ==========  ============  ======
+fourth whole run (runs/signoff_run_4.rst)    1 ps        +0.17 ps      0.8 ps
+fifth whole run (runs/signoff_run_5.rst)     1 ps        +0.4 ps       0.6 ps
+clean checkout of release 1.0 (eaf8d1c)      1 ps        -0.18 ps      1.2 ps
+===========================================  ==========  ============  ======
+
+The new buffers and the wires rerouted around them move hold after the
+repair, and the stage's figure for the changed nets is the resizer's
+estimate, not an extraction. The target is now the margin that sign-off is
+to keep at every corner, ``HOLD_SIGNOFF_MARGIN`` = 2 ps, plus
+``ECO_HOLD_GAP`` = 2 ps, the largest measured gap taken one and a half times
+(1.8 ps) and rounded up, so ``ECO_HOLD_MARGIN`` = 4 ps. The stage also
+reports its own figure after the repair (``reports/eco_repaired.rpt``), so
+that each run measures the gap again.
+
+Run A of release 1.0.1 (runs/signoff_run_6.rst): before the stage, hold
++11.4 ps at SS and -4.8 ps at FF (57 endpoints); after it, by the stage's
+own figure, +14.2 ps and +4.0 ps with 58 hold buffers (45 in the fifth run
+to the 1 ps target). Sign-off then read +14.2, +9.9 and +3.3 ps at SS, TT
+and FF: the gap was 0.0 ps at SS and 0.7 ps at FF, and every corner keeps
+the stated 2 ps. The worst hold at FF is now a functional path
+(``gen_lane[3].u_lane.product[10]_reg`` to
+``gen_lane[3].u_lane.accumulator_carry[11]_reg/D``), not a scan hop. The
+stage does not load TT; TT lies between SS and FF in every run so far, which
+is observed, not ensured.
