@@ -5,11 +5,12 @@
 # with equal DEF and guides can still differ in a few bytes. Prints one line
 # a stage and names the first stage that differs.
 #   scripts/compare_builds.sh BUILD_A BUILD_B OUT
+# STAGES names the stages to compare (all by default).
 set -euo pipefail
 [ $# -eq 3 ] || { echo "usage: $0 BUILD_A BUILD_B OUT" >&2; exit 2; }
 a=$(realpath "$1"); b=$(realpath "$2"); out=$3
 mkdir -p "$out"
-stages="2_floorplan 2_scan 3_pdn 3_place_global 3_place_chains 3_place 4_1_tree 4_2_repaired 4_cts 5_grt 5_route 5_eco_repair 5_eco final"
+stages=${STAGES:-"2_floorplan 2_scan 3_pdn 3_place_global 3_place_chains 3_place 4_1_tree 4_2_repaired 4_cts 5_grt 5_route 5_eco_repair 5_eco final"}
 first=""
 hash() { sha256sum < "$1" | cut -c1-16; }
 for file in synth.v; do
