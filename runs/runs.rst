@@ -67,6 +67,12 @@ whole run 5 route  2a02b7d  detailed route (r)                                  
 whole run 5 ECO    2a02b7d  ECO route (r)       +19.1 ps    0           +0.4 ps             0 (e)        12,474 (c)   signoff_run_5.rst
 whole run 5        2a02b7d  final layout (j)    +19.1 ps    0           +0.4 ps             0 (k)        12,474 (c)   signoff_run_5.rst
 release sign-off   51ab917  final layout (v)    +19.1 ps    0           +0.4 ps             0 (k)        12,474 (c)   release_1_0.rst
+clean 1.0 grt      eaf8d1c  global route (w)    -7.4 ps     -33.0 ps    -5.2 ps   0                      12,470 (c)   repeatability.rst
+subtree grt        (x)      global route (w)    -6.2 ps     -53.3 ps    -2.6 ps   0                      12,146 (c)   scan_tree.rst
+whole run 6 grt    3ae2a7e  global route        -6.2 ps     -53.3 ps    -2.6 ps   0                      12,146 (c)   signoff_run_6.rst
+whole run 6 route  3ae2a7e  detailed route (r)                                              0 (e)        12,146 (c)   signoff_run_6.rst
+whole run 6 ECO    3ae2a7e  ECO route (r)       +26.8 ps    0           +3.3 ps             0 (e)        12,151 (c)   signoff_run_6.rst
+whole run 6        3ae2a7e  final layout (j)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   signoff_run_6.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -103,4 +109,9 @@ f46b76a, signal wires kept; sign-off's ``power`` and ``ir`` alone. (u) The
 ECO stage run by hand on the balanced taps' route, stopped in the second
 pass; the DRC column is the router's count after the first. (v) Sign-off alone
 (``signoff run --release``) on the fifth whole run's build folder, with its
-views committed; no stage ran again.
+views committed; no stage ran again. (w) A clean clone of eaf8d1c built
+to global route on this machine, the database that the repeat experiments
+and the scan changes started from. (x) The working tree before 3ae2a7e: the
+tree stage, its repair and global route with the scan order by clock
+subtree and the scan_en tree, from the placed database of (w); run A's
+global route equals it byte for byte.
