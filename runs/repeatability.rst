@@ -88,6 +88,12 @@ in a session of its own, from which ``4_cts.odb`` comes. Global route,
 whose repair runs threaded as well but which mirrors nothing, repeated at the
 DEF and guide level without a change.
 
+With the change (and the scan changes of runs/scan_tree.rst), the repair
+and legalization after the tree ran three times from one tree database, two
+of them side by side: the three ``4_cts.odb`` were equal byte for byte. Run
+A's tree, repaired tree and global route, built later from a clean checkout
+of 3ae2a7e, were again equal byte for byte to those of that working tree.
+
 Whole runs
 ----------
 

@@ -11,89 +11,96 @@ review findings with their tests are in `doc/design_review.rst`.
 
 ![Routed tile](doc/images/routed.png)
 
-The picture is the routed tile of the fifth whole sign-off run, a clean
-checkout of commit 2a02b7d (`runs/signoff_run_5.rst`, `make
-doc/images/routed.png`): six banks along the south edge, the lanes' logic
-in the channels between their pin edges and in the north strip with the two
-vector stores, and the monitor keep-out at the north end of the middle
-channel, crossed only on M6 and above.
+The picture is the routed tile of run B of release 1.0.1, the seventh
+whole sign-off run, a clean checkout of commit 637ee92
+(`runs/signoff_run_7.rst`, `make doc/images/routed.png`): six banks along
+the south edge, the lanes' logic in the channels between their pin edges and
+in the north strip with the two vector stores, and the monitor keep-out at
+the north end of the middle channel, crossed only on M6 and above.
 
 ## Targets
 
-Every figure below is from the fifth whole run (`make signoff
-SIGNOFF_FLAGS=--record` of a clean checkout of 2a02b7d, 14:12 to 17:24 on
-2026-12-22, `runs/signoff_run_5.rst`), unless the row names another run.
+Every figure below is from run B of release 1.0.1 (`make signoff
+ROUTE_THREADS=14 NUM_THREADS=8` of a clean checkout of 637ee92 with an
+empty build folder, `runs/signoff_run_7.rst`). Run B repeated run A (the
+sixth whole run, a clean checkout of 3ae2a7e, `runs/signoff_run_6.rst`)
+stage by stage, so the figures are run A's too.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +19.1 ps at SS, +243.0 ps at TT, +289.8 ps at FF; `shift`: +700.5, +789.9, +837.3 ps; TNS 0 (pass) | fifth whole run, 2a02b7d |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty | +8.2 ps at SS, +4.1 ps at TT, +0.4 ps at FF, worst a scan hop into `u_result_out.gen_buffer[1].gen_slot[14].value[25]_reg/SI` (pass, thin margin at FF) | fifth whole run, 2a02b7d |
-| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 197.1 ps at FF, worst load 9.54 fF (pass) | fifth whole run, 2a02b7d |
-| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 40.4 ps; port-register skew 31.5 ps (SS), 21.6 ps (TT), 18.8 ps (FF) (pass) | fifth whole run, 2a02b7d |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 368.1 to 432.1 ps at SS, flop spread 64.0 ps (SS), 50.3 ps (TT), 49.9 ps (FF); SRAM pins -94.6 to -49.6 ps at SS; local skew -29.4 ps setup at SS, +29.9 ps hold at FF (`make check-clock`, pass) | fifth whole run, 2a02b7d |
-| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (14,329 after the first; 34 min of routing on 14 threads, 24.4 GB); ECO route 0 after 6 passes; sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | fifth whole run, 2a02b7d |
-| DRC and LVS | none | DRC: no marker in the judged rules of 258 (109,941 in 17 rules that stock blocks also break, not judged); LVS: 0 shorts, 0 opens (pass) | fifth whole run, 2a02b7d |
-| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (904 flops each on `clk`, 204 on `ring_clk`) pass `make scan-shift` on the final netlist | fifth whole run, 2a02b7d |
-| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | fifth whole run, 2a02b7d |
-| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | fifth whole run, 2a02b7d |
-| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 51.0% of the core at floorplan | fifth whole run, 2a02b7d |
-| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | fifth whole run, 2a02b7d |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | fifth whole run, 2a02b7d |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | fifth whole run, 2a02b7d |
-| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `crossings`, `structure`, `equiv` (cloned clock gates included), `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass | fifth whole run, 2a02b7d |
-| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | fifth whole run, 2a02b7d |
-| Size | about 52,000 instances planned (ceiling 104,000) | 61,904 cells at synthesis (`size` passes); 72,855 logic cells in the final layout; 3,228 hold buffers before routing and 45 more by the ECO | fifth whole run, 2a02b7d |
-| Power-virus power | (input to IR) | 82.04 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.93 mW with the specification's SRAM figure alone (`make ir`); estimates | fifth whole run, 2a02b7d |
-| Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.20% at the tap buffer `clkbuf_3_5__f_clknet_tap_7` (pass) | fifth whole run, 2a02b7d |
-| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (66.16 mW): VDD 1.46%, VSS 2.01%; at 1.0x: VDD 1.16%, VSS 1.61% (pass) | fifth whole run, 2a02b7d |
-| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 24.0 um (pass) | fifth whole run, 2a02b7d |
-| Hand-off views | committed LEF and Liberty equal the rebuilt ones | equal (`rebuilt` 4 of 4, pass) after the views were renewed from the fifth run; its own sign-off had failed `rebuilt` against the fourth run's views | release sign-off, 51ab917 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`: 30 checks pass, none open (`runs/release_1_0.rst`); the fifth run's own sign-off: 28 pass, `rebuilt` failed | release sign-off, 51ab917; fifth whole run, 2a02b7d |
+| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +26.8 ps at SS, +231.1 ps at TT, +282.2 ps at FF; `shift`: +693.2, +786.0, +835.4 ps; TNS 0 (pass) | run B, 637ee92 |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty; the flow keeps 2 ps at sign-off (ECO target 4 ps) | +14.2 ps at SS, +9.9 ps at TT, +3.3 ps at FF, worst at FF a functional path into `gen_lane[3].u_lane.accumulator_carry[11]_reg/D` (pass) | run B, 637ee92 |
+| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 191.1 ps at SS on a scan hop's SI pin, 183.1 ps at FF; worst load 9.13 fF (pass) | run B, 637ee92 |
+| scan_en tree | 200 ps slew | 97.0 ps at SS, 80.1 ps at TT, 75.7 ps at FF on sign-off's extraction (`make scan-report`) | run B, 637ee92 |
+| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 41.1 ps; port-register skew 37.9 ps (SS), 28.7 ps (TT), 26.1 ps (FF) (pass) | run B, 637ee92 |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 369.3 to 436.7 ps at SS, flop spread 67.4 ps (SS), 59.1 ps (TT), 58.3 ps (FF); SRAM pins -96.9 to -57.4 ps at SS; local skew -31.4 ps setup at SS, +28.2 ps hold at FF (`make check-clock`, pass) | run B, 637ee92 |
+| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (14,728 after the first; 1,353 s on 14 threads, 24.5 GB); ECO route 0 after 6 passes; sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | run B, 637ee92 |
+| DRC and LVS | none | DRC: no marker in the judged rules of 258 on 135 of 675 windows; LVS: 0 shorts, 0 opens (pass) | run B, 637ee92 |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (904 flops each on `clk`, 204 on `ring_clk`), ordered by clock subtree, pass `make scan-shift` on the final netlist; 76 hold buffers on scan hops | run B, 637ee92 |
+| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | run B, 637ee92 |
+| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | run B, 637ee92 |
+| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 51.0% of the core at floorplan | run B, 637ee92 |
+| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | run B, 637ee92 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | run B, 637ee92 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | run B, 637ee92 |
+| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `crossings`, `structure`, `equiv` (cloned clock gates included), `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass | run B, 637ee92 |
+| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | run B, 637ee92 |
+| Size | about 52,000 instances planned (ceiling 104,000) | 61,904 cells at synthesis (`size` passes); 71,089 logic cells in the final layout, 12,151 um2; 1,279 hold buffers before routing and 58 more by the ECO | run B, 637ee92 |
+| Power-virus power | (input to IR) | 82.07 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.95 mW with the specification's SRAM figure alone (`make ir`); estimates | run B, 637ee92 |
+| Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.21% at the tap buffer `clkbuf_3_5__f_clknet_tap_7` (pass) | run B, 637ee92 |
+| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (66.19 mW): VDD 1.44%, VSS 2.01%; at 1.0x: VDD 1.15%, VSS 1.61% (pass) | run B, 637ee92 |
+| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 24.0 um (pass) | run B, 637ee92 |
+| Hand-off views | committed LEF and Liberty equal the rebuilt ones | RUN_B_REBUILT | run B, 637ee92 |
+| Repeatability | a clean checkout rebuilds the committed layout | RUN_B_REPEAT | run A, 3ae2a7e; run B, 637ee92 |
+| Sign-off | SIGNOFF PASS | RUN_B_VERDICT | run B, 637ee92 |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
 
 ## Status
 
-**Release 1.0** (`runs/release_1_0.rst`): `signoff run
-signoff/ssn_tile.toml --release` gives **SIGNOFF PASS** at `ssn_tile` on the
-layout of the fifth whole run with its views committed (commit 51ab917,
-sign-off alone on that run's build folder, 17:04 to 17:41 on 2026-12-22).
+RUN_B_STATUS
 
 Closed:
 
-- **Closing run**: `make signoff SIGNOFF_FLAGS=--record` of a clean checkout
-  of 2a02b7d took 3 h 11 min on 14 routing and 8 other threads
-  (`runs/signoff_run_5.rst`). Its own sign-off passed 28 items and failed
-  `rebuilt` alone, against the fourth run's committed views; the views were
-  renewed from it (51ab917), and the release sign-off above passes every
-  item. The record's figures in `runs/signoff.csv` are the fifth run's.
+- **Repeatable flow** (`runs/repeatability.rst`): two runs of the flow
+  parted first at the repair after the tree, where `optimize_mirroring`
+  mirrored another set of cells in each run (in four runs from one
+  database); it now runs in a session of its own (`flow/cts_place.tcl`).
+  Every stage was then compared between two whole runs with
+  `scripts/compare_builds.sh`.
+- **Scan by clock subtree** and the **scan_en tree**
+  (`runs/scan_tree.rst`): chains visit the tap subtrees from the latest
+  clock to the earliest, which cut the hold buffers before routing from
+  3,228 to 1,279 (on scan hops from 2,042 to 58); scan_en is a designed
+  tree with its slew at 97.0 ps at SS (was 193.7 to 197.1 ps).
+- **ECO hold target** derived from the measured gaps between the ECO's own
+  figure and sign-off's (0.6 to 1.2 ps): 4 ps, so that sign-off keeps 2 ps
+  at every corner (`runs/eco_stage.rst`).
 - **Clock tree** designed from the floorplan (`flow/clock_gates.tcl`,
-  `flow/cts.tcl`), chains restitched by location after it, and hold repair
-  (3,228 buffers before routing) within the density limits
-  (`runs/clock_tree_designed.rst`).
-- **Detailed route** converges in seven passes (`runs/route_passes.rst`),
-  and the **ECO stage** repairs the last hold and slew misses on
-  sign-off's extraction and routes only the changed nets, converging in six
-  passes (`runs/eco_stage.rst`).
+  `flow/cts.tcl`, `runs/clock_tree_designed.rst`); **detailed route**
+  converges in seven passes (`runs/route_passes.rst`) and the **ECO stage**
+  routes only the changed nets (`runs/eco_stage.rst`).
 - **IR**: the store grid cleared the drop at the vector stores
   (`runs/store_grid.rst`, `runs/ir_hotspots.rst`); maps of both rails at
   both levels in `doc/images/`.
 - **Hand-off**: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF and SDC per mode into `build/handoff`; the LEF and Liberty
-  are committed in `views/` and pass `rebuilt`. Chip integration reads
-  `doc/integration.rst`.
+  are committed in `views/`. Chip integration reads `doc/integration.rst`.
 - **Make** rebuilds a stage when the content of its inputs changes
   (`runs/content_stamps.rst`).
 
 Open items and weaknesses (none is a sign-off item; `signoff/pending` is
 empty):
 
-- Hold at FF has 0.4 ps to spare, on a scan hop into the result buffer.
-- The detailed route does not repeat exactly from run to run at a fixed
-  thread count (first passes of 14,397 and 14,329 violations with the same
-  inputs), so a new whole run gives other Liberty views, and `rebuilt`
-  fails until `make views` renews them.
+RUN_B_WEAKNESSES
+- The worst slew of the layout, 191.1 ps at SS (4.5% margin), is on a
+  scan hop's SI pin: chains ordered by clock subtree are 63% longer flop to
+  flop (67,618 against 41,441 um), and their long hops are buffered only
+  where repair finds a miss.
+- Hold at FF keeps 3.3 ps; the ECO's target allows for gaps of up to 2 ps
+  between its figure and sign-off's, measured on four layouts, and does
+  not load TT.
 - SRAM timing is typical only and SRAM power rests on the specification's
   figures, so paths through the macros, power and IR are estimates.
 - `drc` judges 135 of 675 windows and leaves 17 rules that stock blocks
@@ -104,8 +111,15 @@ empty):
 
 The RTL is frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
-32 rows (aa75147). The README's figures come from the fifth whole run of
-2a02b7d and the release sign-off of 51ab917.
+32 rows (aa75147). The README's figures come from run B (637ee92) and run A
+(3ae2a7e) of release 1.0.1.
+
+## Releases
+
+| Release | Commit | Sign-off | From a clean checkout |
+|---|---|---|---|
+| 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
+| 1.0.1 (`runs/release_1_0_1.rst`) | RUN_B_RELEASE_COMMIT | RUN_B_RELEASE_SIGNOFF | RUN_B_CLEAN |
 
 ## Tools
 
@@ -139,7 +153,9 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below and the stage times (3 h 11 min on 8 and 14 threads in the fifth whole run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the views and the checks run `TAIL_JOBS` (3) at a time |
+| `make scan-report` | buffers on the scan hops after global route and in the final layout (`scripts/scan_hops.tcl`), and the scan_en tree's slew at every corner on sign-off's extraction (`scripts/scan_enable_slew.tcl`) |
+| `scripts/repeat_stage.sh`, `scripts/compare_builds.sh` | one stage run again from a build folder's inputs and compared by hash; two build folders compared stage by stage by DEF and guides (`runs/repeatability.rst`) |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 
 ## Layout of the repository
