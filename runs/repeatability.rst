@@ -97,6 +97,31 @@ of 3ae2a7e, were again equal byte for byte to those of that working tree.
 Whole runs
 ----------
 
-Run A and run B of the release (``runs/release_1_0_1.rst``) are compared
-stage by stage with ``scripts/compare_builds.sh``; the result is given
-there.
+Run A (a clean checkout of 3ae2a7e, runs/signoff_run_6.rst) and run B (a
+clean checkout of 637ee92, which adds only run A's views, record and
+documents, runs/signoff_run_7.rst) each ran ``make signoff`` from an empty
+build folder at the flow's pinned thread counts (8, and 14 for the detailed
+and ECO routes), one after the other, with other work beside them.
+``scripts/compare_builds.sh`` on the two build folders:
+
+========================================  ==============================
+First stage at which two runs differ      Runs
+========================================  ==============================
+4_2 repair after the tree                 four runs from one tree database,
+                                          scripts of eaf8d1c (above)
+none                                      run A and run B, scripts of
+                                          3ae2a7e: every stage database
+                                          equal byte for byte, from
+                                          ``synth.v`` to ``final.odb``
+========================================  ==============================
+
+Beyond the databases, the hand-off LEF and Liberty views, the SPEF files
+(past their date line) and the netlist were equal; the GDS files differ
+only in the dates of their BGNLIB and BGNSTR records, and the two SDC files
+hold the same lines with two of them in another order. So ``rebuilt``
+passes on a clean checkout, with 0 Liberty entries differing.
+
+What this does not show: the runs ran at the pinned thread counts only, on
+one machine, and two whole runs and the stage repeats above are
+few samples. The order of the two SDC lines shows that some output still
+follows an order the tool does not fix; the flow's databases did not.

@@ -73,6 +73,11 @@ whole run 6 grt    3ae2a7e  global route        -6.2 ps     -53.3 ps    -2.6 ps 
 whole run 6 route  3ae2a7e  detailed route (r)                                              0 (e)        12,146 (c)   signoff_run_6.rst
 whole run 6 ECO    3ae2a7e  ECO route (r)       +26.8 ps    0           +3.3 ps             0 (e)        12,151 (c)   signoff_run_6.rst
 whole run 6        3ae2a7e  final layout (j)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   signoff_run_6.rst
+whole run 7 grt    637ee92  global route        -6.2 ps     -53.3 ps    -2.6 ps   0                      12,146 (c)   signoff_run_7.rst
+whole run 7 route  637ee92  detailed route (r)                                              0 (e)        12,146 (c)   signoff_run_7.rst
+whole run 7 ECO    637ee92  ECO route (r)       +26.8 ps    0           +3.3 ps             0 (e)        12,151 (c)   signoff_run_7.rst
+whole run 7        637ee92  final layout (j)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   signoff_run_7.rst
+release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -114,4 +119,7 @@ to global route on this machine, the database that the repeat experiments
 and the scan changes started from. (x) The working tree before 3ae2a7e: the
 tree stage, its repair and global route with the scan order by clock
 subtree and the scan_en tree, from the placed database of (w); run A's
-global route equals it byte for byte.
+global route equals it byte for byte. Whole runs 6 and 7 are runs A and B
+of release 1.0.1; every stage database of run 7 equals run 6's byte for
+byte. (y) Sign-off alone with ``--release``, from a clean clone of 637ee92,
+on run B's build folder, after run B's own ``make signoff`` had passed.

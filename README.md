@@ -50,16 +50,22 @@ stage by stage, so the figures are run A's too.
 | Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.21% at the tap buffer `clkbuf_3_5__f_clknet_tap_7` (pass) | run B, 637ee92 |
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (66.19 mW): VDD 1.44%, VSS 2.01%; at 1.0x: VDD 1.15%, VSS 1.61% (pass) | run B, 637ee92 |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 24.0 um (pass) | run B, 637ee92 |
-| Hand-off views | committed LEF and Liberty equal the rebuilt ones | RUN_B_REBUILT | run B, 637ee92 |
-| Repeatability | a clean checkout rebuilds the committed layout | RUN_B_REPEAT | run A, 3ae2a7e; run B, 637ee92 |
-| Sign-off | SIGNOFF PASS | RUN_B_VERDICT | run B, 637ee92 |
+| Hand-off views | committed LEF and Liberty equal the rebuilt ones | equal: `rebuilt` 4 of 4, 0 Liberty entries differ, on run B's own sign-off, the views having been committed from run A (pass) | run B, 637ee92 |
+| Repeatability | a clean checkout rebuilds the committed layout | run B equals run A at every stage, database bytes, DEF and guides from synthesis to the final database (`scripts/compare_builds.sh`, `runs/repeatability.rst`); before the change, two runs parted at the repair after the tree | run A, 3ae2a7e; run B, 637ee92 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on run B's own `make signoff`: 30 checks pass, none open (`runs/signoff_run_7.rst`); `signoff run --release` on run B's build folder from a clean clone of 637ee92: SIGNOFF PASS, 30 checks (`runs/release_1_0_1.rst`) | run B, 637ee92 |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
 
 ## Status
 
-RUN_B_STATUS
+**Release 1.0.1** (`runs/release_1_0_1.rst`): `make signoff` of a clean
+checkout of 637ee92 with an empty build folder (run B, 23:31 to 01:13 on
+2026-12-22 and 23, 1 h 42 min) gives **SIGNOFF PASS** at `ssn_tile`, 30
+checks, `rebuilt` included, and every project check passes. Run B repeated
+run A, from which the committed views come, byte for byte at every stage.
+`signoff run signoff/ssn_tile.toml --release` on run B's build folder, from
+a clean clone of 637ee92, gave SIGNOFF PASS as well (01:06 to 01:24).
 
 Closed:
 
@@ -75,8 +81,9 @@ Closed:
   3,228 to 1,279 (on scan hops from 2,042 to 58); scan_en is a designed
   tree with its slew at 97.0 ps at SS (was 193.7 to 197.1 ps).
 - **ECO hold target** derived from the measured gaps between the ECO's own
-  figure and sign-off's (0.6 to 1.2 ps): 4 ps, so that sign-off keeps 2 ps
-  at every corner (`runs/eco_stage.rst`).
+  figure and sign-off's (0.6 to 1.2 ps on three layouts before): 4 ps, so
+  that sign-off keeps 2 ps at every corner; in runs A and B the gap was
+  0.7 ps at FF and sign-off kept 3.3 ps (`runs/eco_stage.rst`).
 - **Clock tree** designed from the floorplan (`flow/clock_gates.tcl`,
   `flow/cts.tcl`, `runs/clock_tree_designed.rst`); **detailed route**
   converges in seven passes (`runs/route_passes.rst`) and the **ECO stage**
@@ -93,7 +100,10 @@ Closed:
 Open items and weaknesses (none is a sign-off item; `signoff/pending` is
 empty):
 
-RUN_B_WEAKNESSES
+- Repeatability is shown for the pinned thread counts (8, and 14 for
+  routing) on one machine, by two whole runs and the stage repeats of
+  `runs/repeatability.rst`. The two hand-off SDC files hold the same lines
+  with two in another order; the GDS files differ in their dates.
 - The worst slew of the layout, 191.1 ps at SS (4.5% margin), is on a
   scan hop's SI pin: chains ordered by clock subtree are 63% longer flop to
   flop (67,618 against 41,441 um), and their long hops are buffered only
@@ -119,7 +129,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 | Release | Commit | Sign-off | From a clean checkout |
 |---|---|---|---|
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
-| 1.0.1 (`runs/release_1_0_1.rst`) | RUN_B_RELEASE_COMMIT | RUN_B_RELEASE_SIGNOFF | RUN_B_CLEAN |
+| 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 
 ## Tools
 
