@@ -145,5 +145,6 @@ Continuous integration
 ``.ci/run`` on a clean clone of 0e86eff, with an empty HOME, at the lowest
 priority beside run B, passed in 625 s (23:55 on 2026-12-22 to 00:06 on
 2026-12-23). Later commits change records, the README, the integration
-notes, the views' notes, the pictures and ``scripts/signoff_summary.py``, a
-reader of sign-off reports that no target runs.
+notes, the views' notes, the pictures, ``scripts/signoff_summary.py`` (a
+reader of sign-off reports that no target runs) and the message with which
+``scripts/scan_hops.tcl`` stops on a database without stitched chains.

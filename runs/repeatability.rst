@@ -20,7 +20,9 @@ Where the database bytes differ, ``scripts/odb_digest.tcl`` writes each
 database's DEF and its global-route guides and hashes them, since two
 databases can differ in a few bytes with equal DEF and guides.
 ``scripts/compare_builds.sh A B OUT`` does this for every stage of two build
-folders.
+folders. Given the experiments' build folder (scripts of eaf8d1c) and run
+A's (scripts of 3ae2a7e), it found the placed databases equal and named the
+tree stage as the first that differs (19,597 DEF lines), as it should.
 
 The build folder of the experiments was a clean clone of eaf8d1c built on
 this machine to global route (``make grt NUM_THREADS=8``, 20:30 to 20:52 on

@@ -98,3 +98,20 @@ where the placement estimate read 103.8 ps on the same pin, so the estimate
 does not bound sign-off's figure. The sign-off figures of the designed tree
 at every corner are those of ``make scan-report`` in the whole runs
 (runs/release_1_0_1.rst).
+
+Sign-off figures
+----------------
+
+In runs A and B of release 1.0.1 (runs/signoff_run_6.rst,
+runs/signoff_run_7.rst), on sign-off's extraction: the scan_en tree's worst
+slew is 97.0 ps at SS, 80.1 ps at TT and 75.7 ps at FF, and 76 hold buffers
+lie on scan hops in the final layout (58 after global route, the rest from
+the ECO). The price of the longer chains is the worst slew of the layout,
+191.1 ps at SS against 200 on a scan hop's SI pin
+(``gen_lane[2].u_lane.local_write_data[38]_reg/SI``), and a slew miss of
+237 ps on another SI pin before the ECO, which the ECO buffered.
+
+Both report scripts were seen to fail on a bad input:
+``scripts/scan_enable_slew.tcl`` stops when the SPEF is missing, and
+``scripts/scan_hops.tcl`` stops on a database whose chains are not yet
+stitched (global placement), where no SI pin is driven by a scan flop.

@@ -50,9 +50,14 @@ foreach inst [$block getInsts] {
   incr cells $count
   if {$count > $longest} { set longest $count }
 }
+set from_flops [expr {[dict exists $ends flop] ? [dict get $ends flop] : 0}]
+set from_ports [expr {[dict exists $ends port] ? [dict get $ends port] : 0}]
+if {$hops == 0 || $from_flops == 0} {
+  error "scan_hops: $hops SI pins, none driven through buffers by a scan flop; are the chains stitched?"
+}
 set out [open $::env(SCAN_HOPS) w]
 puts $out "database $::env(DATABASE)"
-puts $out "scan hops: $hops ([dict get $ends flop] from a flop, [expr {[dict exists $ends port] ? [dict get $ends port] : 0}] from a port)"
+puts $out "scan hops: $hops ($from_flops from a flop, $from_ports from a port)"
 puts $out "hops with a cell between: $buffered"
 puts $out "cells on scan hops: $cells (at most $longest on one hop)"
 dict for {prefix count} [lsort -stride 2 -index 0 $prefixes] {
