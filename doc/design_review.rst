@@ -326,8 +326,11 @@ rows above.
        buffers at the west ports and in the north strip, and port
        registers sat 103 ps from the mean.
      - serious
-     - The designed tree below, chains restitched by location after it.
-     - ``runs/clock_tree_designed.rst``
+     - The designed tree below, chains restitched by location after it;
+       since release 1.0.1 each chain visits the tap subtrees from the
+       latest clock to the earliest, within its strip, which cut the hold
+       buffers before routing from 3,228 to 1,279.
+     - ``runs/clock_tree_designed.rst``, ``runs/scan_tree.rst``
    * - 29
      - The tree was the builder's stock result, not a structure planned
        from the floorplan.
@@ -344,7 +347,9 @@ rows above.
        stage rerouted 896 nets (49 hold and 3 slew buffers and the kept
        nets beside them) in six passes, 1,298, 11, 6, 1, 1 and 0 markers,
        in 1,945 s on 14 threads, about three quarters of the whole route's
-       time. The fifth whole run's figures are in its record.
+       time. The fifth whole run's figures are in its record, and runs A
+       and B of release 1.0.1 rerouted 1,197 nets in six passes (770 and
+       901 s).
      - ``runs/eco_stage.rst``
    * - 31
      - Stages were rebuilt by file date, so a kept build folder served no
@@ -383,7 +388,8 @@ rows above.
        only the virus steps, which takes the margin to 0.06 points on the
        second clean run's layout. The item is read in every run: the
        third whole run missed it (VSS 2.49% at a vector store), and the
-       store grid took the fourth to 2.19% (0.21 points of margin).
+       store grid took the fourth to 2.19% (0.21 points of margin); runs A
+       and B of release 1.0.1 read 2.21% (0.19 points).
      - ``runs/virus_window.rst``, ``runs/store_grid.rst``
    * - 36
      - The accumulator's saturation was argued unreachable without a
