@@ -63,7 +63,9 @@ level.
 checkout of 637ee92 with an empty build folder (run B, 23:31 to 01:13 on
 2026-12-22 and 23, 1 h 42 min) gives **SIGNOFF PASS** at `ssn_tile`, 30
 checks, `rebuilt` included, and every project check passes. Run B repeated
-run A, from which the committed views come, byte for byte at every stage.
+run A, from which the committed views and the recorded figures in
+`runs/signoff.csv` come, byte for byte at every stage, and its `record`
+found every figure equal to run A's.
 `signoff run signoff/ssn_tile.toml --release` on run B's build folder, from
 a clean clone of 637ee92, gave SIGNOFF PASS as well (01:06 to 01:24).
 
