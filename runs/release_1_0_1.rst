@@ -145,7 +145,7 @@ Continuous integration
 ``.ci/run`` on a clean clone of 0e86eff, with an empty HOME, at the lowest
 priority beside run B, passed in 625 s (23:55 on 2026-12-22 to 00:06 on
 2026-12-23), and again on a clean clone of 83f39ec, alone on the machine, in
-498 s (01:29 to 01:37). Later commits change records, the README, the integration
+498 s (01:27 to 01:36). Later commits change records, the README, the integration
 notes, the views' notes, the pictures, ``scripts/signoff_summary.py`` (a
 reader of sign-off reports that no target runs) and the message with which
 ``scripts/scan_hops.tcl`` stops on a database without stitched chains; the
