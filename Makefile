@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/ssn_tile.toml
 
 # content stamps
 # Stages depend on stamps of the committed files and the settings that they
@@ -69,6 +70,7 @@ include flow/pnr.mk
 include flow/back.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/sat.mk
 
 .PHONY: all cases model-test bench trial ci early check-floorplan signoff checks stage-times clean
 
@@ -124,6 +126,9 @@ check-floorplan: $(BUILD)/3_place.odb
 # landing checks
 ci: model-test
 	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) --no-print-directory sat-source sat-model-test
+	$(SIGNOFF) run signoff/ssn_tile_sat.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci-sat
+	$(MAKE) --no-print-directory sat-bench-limit
 	$(MAKE) --no-print-directory formal-mutants
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
@@ -134,18 +139,21 @@ ci: model-test
 # even when one before it fails. The views of the three corners, and the
 # checks, run TAIL_JOBS at a time, each with its output kept together.
 TAIL_JOBS ?= 3
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(SIGNOFF_PREREQUISITES)
 	mkdir -p $(BUILD)/logs
 	status=0; \
+	$(SIGNOFF_FIRST) \
 	$(MAKE) --no-print-directory -j $(TAIL_JOBS) -O handoff || status=1; \
-	{ $(call timed,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT),8_signoff); } 2>&1 \
+	{ $(call timed,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT),8_signoff); } 2>&1 \
 	  | tee $(BUILD)/logs/8_signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	{ $(call timed,$(MAKE) --no-print-directory -k -j $(TAIL_JOBS) -O checks,9_checks); } 2>&1 | tee $(BUILD)/logs/9_checks.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory scan-report 2>&1 | tee $(BUILD)/logs/9_scan_report.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory stage-times || status=1; \
+	$(SIGNOFF_NEXT) \
 	exit $$status
 
-checks: scan-shift four-state ir check-layout check-clock check-floorplan
+CHECKS ?= scan-shift four-state ir check-layout check-clock check-floorplan
+checks: $(CHECKS)
 
 # start, end and wall seconds of every logged step, from its log
 stage-times:

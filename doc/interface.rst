@@ -7,6 +7,12 @@ seen at its ports and registers. Cycle numbers count rising edges of ``clk``
 unless a port of the register ring is named, whose cycles are edges of
 ``ring_clk``. Values in hexadecimal carry the prefix ``0x``.
 
+The manual covers two revisions of the tile. Revision 1.0 is release 1.0.1.
+Revision 1.1 is release 1.1, the design ``ssn_tile-sat``, which adds the
+saturation status (see Saturation status) and keeps every port and every other
+register as it is. Fields, table rows and sections marked (1.1) exist in
+revision 1.1 only, and the section Revisions lists every difference.
+
 Ports
 -----
 
@@ -67,6 +73,21 @@ rounded quotient q = floor((v + 2^27) / 2^28), computed without overflow.
   saturated when q lies outside that range.
 * The port value (a result, or a diode-flag comparison) is q clamped to the
   range -2^31 to 2^31 - 1.
+
+In terms of v the limits of both conversions are:
+
+==========  ===========  =======================  ============================================
+Output      Clamped to   When v is                Last v not clamped, and its q
+==========  ===========  =======================  ============================================
+operand     0x7fffff     at or above 2^51 - 2^27  2^51 - 2^27 - 1 (0x0007fffff7ffffff), 0x7fffff
+operand     0x800000     below -2^51 - 2^27       -2^51 - 2^27 (0xfff7fffff8000000), 0x800000
+port value  0x7fffffff   at or above 2^59 - 2^27  2^59 - 2^27 - 1 (0x07fffffff7ffffff), 0x7fffffff
+port value  0x80000000   below -2^59 - 2^27       -2^59 - 2^27 (0xf7fffffff8000000), 0x80000000
+==========  ===========  =======================  ============================================
+
+In per unit, an operand saturates from 8 - 2^-21 upward and below
+-8 - 2^-21, and a port value is clamped from 2048 - 2^-21 upward and below
+-2048 - 2^-21.
 
 A source value s, and the value of a vector-entry beat, is stored as
 v = s * 2^28 (sign extended). The residual of a stored state v is
@@ -360,9 +381,11 @@ Address             Contents                     Read data
 
 Reads of unlisted addresses (0x0140 to 0x01ff above the descriptors among
 them), of lookup entries 12 to 15 and of banks at or above LANES get a
-bad-address response. A write to a read-only register is answered done and
-changes nothing. Ring reads of lookup entries and diode-flag entries are
-served at once, because no step writes those tables.
+bad-address response. Register address 0x00f is unlisted in revision 1.0, so
+a read or a write of it gets a bad-address response and changes nothing. In
+revision 1.1 it is ``SAT_COUNT``. A write to a read-only register is answered
+done and changes nothing. Ring reads of lookup entries and diode-flag entries
+are served at once, because no step writes those tables.
 
 Registers
 ~~~~~~~~~
@@ -370,15 +393,17 @@ Registers
 All registers are cleared by a core reset. Counters are 16 bits, stop at
 0xffff and are cleared by a write of any value, and a write in the cycle of
 an increment clears the counter. For a sticky status bit, an event in the
-cycle of a write of 1 leaves the bit set.
+cycle of a write of 1 leaves the bit set, and a write of 0 leaves the bit as
+it is. The ring node passes bits 11 to 0 of a write's data word to the core,
+and bits 31 to 12 are ignored.
 
-=======  ===================  ======  ===============================================================
+=======  ===================  ======  ===========================================================================================================================================
 Address  Name                 Access  Fields
-=======  ===================  ======  ===============================================================
+=======  ===================  ======  ===========================================================================================================================================
 0x000    ID                   RO      [31:8] 0x53534e, [7:0] LANES
 0x001    CONTROL              RW      [0] enable, [2:1] start_steps
 0x002    SWAP                 RW      write [0] = 1 requests a swap; read [0] swap pending, [1] active_region
-0x003    STATUS               RO/W1C  [0] running, [1] stopped, [8] reset_seen, [9] ded, [10] lookup_miss, [11] bad_beat
+0x003    STATUS               RO/W1C  [0] running, [1] stopped, [2] operand_saturated (1.1), [3] result_saturated (1.1), [8] reset_seen, [9] ded, [10] lookup_miss, [11] bad_beat
 0x004    STEP_COUNT           RO      steps started since the core reset, 32 bits, wraps
 0x005    OVERRUN_COUNT        RW      gate samples replaced before use
 0x006    MALFORMED_COUNT      RW      source messages discarded
@@ -390,13 +415,87 @@ Address  Name                 Access  Fields
 0x00c    NODAL_SIZE           RW      [10:0] bank words of each nodal region
 0x00d    SWITCH_STATE         RO      state[c] in bits 4c+3 to 4c, as looked up at the last step start
 0x00e    DIODE_FLAGS          RO      [15:0] the diode flags
+0x00f    SAT_COUNT (1.1)      RW      steps with at least one saturated operand
 0x010+j  RESULT_MAPj          RW      [6:0] vector entry of result slot j, j from 0 to 15
-=======  ===================  ======  ===============================================================
+=======  ===================  ======  ===========================================================================================================================================
+
+Bits 7 to 2 of ``STATUS`` read 0 in revision 1.0, and bits 7 to 4 in
+revision 1.1.
 
 ``STATUS.reset_seen`` is set by every core reset and cleared by writing 1. It
 tells the host that beats accepted before the reset but not yet written were
 discarded. The other sticky bits of ``STATUS`` are set by their events and
 cleared by writing 1.
+
+Saturation status (1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A step in which an operand saturates, or whose results the port conversion
+clamps, no longer models the converters. Revision 1.1 reports both to the
+host. ``STATUS.operand_saturated`` (bit 2) and ``STATUS.result_saturated``
+(bit 3) are sticky bits, and ``SAT_COUNT`` counts the steps in which at least
+one operand saturated. The limits are those of Number formats.
+
+An operand issues at the rising edge of ``clk`` that registers its store read
+address. The broadcast register takes the converted operand at the second
+edge after the issue, and the lanes take it at the third. When the operand
+is saturated, ``STATUS.operand_saturated`` is set at that third edge. Every
+issued operand is checked, whichever store it comes from and however many
+lanes its group has. A ring read of a store entry is never checked. A source
+value or vector-entry value s is an operand with q = s, so it saturates when
+it is issued and s lies outside -2^23 to 2^23 - 1.
+
+``SAT_COUNT`` counts a step once, for its first saturated operand, at the
+same edge as the bit. The tile records that the running step has been
+counted, and every step start clears the record. Steps never overlap, so
+every operand is counted with the step that issued it.
+
+A row result is written to the store at the edge after the store's write
+register takes it. The store's observe stage converts it to port format at
+that same edge, and at the next edge every result slot whose ``RESULT_MAPj``
+names its entry captures it. When the conversion clamped the value and at
+least one slot captures it, ``STATUS.result_saturated`` is set at the capture
+edge. Only row results are checked.
+
+A step's last operand issues, and its last slot captures, before its results
+are sent, so both bits and ``SAT_COUNT`` cover a step before the first beat
+of its result message is valid.
+
+A write of 1 to bit 2 or bit 3 of ``STATUS`` clears that bit, and an event
+in the cycle of the write leaves it set, as for the other sticky bits. A
+write of any value to ``SAT_COUNT`` clears it, and a write in the cycle of an
+increment clears it and loses the increment. The count stops at 0xffff. A
+ring read of 0x00f returns the count in bits 15 to 0 and 0 in bits 31 to 16,
+with status done, and a write is answered done. A core reset clears both
+bits, ``SAT_COUNT`` and the record of the running step. A ring reset alone
+leaves them.
+
+Where the function leaves a choice, revision 1.1 behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - several saturated operands in one step
+     - each sets ``STATUS.operand_saturated``, and ``SAT_COUNT`` increments once, at the first
+   * - ``STATUS.operand_saturated`` cleared during a step, then another saturated operand of that step
+     - the bit is set again, and ``SAT_COUNT`` does not change
+   * - ``SAT_COUNT`` written during a step that has been counted
+     - the count is cleared, and that step is not counted again
+   * - clamped row result in an entry that no ``RESULT_MAPj`` names
+     - ``STATUS.result_saturated`` is not set
+   * - clamped row result in an entry that several ``RESULT_MAPj`` name
+     - ``STATUS.result_saturated`` is set once
+   * - clamped row result, then an unclamped one in the same mapped entry and step
+     - the bit stays set, and the slot holds and sends the later, unclamped value
+   * - clamped row result in entry 0 before the host writes the maps after a core reset
+     - the bit is set, because every ``RESULT_MAPj`` reads 0 after the reset
+   * - source-message beat or vector-entry beat
+     - never sets ``STATUS.result_saturated``, and its port value is never clamped
+   * - ring read of a store entry outside the operand range
+     - never sets ``STATUS.operand_saturated``
 
 Resets
 ------
@@ -480,3 +579,28 @@ Contention
      - served normally
    * - coefficient or source beat in the first cycle after a core reset
      - accepted normally (ready rises in the first cycle after the release)
+   * - write to ``SAT_COUNT`` in the cycle of its increment (1.1)
+     - the count is cleared, the increment is lost, and the step is not counted again
+   * - ring write of ``RESULT_MAPj`` in the cycle of a clamped row result (1.1)
+     - the slot capture and ``STATUS.result_saturated`` both use the map as it stood before the write
+
+Revisions
+---------
+
+Revision 1.0 is the interface of release 1.0.1 (design ``ssn_tile``), which
+stays as it is and is still built. Revision 1.1 is that of release 1.1
+(design ``ssn_tile-sat``), built as a functional change on the routed layout
+of release 1.0.1. Revision 1.1 differs from revision 1.0 only in these
+registers:
+
+=================  ======================================  =====================================================
+Item               Revision 1.0                            Revision 1.1
+=================  ======================================  =====================================================
+``STATUS[2]``      reads 0, a write has no effect          ``operand_saturated``, sticky, cleared by writing 1
+``STATUS[3]``      reads 0, a write has no effect          ``result_saturated``, sticky, cleared by writing 1
+address 0x00f      bad-address response to every access    ``SAT_COUNT``, RW, 16-bit counter
+=================  ======================================  =====================================================
+
+The ports, the ring messages, the resets and every other register are the
+same in both. ``ID`` reads the same value too, so software tells the
+revisions apart by a read of 0x00f.

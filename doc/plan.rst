@@ -11,6 +11,12 @@ one flat block in ASAP7, clocked at 1.0 GHz, with about 52,000 instances and
 eight SRAM macros. What is seen at its ports and registers is given in the
 interface manual, which this document does not repeat.
 
+Two revisions are built. Revision 1.0 is release 1.0.1. Revision 1.1 is
+release 1.1, the design ``ssn_tile-sat``, which adds the saturation status to
+the routed layout of release 1.0.1 as a functional ECO (see Saturation
+status). Sections and text marked (1.1) hold for revision 1.1 only, and the
+rest for both.
+
 The step
 --------
 
@@ -126,6 +132,13 @@ residual of the state row it last wrote, and starts that row's next update
 from the residual. The state then carries the full stored precision from
 step to step, while the other terms see only the rounded operand. The model
 test of a slowly charging DC link shows the effect over 10,000 steps.
+
+The accumulator never saturates, but a stored value can still lie outside
+the operand range (about plus or minus 2^51), and a row's sum outside the
+port range (about plus or minus 2^59). The operand is then saturated, and a
+result slot can take a clamped port value. Revision 1.0 reports neither.
+Revision 1.1 reports both in ``STATUS`` and counts the steps with a saturated
+operand (see Saturation status).
 
 Memories
 --------
@@ -344,3 +357,61 @@ local skew of timed paths                    50 ps       setup at SS, hold at FF
 
 Registers on port paths must also lie within 5% of the period of the mean
 arrival, which sign-off checks.
+
+Saturation status (1.1)
+-----------------------
+
+Revision 1.1 reports every saturated operand and every clamped result that a
+result slot takes, in two sticky bits of ``STATUS`` (bits 2 and 3) and in
+the counter ``SAT_COUNT`` at 0x00f, with the timing and rules given in the
+interface manual's section Saturation status. The function is small and sits
+beside the two conversions that already clamp:
+
+====================================  ==============================================================================================
+Unit                                  Addition in revision 1.1
+====================================  ==============================================================================================
+vector store                          a flag register beside the broadcast register, set for a saturated operand of an issued group
+vector store, observe stage           a flag register for a clamped port value, taken with ``row_result_valid``
+result buffer                         the row entry compared with the 16 maps, as for the slot captures, and the OR with the flag
+register block                        the two status bits, the step's saturation record, a 16-bit event counter, the decode of 0x00f
+sequencer, lanes, banks, ring node    none
+====================================  ==============================================================================================
+
+The RTL adds 21 flops: two in the store and 19 in the register block.
+
+In the pipeline of the cycle model, the operand's range check already selects
+the saturated value for the broadcast register at stage 3. Revision 1.1
+registers the same check into the store's flag at that edge, for step reads
+only, so ring reads of the store never reach it. The register block takes
+the flag at the edge of stage 4, at which the lanes register the operand. The
+flag is one more load on the range check, and the broadcast from its register
+across the macro field keeps its path. The step's record is a flag that step
+start clears and the first saturated operand sets, and the counter
+increments for a saturated operand while the record is clear, so every step
+counts once, at its first saturated operand. Steps never overlap, so no
+operand is counted with the wrong step.
+
+The store's observe stage converts each row result and vector-entry beat to
+port format one edge after the write register (stage 8), at the store write
+(stage 9), for the diode flags and the result slots. The result port itself
+has no clamp, and a flag taken from the observe stage alone would report rows
+that no slot sends. The clamp flag of a row result is therefore qualified in
+the result buffer by the same entry compare as the slot captures, and sets
+``STATUS[3]`` at the edge at which the slots capture.
+
+The bits are 2 and 3 of ``STATUS`` because the ring node passes only bits 11
+to 0 of a write's data to the core, so a bit above 11 could never be cleared
+by writing 1. Bits 2 to 7 are free in revision 1.0. The ring node, its word
+format and the crossing into the core stay as they are.
+
+Revision 1.1 is built as an ECO on the routed database of release 1.0.1. Its
+placement, clock tree, ports, pins, outline and the M8 and M9 supply grid
+are frozen, and the RTL of release 1.0.1 stays as it is, the change being a
+patch applied to a copy of it. The new cells go into free sites beside their
+loads with every existing cell locked. Every new flop is clocked by ``clk``
+without a clock gate, so each joins a free-flop buffer of the tree near it
+and the chain on ``clk`` of its strip, in that chain's clock-subtree order.
+Chain 16 on ``ring_clk`` is unchanged. Hold and slew are repaired with
+buffers, and an existing cell is resized only where the new size fits in its
+place. The design ``ssn_tile-sat`` is signed off with the limits of the
+tile.

@@ -31,7 +31,7 @@ $(HANDOFF)/ssn_tile.lef: $(BUILD)/final.odb $(call stamp,flow/handoff_lef.tcl)
 VIEW_EXTRACTION ?= $(dir $(BUILD))signoff-extract
 
 $(VIEW_EXTRACTION)/parasitics/SS.spef: $(BUILD)/final.odb $(BUILD)/final.gds
-	$(call logged,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD) --out $(VIEW_EXTRACTION),10_0_handoff_extract)
+	$(call logged,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD) --out $(VIEW_EXTRACTION),10_0_handoff_extract)
 	test -s $@
 
 $(VIEW_SPEF): $(HANDOFF)/ssn_tile_%.spef: $(VIEW_EXTRACTION)/parasitics/SS.spef
@@ -64,6 +64,7 @@ $(VIEW_CHECK): $(HANDOFF)/ssn_tile.lef $(VIEW_LIBERTY) $(HANDOFF)/ssn_tile.gds $
 	mv $@.new $@
 
 # the committed abstract and timing views, renewed from the last hand-off
+VIEWS ?= views
 views: $(VIEW_CHECK)
-	mkdir -p views
-	cp $(HANDOFF)/ssn_tile.lef $(VIEW_LIBERTY) views/
+	mkdir -p $(VIEWS)
+	cp $(HANDOFF)/ssn_tile.lef $(VIEW_LIBERTY) $(VIEWS)/

@@ -57,10 +57,11 @@ check-clock: $(DATABASE)
 # the slew on the scan_en tree at every corner on sign-off's extraction; a
 # report, run after sign-off, that fails only where it cannot be made
 SCAN_REPORT ?= $(BUILD)/scan-report
+SCAN_REPORT_STAGES ?= 5_grt final
 .PHONY: scan-report
-scan-report: $(DATABASE) $(BUILD)/5_grt.odb
+scan-report: $(DATABASE) $(foreach stage,$(SCAN_REPORT_STAGES),$(BUILD)/$(stage).odb)
 	mkdir -p $(SCAN_REPORT)
-	for stage in 5_grt final; do \
+	for stage in $(SCAN_REPORT_STAGES); do \
 	  DATABASE=$(BUILD)/$$stage.odb SCAN_HOPS=$(SCAN_REPORT)/scan_hops_$$stage.txt \
 	    $(OPENROAD_TCL) scripts/scan_hops.tcl > $(SCAN_REPORT)/scan_hops_$$stage.log 2>&1 \
 	    || { tail -n 25 $(SCAN_REPORT)/scan_hops_$$stage.log; exit 1; }; \
@@ -72,4 +73,4 @@ scan-report: $(DATABASE) $(BUILD)/5_grt.odb
 	    $(OPENROAD_TCL) scripts/scan_enable_slew.tcl > $(SCAN_REPORT)/scan_enable_$$corner.log 2>&1 \
 	    || { tail -n 25 $(SCAN_REPORT)/scan_enable_$$corner.log; exit 1; }; \
 	done
-	cat $(SCAN_REPORT)/scan_hops_5_grt.txt $(SCAN_REPORT)/scan_hops_final.txt $(foreach corner,$(CLOCK_CORNERS),$(SCAN_REPORT)/scan_enable_$(corner).txt)
+	cat $(foreach stage,$(SCAN_REPORT_STAGES),$(SCAN_REPORT)/scan_hops_$(stage).txt) $(foreach corner,$(CLOCK_CORNERS),$(SCAN_REPORT)/scan_enable_$(corner).txt)

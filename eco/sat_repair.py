@@ -1,0 +1,166 @@
+import argparse
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout import Sites, center, net_pins, route_guides, unroute_neighbours  # noqa: E402
+
+parser = argparse.ArgumentParser(description="Hold and slew repair of the routed ECO by added buffers, start cells kept.")
+parser.add_argument("start")
+parser.add_argument("extraction", help="folder with sign-off's SS.spef and FF.spef of the start database")
+parser.add_argument("target")
+parser.add_argument("--markers", help="the previous route's marker report, whose nets are routed again")
+parser.add_argument("--clearance", type=float, default=float(os.environ.get("ECO_CLEARANCE", "0.5")))
+arguments = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+# the command line's thread count does not reach the tools in a Python session
+design.evalTclString(f"set_thread_count {os.environ.get('THREADS', '8')}")
+design.readDb(arguments.start)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+reports = os.path.join(os.path.dirname(os.path.abspath(arguments.target)), "reports")
+os.makedirs(reports, exist_ok=True)
+record = open(os.path.join(reports, "sat_repair.txt"), "w")
+started = time.time()
+
+
+def note(text):
+    text = f"[{time.time() - started:5.0f} s] {text}"
+    print(text)
+    record.write(text + "\n")
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+# timing at SS and FF on sign-off's extraction of the routed ECO
+tcl("set corners {ss ff}")
+tcl("source flow/corners.tcl")
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {os.environ['FLOW_SDC']}")
+tcl("source $platform/setRC.tcl")
+tcl("set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}")
+for corner in ("ss", "ff"):
+    spef = os.path.join(arguments.extraction, f"{corner.upper()}.spef")
+    if not os.path.exists(spef):
+        sys.exit(f"sat repair: {spef} not found")
+    tcl(f"read_spef -corner {corner} {spef}")
+tcl("source flow/stage_report.tcl")
+tcl("stage_report sat_pre_repair")
+
+# Start cells keep their size and place: only buffers are added, and the
+# ECO's own cells may be resized.
+added = {line.split("\t")[1] for line in open(os.path.join(reports, "sat_cells.tsv")) if line.startswith("added\t")}
+masters = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
+places = {inst.getName(): (tuple(inst.getLocation()), inst.getMaster().getWidth()) for inst in block.getInsts()}
+fillers = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("FILLER"))
+before = net_pins(block)
+sites = Sites(block)
+
+# No start cell is removed, cloned or rewired; a start cell that the repair
+# resizes keeps its new size only where it fits in place (below).
+slew_margin = os.environ.get("ECO_SLEW_MARGIN", "5")
+hold_margin = os.environ.get("ECO_HOLD_MARGIN", "4")
+setup_margin = os.environ.get("SETUP_MARGIN", "0")
+tcl(f"repair_design -slew_margin {slew_margin} -match_cell_footprint")
+tcl(f"repair_timing -setup -setup_margin {setup_margin} -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -match_cell_footprint")
+tcl(f"repair_timing -hold -hold_margin {hold_margin} -match_cell_footprint")
+tcl("stage_report sat_repaired")
+fillers_left = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("FILLER"))
+note(f"repair: {fillers - fillers_left} fillers taken out by the resizer")
+
+# new buffers, and resized ECO cells, on free sites
+moved = []
+displacement = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if name in masters and masters[name] == inst.getMaster().getName():
+        continue
+    if name in masters:
+        (x, y), width = places[name]
+        if name not in added:
+            # a start cell keeps a new size only where it fits in place
+            if tuple(inst.getLocation()) != (x, y):
+                sys.exit(f"sat repair: start cell {name} moved")
+            grown = inst.getMaster().getWidth() - width
+            if grown > 0 and not sites.is_free(x + width, y, grown):
+                note(f"repair: {name} kept at {masters[name]}, since {inst.getMaster().getName()} does not fit in place")
+                inst.swapMaster(block.getDataBase().findMaster(masters[name]))
+                continue
+            if grown > 0:
+                sites.occupy(x + width, y, grown)
+            elif grown < 0:
+                sites.release(x + width + grown, y, -grown)
+            moved.append(inst)
+            continue
+        sites.release(x, y, width)
+    tx, ty = center(inst)
+    distance = sites.place(inst, tx, ty)
+    if distance is None:
+        sys.exit(f"sat repair: no free site for {name} near ({tx / dbu:.1f}, {ty / dbu:.1f}) um")
+    moved.append(inst)
+    displacement.append(distance)
+new_cells = [inst for inst in moved if inst.getName() not in masters]
+resized = [inst for inst in moved if inst.getName() in masters]
+note(f"repair: {len(new_cells)} buffers added, {len(resized)} cells resized in place; "
+     f"{len(sites.removed)} fillers taken out")
+
+# nets whose pins changed, and kept wires beside the changed cells, are routed again
+after = net_pins(block)
+changed = set()
+for name, pins in after.items():
+    if before.get(name) != pins:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        changed.add(name)
+clearance = round(arguments.clearance * dbu)
+boxes = []
+for inst in moved:
+    box = inst.getBBox()
+    boxes.append((box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance))
+# The first route can end on a few markers between a rerouted net and the
+# supply grid, which its last passes could not clear. Their nets and the
+# wires around them are routed again here.
+marker_nets = set()
+if arguments.markers:
+    text = open(arguments.markers).read()
+    for sources, x0, y0, x1, y1 in re.findall(r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+        for name in re.findall(r"net:(\S+)", sources):
+            net = block.findNet(name)
+            if net is not None and net.getSigType() not in ("POWER", "GROUND") and name not in changed:
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                marker_nets.add(name)
+        reach = 1.0
+        boxes.append((round((float(x0) - reach) * dbu), round((float(y0) - reach) * dbu),
+                      round((float(x1) + reach) * dbu), round((float(y1) + reach) * dbu)))
+    note(f"route: {text.count('violation type:')} markers of the previous route, {len(marker_nets)} of their nets routed again")
+changed |= marker_nets
+neighbours = unroute_neighbours(block, boxes, changed) if boxes else []
+note(f"route: {len(changed)} changed nets and {len(neighbours)} kept nets beside them lose their wires")
+with open(os.path.join(reports, "sat_repair_nets.txt"), "w") as listing:
+    for name in sorted(changed | set(neighbours)):
+        listing.write(name + "\n")
+guided, unrouted = route_guides(design, block, os.path.join(reports, "sat_repair_congestion.rpt"))
+if unrouted:
+    sys.exit(f"sat repair: {len(unrouted)} nets have neither wires nor guides, first {unrouted[0]}")
+note(f"route: {guided} nets with guides to route")
+with open(os.path.join(reports, "sat_repair.tsv"), "w") as table:
+    table.write("kind\tname\tmaster\n")
+    for inst in new_cells:
+        table.write(f"repair\t{inst.getName()}\t{inst.getMaster().getName()}\n")
+    for inst in resized:
+        table.write(f"resized\t{inst.getName()}\t{inst.getMaster().getName()}\n")
+    for name, master in sites.removed:
+        table.write(f"filler\t{name}\t{master}\n")
+record.close()
+design.writeDb(arguments.target)
