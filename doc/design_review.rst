@@ -399,3 +399,103 @@ rows above.
        bound, and a case drives 63 full-scale products of each sign
        against the model.
      - ``+test=backpressure`` (case ``fullscale``)
+
+Release 1.1 review
+------------------
+
+The plan of the saturation status, built as a functional ECO on the routed
+layout of release 1.0.1, was reviewed before the ECO's first run. Its
+figures are in ``runs/eco_sat_status.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 37
+     - Status bits placed at 12 and 13 of ``STATUS`` could never be
+       cleared, since the ring node passes bits 11 to 0 of a write's data
+       to the core.
+     - serious
+     - The bits are 2 and 3, which were free.
+     - ``+test=saturation`` of the patched bench: both bits set, each
+       cleared by a ring write of 1 while steps run, the other seen to stay
+       set
+   * - 38
+     - A detect in the store's observe stage, which every row result
+       passes, would flag clamped rows that never leave the result port.
+     - serious
+     - ``STATUS[3]`` is set only when a result slot captures a clamped row
+       result.
+     - ``+test=saturation``: clamped rows at both ends in unmapped entries
+       leave the bit clear, in mapped entries set it
+   * - 39
+     - The final database of release 1.0.1 is filled, and only the base
+       ECO's nets keep guides, so the base ECO's scripts would find no free
+       site, route its 1,197 nets again and pick no neighbour net.
+     - serious
+     - The variant's stage takes out only the fillers under its new cells,
+       clears every guide, picks the neighbour nets by their wires on M1 to
+       M3, and routes only the nets that have no wires. Markers that the
+       first route leaves are routed again with the repair's nets.
+     - markers after each ECO route pass, and nets rerouted against the
+       estimate, in ``runs/eco_sat_status.rst``
+   * - 40
+     - The base ECO legalizes every cell that it resizes, which moves start
+       cells, and an ``except`` entry for a check that is not kept matches
+       nothing and fails.
+     - serious
+     - No start cell is legalized. New cells go on free sites, and the
+       repair removes, clones and rewires no start cell and keeps a start
+       cell's new size only where it fits in place. ``except`` names only
+       what ``frozen`` reports.
+     - ``frozen`` with its ``except`` list, and the goal ``cells_moved``
+       at 0, in ``runs/eco_sat_status.rst``
+   * - 41
+     - The variant's hand-off would write over ``build/handoff`` and
+       ``views/``, or its views would fall under the release's
+       ``views/ssn_tile_*`` glob, and ``rebuilt`` would fail for
+       ``ssn_tile``.
+     - serious
+     - The variant builds in ``build/ssn_tile_sat`` and writes
+       ``build/handoff-sat``, ``build/signoff-extract-sat`` and
+       ``build/signoff-sat``. Its views lie in ``views/sat/`` and are
+       named by its own ``[[rebuilt]]``.
+     - ``rebuilt`` of both designs in run B
+   * - 42
+     - A new flop on the nearest clock net of the wrong gating, or on a
+       tap's trunk, changes its neighbours' skew.
+     - serious
+     - A new flop joins an ungated leaf, a clock net whose every load is a
+       flop's clock pin, at most one new flop a leaf unless such a leaf is
+       more than 10 um nearer. Clock nets keep their wires: on the first
+       trial, trunks routed again as neighbours moved a port register's
+       capture clock and left 13.1 ps of hold miss at FF.
+     - each new flop's clock arrival at SS and FF against its fan-in and
+       fan-out flops (``make sat-timing``), ``make check-clock``
+   * - 43
+     - Full scan must include the new flops.
+     - serious
+     - Each new flop joins a chain after a flop on its own clock leaf where
+       one has room, which keeps the chain's clock-subtree order, with at
+       most two new flops a chain.
+     - ``make scan-shift`` on the variant's netlist with the chain lengths
+       that the ECO writes, and the hold buffers of the new scan hops
+   * - 44
+     - The saturation detect adds a load beside the operand conversion
+       that feeds every lane, where the tile keeps +26.8 ps at SS.
+     - moderate
+     - The repair buffers the new loads off the start nets, on sign-off's
+       extraction of the routed ECO.
+     - setup by path group and on the operand broadcast, before and after
+       (``make sat-timing``)
+   * - 45
+     - The layout's worst slew is 191.1 ps at SS against 200 (4.5%), on a
+       scan hop.
+     - moderate
+     - The ECO's repair runs with a slew margin of 5% (``ECO_SLEW_MARGIN``).
+     - the worst slew of the variant's layout at every corner

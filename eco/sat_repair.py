@@ -78,12 +78,13 @@ fillers_left = sum(1 for inst in block.getInsts() if inst.getMaster().getName().
 note(f"repair: {fillers - fillers_left} fillers taken out by the resizer")
 
 # new buffers, and resized ECO cells, on free sites
+# the list is taken first, since placing a cell destroys fillers
 moved = []
 displacement = []
-for inst in block.getInsts():
+changed_cells = [inst for inst in block.getInsts()
+                 if inst.getName() not in masters or masters[inst.getName()] != inst.getMaster().getName()]
+for inst in changed_cells:
     name = inst.getName()
-    if name in masters and masters[name] == inst.getMaster().getName():
-        continue
     if name in masters:
         (x, y), width = places[name]
         if name not in added:

@@ -1,5 +1,5 @@
 name = "ssn_tile-sat"
-include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/ssn_tile.common.toml"]
+include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/ssn_tile.common.toml", "signoff/ssn_tile_sat.frozen.toml"]
 # the patched copy of the sources, from make sat-source
 design = "build/ssn_tile_sat/design.json"
 patience = 4
@@ -13,16 +13,6 @@ start = "build/ssn_tile/final.odb"
 synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
-
-# The ECO keeps the release's ports, pins, outline, placement, clock tree and
-# supply straps. Its new cells take free sites from fillers, and its new flops
-# are new clock sinks; the start's swept gates are the old next-state logic of
-# the changed registers.
-[frozen]
-start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a functional ECO on the routed layout of release 1.0.1"
 
 # The ECO's own targets, set from the patch's synthesized cone (902 cells for
 # 17 changed and 21 new registers, counted by eco/sat_cells.py on the

@@ -148,7 +148,9 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model tests, `signoff run signoff/ssn_tile.toml --only
-lock,design,bench,mutants,coverage`, the proofs of two mutant survivors
+lock,design,bench,mutants,coverage`, the same on release 1.1's patched copy
+(`signoff/ssn_tile_sat.toml`) with its model tests and `make
+sat-bench-limit`, the proofs of two mutant survivors
 (`make formal-mutants`), the flow through detailed placement,
 the floorplan and scan check (`scripts/check_floorplan.py`) and
 `signoff run --early` on the placed database. Other targets:
@@ -165,10 +167,15 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the views and the checks run `TAIL_JOBS` (3) at a time |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A of release 1.0.1); then the same for release 1.1 (`make sat-signoff`), whose layout is built while the tile's hand-off and sign-off run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both; the views and the checks run `TAIL_JOBS` (3) at a time |
 | `make scan-report` | buffers on the scan hops after global route and in the final layout (`scripts/scan_hops.tcl`), and the scan_en tree's slew at every corner on sign-off's extraction (`scripts/scan_enable_slew.tcl`) |
 | `scripts/repeat_stage.sh`, `scripts/compare_builds.sh` | one stage run again from a build folder's inputs and compared by hash; two build folders compared stage by stage by DEF and guides (`runs/repeatability.rst`) |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
+| `make sat-source` | the patched copy of the sources for release 1.1 in `build/ssn_tile_sat/src` (`eco/sat_*.patch` applied to `rtl/`, `tb/`, `model/`, `tests/`, `design.json`), and its design description for sign-off |
+| `make sat-bench`, `sat-bench-limit`, `sat-model-test`, `sat-cases` | the patched bench (its twelve runs), the run of `SAT_COUNT` up to its stop at 0xffff (65,538 steps, outside the twelve), the model tests and the case generator, on the patched copy |
+| `make sat` | the ECO of release 1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of release 1.0.1's final database with clock leaves, scan_en and chains (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold and slew (`eco/sat_repair.py`), routing again, fill and GDS |
+| `make sat-signoff`, `sat-views` | hand-off into `build/handoff-sat`, `signoff run signoff/ssn_tile_sat.toml` into `build/signoff-sat`, the checks `scan-shift`, `four-state`, `ir`, `check-layout`, `check-clock`, `sat-timing` and `scan-report` on the variant; the views renewed in `views/sat/` |
+| `make doc/images/sat_route.png` | the routed variant with the ECO's cells and rerouted nets marked (`eco/sat_image.tcl`) |
 
 ## Layout of the repository
 
