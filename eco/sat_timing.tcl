@@ -43,7 +43,7 @@ if {[llength $saturation]} {
 proc arrival {cell} {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
   if {[llength $pin] == 0} { return {} }
-  return [sta::time_sta_ui [get_property $pin arrival_max_rise]]
+  return [get_property $pin arrival_max_rise]
 }
 if {[info exists ::env(TIMING_FLOPS)]} {
   foreach name [split [string trim [exec cat $::env(TIMING_FLOPS)]] "\n"] {
