@@ -1,4 +1,5 @@
 import collections
+import re
 
 import odb
 
@@ -194,3 +195,26 @@ def net_pins(block):
         items += [(bterm.getName(),) for bterm in net.getBTerms()]
         pins[net.getName()] = sorted(items)
     return pins
+
+
+def unroute_markers(block, path, skip=(), reach_um=1.0):
+    """Takes the wires off the signal nets of a router's markers; returns the nets, the markers' boxes and their count."""
+    dbu = block.getDbUnitsPerMicron()
+    text = open(path).read()
+    nets = set()
+    boxes = []
+    pattern = r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)"
+    for sources, x0, y0, x1, y1 in re.findall(pattern, text):
+        for name in re.findall(r"net:(\S+)", sources):
+            net = block.findNet(name)
+            if net is None or net.getSigType() in ("POWER", "GROUND") or name in skip:
+                continue
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            nets.add(name)
+        boxes.append((round((float(x0) - reach_um) * dbu), round((float(y0) - reach_um) * dbu),
+                      round((float(x1) + reach_um) * dbu), round((float(y1) + reach_um) * dbu)))
+    count = text.count("violation type:")
+    if count != len(boxes):
+        raise ValueError(f"{path}: {count} markers, {len(boxes)} read")
+    return nets, boxes, count

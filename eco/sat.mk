@@ -43,7 +43,7 @@ sat-model-test: $(SAT_SOURCE)/.patched
 # synthesis, finishing, hand-off, sign-off and the checks run as for the tile
 SAT_RTL = $(addprefix $(SAT_SOURCE)/,$(RTL_FILES))
 SAT_MAKE = $(MAKE) --no-print-directory BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL)" \
-  SAT_START=$(BUILD)/final.odb SAT_START_NETLIST=$(BUILD)/synth.v SAT_START_SIGNOFF=$(SIGNOFF_OUT) ROUTED=sat_4_route \
+  SAT_START=$(BUILD)/final.odb SAT_START_NETLIST=$(BUILD)/synth.v SAT_START_SIGNOFF=$(SIGNOFF_OUT) ROUTED=sat_6_route \
   SIGNOFF_CONFIG=signoff/ssn_tile_sat.toml SIGNOFF_OUT=build/signoff-sat \
   HANDOFF=build/handoff-sat VIEW_EXTRACTION=build/signoff-extract-sat VIEWS=views/sat \
   CHECKS="scan-shift four-state ir check-layout check-clock sat-timing" SCAN_REPORT_STAGES="sat_2_route final"
@@ -129,9 +129,20 @@ $(BUILD)/sat_4_route.odb: $(BUILD)/sat_3_repair.odb $(call stamp,eco/sat_route.t
 	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_repair_route $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_5_sat_repair_route)
 	test -s $@
 
+# markers that the last route could not clear, routed again with the wires around them
+$(BUILD)/sat_5_clean.odb: $(BUILD)/sat_4_route.odb $(call stamp,eco/sat_clean.py eco/layout.py) \
+  $(call settings,sat_5_clean,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_clean.py $< $(BUILD)/reports/sat_repair_route_drc.rpt $@,11_6_sat_clean)
+	test -s $@
+
+$(BUILD)/sat_6_route.odb: $(BUILD)/sat_5_clean.odb $(call stamp,eco/sat_route.tcl) \
+  $(call settings,sat_6_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
+	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_clean_route $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_7_sat_clean_route)
+	test -s $@
+
 .PHONY: sat-image
 sat-image: $(BUILD)/final.odb
-	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui eco/sat_image.tcl,11_6_sat_image)
+	$(call logged,xvfb-run -a $(OPENROAD) -no_init -no_splash -gui eco/sat_image.tcl,11_8_sat_image)
 
 # setup and hold by path group, the operand broadcast and the new flops' clock
 # arrivals, before the ECO (the frozen layout on the tile's sign-off

@@ -1,6 +1,5 @@
 import argparse
 import os
-import re
 import sys
 import time
 
@@ -8,7 +7,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import Sites, center, net_pins, route_guides, unroute_neighbours  # noqa: E402
+from layout import Sites, center, net_pins, route_guides, unroute_markers, unroute_neighbours  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Hold and slew repair of the routed ECO by added buffers, start cells kept.")
 parser.add_argument("start")
@@ -133,18 +132,9 @@ for inst in moved:
 # wires around them are routed again here.
 marker_nets = set()
 if arguments.markers:
-    text = open(arguments.markers).read()
-    for sources, x0, y0, x1, y1 in re.findall(r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
-        for name in re.findall(r"net:(\S+)", sources):
-            net = block.findNet(name)
-            if net is not None and net.getSigType() not in ("POWER", "GROUND") and name not in changed:
-                if net.getWire() is not None:
-                    odb.dbWire_destroy(net.getWire())
-                marker_nets.add(name)
-        reach = 1.0
-        boxes.append((round((float(x0) - reach) * dbu), round((float(y0) - reach) * dbu),
-                      round((float(x1) + reach) * dbu), round((float(y1) + reach) * dbu)))
-    note(f"route: {text.count('violation type:')} markers of the previous route, {len(marker_nets)} of their nets routed again")
+    marker_nets, marker_boxes, markers = unroute_markers(block, arguments.markers, skip=changed)
+    boxes += marker_boxes
+    note(f"route: {markers} markers of the previous route, {len(marker_nets)} of their nets routed again")
 changed |= marker_nets
 neighbours = unroute_neighbours(block, boxes, changed) if boxes else []
 note(f"route: {len(changed)} changed nets and {len(neighbours)} kept nets beside them lose their wires")
