@@ -1,4 +1,4 @@
-# the tile's modes, port budgets, crossings and power run, shared by release 1.0.1 (ssn_tile) and release 1.1 (ssn_tile-sat)
+# the tile's macros, modes, port budgets, crossings and netlist allowances, shared by release 1.0.1 (ssn_tile) and release 1.1 (ssn_tile-sat)
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -102,9 +102,3 @@ output_ns = [0.0, 0.3]
 what = "unread_input"
 names = ["coef_data[52]", "coef_data[53]", "coef_data[54]", "coef_data[55]", "coef_data[59]"]
 reason = "no coefficient-beat type defines bits 59 and 55 to 52, so synthesis drops their input flops"
-
-[power]
-workload = "test=virus"
-# power over the steps alone, since the load before them and the checks after them take a third of the run
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"

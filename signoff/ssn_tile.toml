@@ -11,6 +11,12 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+[power]
+workload = "test=virus"
+# power over the steps alone, since the load before them and the checks after them take a third of the run
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 # committed abstract and timing views against the ones that make handoff
 # writes beside the build folder
 [[rebuilt]]

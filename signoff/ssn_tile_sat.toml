@@ -14,6 +14,12 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# the virus run of the patched bench, which reads the copy's cases
+[power]
+workload = "+test=virus +cases=build/ssn_tile_sat/src/tests/cases/"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 # The ECO's own targets, set from the patch's synthesized cone (902 cells for
 # 17 changed and 21 new registers, counted by eco/sat_cells.py on the
 # resynthesized netlist) and an allowance of one scan or hold buffer for each
