@@ -497,5 +497,7 @@ figures are in ``runs/eco_sat_status.rst``.
      - The layout's worst slew is 191.1 ps at SS against 200 (4.5%), on a
        scan hop.
      - moderate
-     - The ECO's repair runs with a slew margin of 5% (``ECO_SLEW_MARGIN``).
+     - The ECO's repair runs with a slew margin of 10% (``ECO_SLEW_MARGIN``).
+       At 5% the trial left a 75 um net of the copied cone at 207.3 ps at
+       SS in sign-off.
      - the worst slew of the variant's layout at every corner

@@ -115,11 +115,14 @@ $(SAT_EXTRACTION)/parasitics/SS.spef: $(BUILD)/sat_2_route.odb
 	test -s $@ && test -s $(SAT_EXTRACTION)/parasitics/FF.spef
 
 # hold and slew repair by buffers, at the stated margins
-ECO_SLEW_MARGIN ?= 5
-export ECO_SLEW_MARGIN
+# Slew is repaired to 180 ps (a margin of 10%) on every net, and the ECO's
+# own cells are sized up from 150 ps (eco/sat_repair.py).
+ECO_SLEW_MARGIN ?= 10
+ECO_CELL_SLEW ?= 150
+export ECO_SLEW_MARGIN ECO_CELL_SLEW
 $(BUILD)/sat_3_repair.odb: $(BUILD)/sat_2_route.odb $(SAT_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/stage_report.tcl eco/sat_repair.py eco/layout.py) \
-  $(call settings,sat_3_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,sat_3_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_repair.py $< $(SAT_EXTRACTION)/parasitics $@ \
 	  --markers $(BUILD)/reports/sat_route_drc.rpt,11_4_sat_repair)
 	test -s $@

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -66,10 +67,50 @@ sites = Sites(block)
 
 # No start cell is removed, cloned or rewired; a start cell that the repair
 # resizes keeps its new size only where it fits in place (below).
-slew_margin = os.environ.get("ECO_SLEW_MARGIN", "5")
+slew_margin = os.environ.get("ECO_SLEW_MARGIN", "10")
 hold_margin = os.environ.get("ECO_HOLD_MARGIN", "4")
 setup_margin = os.environ.get("SETUP_MARGIN", "0")
 tcl(f"repair_design -slew_margin {slew_margin} -match_cell_footprint")
+
+# The ECO's own cells drive nets that later routes may lengthen: the trial's
+# repair left a 75 um net at 174 ps, which the routes after it took to 207 ps
+# in sign-off. An ECO cell whose net reaches ECO_CELL_SLEW (ps) at SS takes
+# the next drive strength.
+cell_slew = float(os.environ.get("ECO_CELL_SLEW", "150"))
+tcl("""proc eco_slew {inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach other [concat [list $pin] [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] {
+      foreach edge {slew_max_rise slew_max_fall} {
+        set value [get_property $other $edge]
+        if {$value > $worst} { set worst $value }
+      }
+    }
+  }
+  return $worst
+}""")
+sized = []
+for name in sorted(added):
+    inst = block.findInst(name)
+    if inst is None or inst.getMaster().getName().startswith(("SDF", "TIE")):
+        continue
+    slew = float(design.evalTclString(f"eco_slew {{{name}}}") or 0)
+    if slew < cell_slew:
+        continue
+    master = inst.getMaster().getName()
+    match = re.fullmatch(r"(\w+?x)(\d+)(f?_ASAP7_75t_\w+)", master)
+    stronger = None
+    if match:
+        for drive in range(int(match.group(2)) + 1, 13):
+            stronger = block.getDataBase().findMaster(f"{match.group(1)}{drive}{match.group(3)}")
+            if stronger is not None:
+                break
+    if stronger is None:
+        note(f"repair: {name} ({master}) at {slew:.1f} ps has no stronger size")
+        continue
+    tcl(f"replace_cell {{{name}}} {stronger.getName()}")
+    sized.append(f"{name} {master} to {stronger.getName()} at {slew:.1f} ps")
+note(f"repair: {len(sized)} ECO cells at {cell_slew:.0f} ps or more sized up" + "".join(f"\n  {line}" for line in sized))
 tcl(f"repair_timing -setup -setup_margin {setup_margin} -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -match_cell_footprint")
 tcl(f"repair_timing -hold -hold_margin {hold_margin} -match_cell_footprint")
 tcl("stage_report sat_repaired")
