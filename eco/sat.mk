@@ -103,7 +103,7 @@ $(BUILD)/sat_1_cells.odb: $(SAT_START) $(BUILD)/synth.v $(BUILD)/sat_registers.t
 
 $(BUILD)/sat_2_route.odb: $(BUILD)/sat_1_cells.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_route $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_2_sat_route)
+	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_route ROUTE_LOG=$(BUILD)/logs/11_2_sat_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_2_sat_route)
 	test -s $@
 
 # sign-off's extraction of the routed ECO, for its repair
@@ -129,7 +129,7 @@ $(BUILD)/sat_3_repair.odb: $(BUILD)/sat_2_route.odb $(SAT_EXTRACTION)/parasitics
 
 $(BUILD)/sat_4_route.odb: $(BUILD)/sat_3_repair.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_4_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_repair_route $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_5_sat_repair_route)
+	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_repair_route ROUTE_LOG=$(BUILD)/logs/11_5_sat_repair_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_5_sat_repair_route)
 	test -s $@
 
 # markers that the last route could not clear, routed again with the wires around them
@@ -140,7 +140,7 @@ $(BUILD)/sat_5_clean.odb: $(BUILD)/sat_4_route.odb $(call stamp,eco/sat_clean.py
 
 $(BUILD)/sat_6_route.odb: $(BUILD)/sat_5_clean.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_6_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_clean_route $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_7_sat_clean_route)
+	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_clean_route ROUTE_LOG=$(BUILD)/logs/11_7_sat_clean_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_7_sat_clean_route)
 	test -s $@
 
 .PHONY: sat-image
