@@ -43,16 +43,16 @@ clean grt 2        a425501  global route        -27.8 ps    -912 ps     -22.8 ps
 clean route 2      a425501  detailed route (i)                                              16,583 (e)                signoff_clean_2.rst
 clean sign-off 2   a425501  final layout (j)    +19.1 ps    0           -24.3 ps            341 (k)      14,171 (c)   signoff_clean_2.rst
 ECO on clean 2     fe44c68  final layout (p)    +18.9 ps    0           +2.7 ps             14,533 (e)   14,219 (c)   signoff_clean_2.rst
-ECO, first try     3e1c12d  ECO route (n)                                                                          routing_attempts.rst
-ECO, second try    c55fd50  ECO route (n)                                                                          routing_attempts.rst
-rail via test      c55fd50  detailed route (o)                                                                     routing_attempts.rst
-designed tree 1    (q)      clock tree                                                                             clock_tree_designed.rst
+ECO, first try     3e1c12d  ECO route (n)                                                                             routing_attempts.rst
+ECO, second try    c55fd50  ECO route (n)                                                                             routing_attempts.rst
+rail via test      c55fd50  detailed route (o)                                                                        routing_attempts.rst
+designed tree 1    (q)      clock tree                                                                                clock_tree_designed.rst
 designed tree 2    (q)      clock tree, repair  +2.1 ps     0           +1.0 ps                          13,271 (c)   clock_tree_designed.rst
 designed tree grt  (q)      global route        -7.8 ps     -109.6 ps   +2.3 ps   0                      13,344 (c)   clock_tree_designed.rst
 whole run 3 grt    cbc4129  global route        -7.4 ps     -61.8 ps    -3.5 ps   0                      12,404 (c)   route_passes.rst
 whole run 3 route  d9e85ef  detailed route (r)                                              0 (e)        12,404 (c)   route_passes.rst
 whole run 3        d9e85ef  final layout (j)    +26.4 ps    0           -15.7 ps            0 (k)        12,404 (c)   signoff_run_3.rst
-balanced taps      59cd993  clock tree                                                                             clock_tree_designed.rst
+balanced taps      59cd993  clock tree                                                                                clock_tree_designed.rst
 balanced taps grt  59cd993  global route        -7.6 ps     -30.4 ps    -5.9 ps   0                      12,472 (c)   clock_tree_designed.rst
 balanced taps rte  8e0ebb2  detailed route (r)                                              0 (e)        12,472 (c)   route_passes.rst
 balanced taps, so  8e0ebb2  final layout (s)    +25.9 ps    0           -7.5 ps                          12,472 (c)   clock_tree_designed.rst
@@ -77,6 +77,8 @@ whole run 7 grt    637ee92  global route        -6.2 ps     -53.3 ps    -2.6 ps 
 whole run 7 route  637ee92  detailed route (r)                                              0 (e)        12,146 (c)   signoff_run_7.rst
 whole run 7 ECO    637ee92  ECO route (r)       +26.8 ps    0           +3.3 ps             0 (e)        12,151 (c)   signoff_run_7.rst
 whole run 7        637ee92  final layout (j)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   signoff_run_7.rst
+tile, 1.1 run A    946bed0  final layout (z)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   eco_sat_status.rst
+ECO trial 1        (aa)     final layout (j)    +9.4 ps     0           +4.1 ps             0 (k)                     eco_sat_status.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -123,3 +125,11 @@ global route equals it byte for byte. Whole runs 6 and 7 are runs A and B
 of release 1.0.1; every stage database of run 7 equals run 6's byte for
 byte. (y) Sign-off alone with ``--release``, from a clean clone of 637ee92,
 on run B's build folder, after run B's own ``make signoff`` had passed.
+(z) A clean clone of 946bed0 with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record``: the tile's half rebuilt run B's final database
+byte for byte and signed off (29 checks); the run was stopped in its
+variant half, before the tile's project checks. (aa) The first trial of the
+release 1.1 ECO (``ssn_tile-sat``), its stages run once each in a build
+folder that held run B's layout, with the scripts of 968c6b2 to 2a98001;
+slack from its sign-off, which failed ``electrical``, ``power``, ``ir``,
+``rebuilt`` and ``record``.

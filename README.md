@@ -69,6 +69,31 @@ found every figure equal to run A's.
 `signoff run signoff/ssn_tile.toml --release` on run B's build folder, from
 a clean clone of 637ee92, gave SIGNOFF PASS as well (01:06 to 01:24).
 
+**Release 1.1** (issue 19, saturation status, `runs/eco_sat_status.rst`)
+is in progress and not signed off. The function (two sticky bits in
+`STATUS` and `SAT_COUNT` at 0x00f) is written into the specification and the
+interface manual, and lives as patches in `eco/` that make applies to a copy
+of the sources; the patched bench, model tests, coverage and mutants pass
+in CI. The ECO stages (`make sat`) copy the changed registers' cones into
+release 1.0.1's final database and route, repair and clean it;
+`signoff/ssn_tile_sat.toml` signs it off with the tile's limits, a `frozen`
+table and its own goals. On the first trial's layout sign-off passed 26
+checks, `frozen`, `equiv`, `rtl`, `gatesim`, `slack` (setup +9.4 ps at SS,
+hold +4.1 ps at FF), `routing`, `drc`, `lvs` and `goals` among them, and
+failed `electrical` (207.3 ps of slew on a net of the copied cone),
+`power` and `ir` (the power run's name), `rebuilt` and `record` (no views
+or recorded row yet); the first three are fixed in the scripts and not yet
+shown by a run. Runs A and B of release 1.1 are still to come. A run of
+this session from a clean clone of 946bed0 rebuilt release 1.0.1 byte for
+byte and signed it off (SIGNOFF PASS, 29 checks, `rebuilt` 4 of 4), so the
+tile's configuration, now shared with the variant through
+`signoff/ssn_tile.common.toml`, still signs release 1.0.1 off.
+
+![ECO of release 1.1](doc/images/sat_route.png)
+
+The picture is the first trial's routed variant, with the ECO's cells and
+the nets that it routed again highlighted (`make doc/images/sat_route.png`).
+
 Closed:
 
 - **Repeatable flow** (`runs/repeatability.rst`): two runs of the flow
@@ -120,6 +145,15 @@ empty):
   simulation; two tiles that feed each other were not simulated.
 - Mutant 104 survives with an argument, not a proof
   (`runs/mutant_survivors.rst`).
+- Release 1.1 is not signed off: its third trial was still running at the
+  end of the session, and runs A and B, `views/sat/`, its recorded row and
+  its release note are open. The cone copy builds the register read and
+  the observe stage's rounding a second time (902 cells for 21 new flops),
+  and the worst setup at SS fell from +26.8 ps to +9.4 ps, now on the
+  observe stage that the copy loads; cut points at nets equal in both
+  netlists were not tried. `SAT_COUNT`'s stop at 0xffff
+  is checked by `make sat-bench-limit` (65,538 steps, 81 s), outside
+  sign-off's twelve bench runs.
 
 The RTL is frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
@@ -132,6 +166,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 |---|---|---|---|
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
+| 1.1 (`runs/eco_sat_status.rst`) | not declared | not signed off: trials only | runs A and B to come |
 
 ## Tools
 
@@ -173,7 +208,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 | `make sat-source` | the patched copy of the sources for release 1.1 in `build/ssn_tile_sat/src` (`eco/sat_*.patch` applied to `rtl/`, `tb/`, `model/`, `tests/`, `design.json`), and its design description for sign-off |
 | `make sat-bench`, `sat-bench-limit`, `sat-model-test`, `sat-cases` | the patched bench (its twelve runs), the run of `SAT_COUNT` up to its stop at 0xffff (65,538 steps, outside the twelve), the model tests and the case generator, on the patched copy |
-| `make sat` | the ECO of release 1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of release 1.0.1's final database with clock leaves, scan_en and chains (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold and slew (`eco/sat_repair.py`), routing again, fill and GDS |
+| `make sat` | the ECO of release 1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of release 1.0.1's final database with clock leaves, scan_en and chains (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold and slew (`eco/sat_repair.py`), routing again, the nets of any marker left routed once more (`eco/sat_clean.py`), fill and GDS |
 | `make sat-signoff`, `sat-views` | hand-off into `build/handoff-sat`, `signoff run signoff/ssn_tile_sat.toml` into `build/signoff-sat`, the checks `scan-shift`, `four-state`, `ir`, `check-layout`, `check-clock`, `sat-timing` and `scan-report` on the variant; the views renewed in `views/sat/` |
 | `make doc/images/sat_route.png` | the routed variant with the ECO's cells and rerouted nets marked (`eco/sat_image.tcl`) |
 
@@ -189,7 +224,8 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC |
 | `flow/` | synthesis and place-and-route stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations (the tile, and release 1.1 as `ssn_tile_sat.toml` with its generated `frozen` table), locked limits and open items |
+| `eco/` | release 1.1: patches of the sources, the changed-register finder and the ECO stages |
 | `runs/` | table of runs and their records |
 | `doc/` | specification, interface, review table, integration notes |
 | `views/` | committed abstract and timing views |
