@@ -183,9 +183,12 @@ to route, to +1.5 ps of setup at SS and +4.1 ps of hold at FF by the
 repair's own figure. Its route stopped in the second pass with DRT-1231 on
 ``swap_request_reg/SE``, a kept pin whose access point the new wires beside
 it took away (a trap that ``signoff help closing`` names). The route stage
-now routes such a pin's net again and starts over (64f3cb6). The third
-trial, from the second's repaired database, was still running when this
-record was written.
+now routes such a pin's net again and starts over (64f3cb6). In the third
+trial, from the second's repaired database, the route stopped on the same
+pin at 08:46, took the wires off its net (``scan_en_net_core_0_260``),
+routed it globally and started over; that route was still running at the
+end of the session, so the third trial has no sign-off, and the fixes of the
+slew (the ECO cells' sizing) and of the power run are not yet shown by one.
 
 Repeatability
 -------------

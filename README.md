@@ -145,9 +145,10 @@ empty):
   simulation; two tiles that feed each other were not simulated.
 - Mutant 104 survives with an argument, not a proof
   (`runs/mutant_survivors.rst`).
-- Release 1.1 is not signed off: its third trial was still running at the
-  end of the session, and runs A and B, `views/sat/`, its recorded row and
-  its release note are open. The cone copy builds the register read and
+- Release 1.1 is not signed off: its third trial was still routing at the
+  end of the session (after the router's stop on a pin without access
+  point, which the route stage now handles), and runs A and B,
+  `views/sat/`, its recorded row and its release note are open. The cone copy builds the register read and
   the observe stage's rounding a second time (902 cells for 21 new flops),
   and the worst setup at SS fell from +26.8 ps to +9.4 ps, now on the
   observe stage that the copy loads; cut points at nets equal in both
@@ -158,7 +159,9 @@ empty):
 The RTL is frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147). The README's figures come from run B (637ee92) and run A
-(3ae2a7e) of release 1.0.1.
+(3ae2a7e) of release 1.0.1, and those of release 1.1 from its first trial
+(its stages run with the scripts of 968c6b2 to 2a98001,
+`runs/eco_sat_status.rst`).
 
 ## Releases
 
