@@ -124,8 +124,8 @@ Closed:
 - **Make** rebuilds a stage when the content of its inputs changes
   (`runs/content_stamps.rst`).
 
-Open items and weaknesses (none is a sign-off item; `signoff/pending` is
-empty):
+Open items and weaknesses (release 1.0.1 has no open sign-off item;
+`signoff/pending` lists five of release 1.1, from its first trial):
 
 - Repeatability is shown for the pinned thread counts (8, and 14 for
   routing) on one machine, by two whole runs and the stage repeats of
