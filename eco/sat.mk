@@ -82,6 +82,20 @@ doc/images/sat_route_zoom.png: $(SAT_BUILD)/reports/sat_route_zoom.png
 
 else
 
+# a route of the ECO; the router's stop on a pin without access point ends
+# the session with status 3 and a database to start again from, up to three times
+define sat_route
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $@.retry
+	start=$<; for attempt in 1 2 3 4; do \
+	  { $(call timed,ROUTE_START=$$start ROUTE_TARGET=$@ ROUTE_STAGE=$(1) ROUTE_LOG=$(BUILD)/logs/$(2).log \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,$(2)); } > $(BUILD)/logs/$(2).log 2>&1; \
+	  status=$$?; tail -n 25 $(BUILD)/logs/$(2).log; cat $(BUILD)/logs/$(2).log >> $(BUILD)/logs/$(2).all; \
+	  test $$status -eq 3 -a -s $@.retry || break; \
+	  start=$@.retry.$$attempt; mv $@.retry $$start; \
+	done; test $$status -eq 0
+endef
+
 # registers that are new or whose next state changed, against the frozen netlist
 $(BUILD)/sat_registers.txt: $(SAT_START_NETLIST) $(BUILD)/synth.v $(call stamp,eco/changed_registers.py)
 	$(call logged,$(PYTHON) eco/changed_registers.py --threads $(NUM_THREADS) --work $(BUILD)/sat_registers $(SAT_START_NETLIST) $(BUILD)/synth.v $@,11_0_sat_registers)
@@ -103,7 +117,7 @@ $(BUILD)/sat_1_cells.odb: $(SAT_START) $(BUILD)/synth.v $(BUILD)/sat_registers.t
 
 $(BUILD)/sat_2_route.odb: $(BUILD)/sat_1_cells.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_route ROUTE_LOG=$(BUILD)/logs/11_2_sat_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_2_sat_route)
+	$(call sat_route,sat_route,11_2_sat_route)
 	test -s $@
 
 # sign-off's extraction of the routed ECO, for its repair
@@ -129,7 +143,7 @@ $(BUILD)/sat_3_repair.odb: $(BUILD)/sat_2_route.odb $(SAT_EXTRACTION)/parasitics
 
 $(BUILD)/sat_4_route.odb: $(BUILD)/sat_3_repair.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_4_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_repair_route ROUTE_LOG=$(BUILD)/logs/11_5_sat_repair_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_5_sat_repair_route)
+	$(call sat_route,sat_repair_route,11_5_sat_repair_route)
 	test -s $@
 
 # markers that the last route could not clear, routed again with the wires around them
@@ -140,7 +154,7 @@ $(BUILD)/sat_5_clean.odb: $(BUILD)/sat_4_route.odb $(call stamp,eco/sat_clean.py
 
 $(BUILD)/sat_6_route.odb: $(BUILD)/sat_5_clean.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_6_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,ROUTE_START=$< ROUTE_TARGET=$@ ROUTE_STAGE=sat_clean_route ROUTE_LOG=$(BUILD)/logs/11_7_sat_clean_route.log $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,11_7_sat_clean_route)
+	$(call sat_route,sat_clean_route,11_7_sat_clean_route)
 	test -s $@
 
 .PHONY: sat-image

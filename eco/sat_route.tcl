@@ -20,44 +20,40 @@ if {$guided == 0} {
   set summary "$stage: no net to route, 0 passes"
 } else {
   # The router can stop on a pin of a kept net that lost its access point
-  # beside the new wires (DRT-1231). That net's wires go, it is routed
-  # globally again, and the route starts over, at most three times.
-  set tries 0
-  while {[catch {detailed_route -output_drc $markers -drc_report_iter_step 1 \
+  # beside the new wires (DRT-1231), and a second detailed_route in the same
+  # session only repeats the first one's markers. That net's wires go, the
+  # nets without wires are routed globally again, and the database is
+  # written for a fresh session (exit status 3), which the make rule starts.
+  if {[catch {detailed_route -output_drc $markers -drc_report_iter_step 1 \
       -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1} message]} {
-    incr tries
     # the error carries only its code, so the pin is read from this stage's log
     set logged ""
     if {[info exists ::env(ROUTE_LOG)] && [file exists $::env(ROUTE_LOG)]} {
       catch {set logged [exec grep {DRT-1231} $::env(ROUTE_LOG)]}
     }
-    set lines [split $logged "\n"]
-    if {$tries > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex $lines end] -> inst_name pin_name]} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} [lindex [split $logged "\n"] end] -> inst_name pin_name]} {
       error "$stage: $message"
     }
     set block [ord::get_db_block]
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "$stage: $inst_name/$pin_name has no access point, [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach other [$block getNets] { $other clearGuides }
     global_route
-    set guided 0
     foreach other [$block getNets] {
-      if {[$other getSigType] in {POWER GROUND}} continue
-      if {[$other getWire] ne "NULL"} {
-        $other clearGuides
-      } elseif {[llength [$other getGuides]] > 0} {
-        incr guided
-      }
+      if {[$other getWire] ne "NULL"} { $other clearGuides }
     }
-    lappend access_retries "[$net getName]"
+    set figure_file [open $build/figures.txt a]
+    puts $figure_file [format "%s %s: %s/%s has no access point, %s routed again in a new session" \
+      [clock format [clock seconds] -format %H:%M] $stage $inst_name $pin_name [$net getName]]
+    close $figure_file
+    write_db $target.retry
+    exit 3
   }
   if {![file exists $markers]} {
     error "$stage: the router wrote no marker report"
   }
   set violations [llength [regexp -all -inline {violation type:} [exec cat $markers]]]
   set summary [format "%s: %d nets, %d router violations" $stage $guided $violations]
-  if {[info exists access_retries]} { append summary ", routed again for pin access: $access_retries" }
 }
 set figure_file [open $build/figures.txt a]
 puts $figure_file [format "%s %s, %d s" [clock format [clock seconds] -format %H:%M] $summary [expr {[clock seconds] - $start}]]

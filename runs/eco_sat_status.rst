@@ -183,12 +183,18 @@ to route, to +1.5 ps of setup at SS and +4.1 ps of hold at FF by the
 repair's own figure. Its route stopped in the second pass with DRT-1231 on
 ``swap_request_reg/SE``, a kept pin whose access point the new wires beside
 it took away (a trap that ``signoff help closing`` names). The route stage
-now routes such a pin's net again and starts over (64f3cb6). In the third
-trial, from the second's repaired database, the route stopped on the same
-pin at 08:46, took the wires off its net (``scan_en_net_core_0_260``),
-routed it globally and started over; that route was still running at the
-end of the session, so the third trial has no sign-off, and the fixes of the
-slew (the ECO cells' sizing) and of the power run are not yet shown by one.
+routed that pin's net again and started over in the same session (64f3cb6).
+In the third trial, from the second's repaired database, the route stopped
+on the same pin at 08:46 and took the wires off its net
+(``scan_en_net_core_0_260``), but the second ``detailed_route`` of the
+session only repeated the first one's 137 markers, with no work in any
+pass. The route stage now writes the database with that net routed globally
+again and ends with status 3, and the make rule starts a fresh session on
+it, up to four sessions (tried with a stand-in router that stops once, and
+one that always stops; not yet with the real one). The third trial's clean
+stage took up the 137 markers and was still routing at the end of the
+session, so it has no sign-off, and the fixes of the slew (the ECO cells'
+sizing) and of the power run are not yet shown by a run.
 
 Repeatability
 -------------

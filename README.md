@@ -147,7 +147,8 @@ Open items and weaknesses (release 1.0.1 has no open sign-off item;
   (`runs/mutant_survivors.rst`).
 - Release 1.1 is not signed off: its third trial was still routing at the
   end of the session (after the router's stop on a pin without access
-  point, which the route stage now handles), and runs A and B,
+  point, which the route stage now answers by a fresh session, not yet
+  tried with the real router), and runs A and B,
   `views/sat/`, its recorded row and its release note are open. The cone copy builds the register read and
   the observe stage's rounding a second time (902 cells for 21 new flops),
   and the worst setup at SS fell from +26.8 ps to +9.4 ps, now on the
