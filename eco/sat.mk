@@ -40,13 +40,16 @@ sat-model-test: $(SAT_SOURCE)/.patched
 
 # the variant's layout: an ECO on the final database of the frozen design,
 # made by a make of its own with BUILD set to the variant's folder, so that
-# synthesis, finishing, hand-off, sign-off and the checks run as for the tile
+# synthesis, finishing, hand-off, sign-off and the checks run as for the tile;
+# the layout check reads the frozen design's floorplan database, whose core
+# the ECO keeps
 SAT_RTL = $(addprefix $(SAT_SOURCE)/,$(RTL_FILES))
 SAT_MAKE = $(MAKE) --no-print-directory BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL)" \
   SAT_START=$(BUILD)/final.odb SAT_START_NETLIST=$(BUILD)/synth.v SAT_START_SIGNOFF=$(SIGNOFF_OUT) ROUTED=sat_6_route \
   SIGNOFF_CONFIG=signoff/ssn_tile_sat.toml SIGNOFF_OUT=build/signoff-sat \
   HANDOFF=build/handoff-sat VIEW_EXTRACTION=build/signoff-extract-sat VIEWS=views/sat \
-  CHECKS="scan-shift four-state ir check-layout check-clock sat-timing" SCAN_REPORT_STAGES="sat_2_route final"
+  CHECKS="scan-shift four-state ir check-layout check-clock sat-timing" SCAN_REPORT_STAGES="sat_2_route final" \
+  FLOORPLAN_DATABASE=$(BUILD)/2_floorplan.odb
 
 .PHONY: sat sat-signoff sat-views
 
@@ -175,8 +178,9 @@ sat-timing: $(BUILD)/final.odb $(BUILD)/sat_registers.txt
 	    if [ $$design = before ]; then database=$(SAT_START); parasitics=$(SAT_START_SIGNOFF)/parasitics/$${corner^^}.spef; \
 	    else database=$(BUILD)/final.odb; parasitics=$(SIGNOFF_OUT)/parasitics/$${corner^^}.spef; fi; \
 	    test -s $$parasitics || { echo "sat-timing: $$parasitics not found; run the sign-off first"; exit 1; }; \
+	    flops=; [ $$design = after ] && flops=$(SAT_TIMING)/new_flops.txt; \
 	    CORNER=$$corner DATABASE=$$database PARASITICS=$$parasitics TIMING_OUT=$(SAT_TIMING)/$${design}_$$corner.txt \
-	      TIMING_FLOPS=$(SAT_TIMING)/new_flops.txt $(OPENROAD_TCL) eco/sat_timing.tcl > $(SAT_TIMING)/$${design}_$$corner.log 2>&1 \
+	      TIMING_FLOPS=$$flops $(OPENROAD_TCL) eco/sat_timing.tcl > $(SAT_TIMING)/$${design}_$$corner.log 2>&1 \
 	      || { tail -n 25 $(SAT_TIMING)/$${design}_$$corner.log; exit 1; }; \
 	  done; \
 	done

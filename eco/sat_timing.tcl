@@ -39,13 +39,13 @@ if {[llength $saturation]} {
   puts $out "operand saturation flag setup $setup at $setup_end"
 }
 
-# new flops: clock arrival against the flops they read and feed
+# new flops (after the ECO only): clock arrival against the flops they read and feed
 proc arrival {cell} {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
   if {[llength $pin] == 0} { return {} }
   return [get_property $pin arrival_max_rise]
 }
-if {[info exists ::env(TIMING_FLOPS)]} {
+if {[info exists ::env(TIMING_FLOPS)] && $::env(TIMING_FLOPS) ne ""} {
   foreach name [split [string trim [exec cat $::env(TIMING_FLOPS)]] "\n"] {
     set cell [get_cells $name]
     set own [arrival $cell]

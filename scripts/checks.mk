@@ -1,6 +1,8 @@
 # project checks of the targets that sign-off does not measure
 DATABASE ?= $(BUILD)/final.odb
 NETLIST ?= $(BUILD)/final.v
+# the floorplan stage's database, whose core the utilization is judged on
+FLOORPLAN_DATABASE ?= $(BUILD)/2_floorplan.odb
 SIGNOFF_OUT ?= build/signoff
 ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 IR_OUT ?= $(BUILD)/ir
@@ -38,7 +40,7 @@ ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.
 
 # SLVT share, utilization and the keep-out
 check-layout: $(DATABASE)
-	$(OPENROAD_PY) scripts/check_layout.py $(DATABASE)
+	$(OPENROAD_PY) scripts/check_layout.py --floorplan $(FLOORPLAN_DATABASE) $(DATABASE)
 
 # skew and insertion delay at every corner
 check-clock: $(DATABASE)
