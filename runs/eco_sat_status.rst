@@ -101,24 +101,37 @@ were picked as neighbours too, and the new route of a tap's trunk moved the
 capture clock of ``u_lookup.sample_data[53]_reg`` so that its port path
 missed hold by 13.1 ps at FF, on a path that the ECO had not touched.
 
-The route of the trial, a make of the variant in a build folder that held
-run B's layout of release 1.0.1 (commit 946bed0 and after), ran as follows
-(counts of the router's markers after each pass):
+The routes ran as follows (counts of the router's markers after each pass).
+The first trial was a make of the variant in a build folder that held run
+B's layout of release 1.0.1 (commit 946bed0 and after); the fourth trial ran
+the repair's route and every later stage of 69c7474's scripts in that folder,
+on the second trial's repaired database, which the repair of 69c7474 makes
+unchanged (same script, same inputs):
 
-================================  =====  ===============================================  ======
-Route                             Nets   Markers after each pass                          Wall
-================================  =====  ===============================================  ======
-cells (``11_2_sat_route``)        3,711  5,357, 179, 85, 22, 18, 18, 0                    1,146 s
-repair (``11_5``), first trial    1,494  3,003, 111, 32, 13, 10, then 4 in 11 passes      1,140 s
-clean (``11_7``), first trial     73     306, 5, 1, 0                                     932 s
-================================  =====  ===============================================  ======
+=====================================  =====  ================================================  ======
+Route                                  Nets   Markers after each pass                           Wall
+=====================================  =====  ================================================  ======
+cells (``11_2_sat_route``)             3,711  5,357, 179, 85, 22, 18, 18, 0                     1,146 s
+repair (``11_5``), first trial         1,494  3,003, 111, 32, 13, 10, then 4 in 11 passes       1,140 s
+clean (``11_7``), first trial          73     306, 5, 1, 0                                      932 s
+repair (``11_5``), fourth trial, 1st   1,907  4,728, 137, then DRT-1231 in the third pass       895 s
+repair (``11_5``), fourth trial, 2nd   1,908  4,723, 150, 63, 11, 9, 9, 0                       972 s
+clean (``11_7``), fourth trial         0      no marker left, nothing routed                    81 s
+=====================================  =====  ================================================  ======
 
-The repair's route stopped on four end-of-line markers on M4 between a kept
-net (``net8889``) and a new one, which kept wires without guides left it no
-room to clear. The clean stage took the wires off both nets and 71 kept nets
-around the markers, and a third route cleared them. Each route goes over
-every tile once, so even the third, with 73 nets, took 15 minutes (on a
-machine that ran run A and a CI run beside it).
+In the first trial the repair's route stopped on four end-of-line markers
+on M4 between a kept net (``net8889``) and a new one, which kept wires
+without guides left it no room to clear; the clean stage took the wires off
+both nets and 71 kept nets around the markers, and a third route cleared
+them. In the fourth trial the first session of the repair's route stopped
+with DRT-1231 on ``swap_request_reg/SE``, a kept pin whose access point the
+new wires beside it took away (a trap that ``signoff help closing`` names).
+The stage took the wires off that pin's net (``scan_en_net_core_0_260``),
+routed the nets without wires globally again and wrote the database, and
+make started a second session on it, which routed to no marker. (A second
+``detailed_route`` in the same session, tried in the third trial, only
+repeated the first one's 137 markers with no work in any pass.) Each route
+goes over every tile once, so even a route of 73 nets took 15 minutes.
 
 Repair
 ------
@@ -128,73 +141,121 @@ On sign-off's extraction of the routed cells, the ECO's own timing read
 ``observe_value``), and -1.3 ps of hold at FF on a scan hop. The copied cone
 of ``row_result_clamped`` builds the observe stage's rounding a second time
 and loads ``observe_select`` and the write registers, which the port value
-already reads. The repair buffered slew on 22 nets (47 buffers), split loads
-with 4 buffers, resized 17 cells (5 up, 12 to SLVT, each in place), and put
-32 hold buffers in, to +2.1 ps of setup at SS and +4.1 ps of hold at FF by
-its own figure (``ECO_HOLD_MARGIN`` 4 ps). No start cell was moved, removed,
-cloned or rewired.
+already reads.
 
-The first trial's sign-off then read 207.3 ps of slew at SS on
+The first trial's sign-off read 207.3 ps of slew at SS on
 ``sat__081336_/B``, the load of a 75 um net that an AND3x1 of the copied
 cone drives (174.3 ps on the repair's extraction; the routes after the
 repair lengthened it). The repair now sizes up every ECO cell whose net
-reaches 150 ps at SS (13 cells in the second trial, that AND3 among them)
-and repairs slew on every net to 180 ps.
+reaches 150 ps at SS (``ECO_CELL_SLEW``) and repairs slew with a margin of
+10% (``ECO_SLEW_MARGIN``, 180 ps at SS). In the fourth trial (the repair of
+3dc749f, unchanged since) it sized up 13 ECO cells (OR3x1 and AND3x1 to x2,
+NAND2x1 to x2, at 151 to 180 ps; an AOI21x1 at 162.0 ps and an OA211x2 at
+158.5 ps have no stronger size), put in 95 buffers (slew, 3 to split loads
+and 32 for hold), resized 34 cells in place (12 of them start cells, to
+SLVT), and took 411 fillers out, to +1.5 ps of setup at SS and +4.1 ps of
+hold at FF by its own figure (``ECO_HOLD_MARGIN`` 4 ps). No start cell was
+moved, removed, cloned or rewired. 239 changed nets and 1,668 kept nets
+beside them lost their wires for the route.
 
-Sign-off of the first trial
----------------------------
+Sign-off of the fourth trial
+----------------------------
 
-``signoff run signoff/ssn_tile_sat.toml`` by ``make sat-signoff`` on the
-first trial's layout (07:24 to 07:43; its stages ran with the scripts of
-968c6b2 to 2a98001 in one build folder, each stage once, the repair after
-the fix of a4c707a):
-26 checks passed, among them ``frozen`` (11 items, with 396 swept cells and
-21 new clock sinks allowed), ``equiv``, ``rtl``, ``gatesim`` (24 runs),
-``bench``, ``coverage``, ``mutants``, ``slack`` (36 items), ``routing``,
-``drc``, ``lvs``, ``clocks`` and ``goals``. It failed ``electrical`` (the
-slew above), ``power`` and ``ir`` (the power run named ``test=virus``, while
-the variant's runs also carry the copy's case folder; fixed in e238613),
-and ``rebuilt`` and ``record``, which have no committed views or recorded
-row until run A.
+``make sat-signoff ROUTE_THREADS=14 NUM_THREADS=8`` in the trial's build
+folder at 69c7474's parent (f6c0de9; 10:08 to 10:25): 26 checks passed, among
+them ``frozen``, ``equiv``, ``rtl``, ``gatesim`` (24 runs), ``bench``,
+``coverage``, ``mutants``, ``slack`` (36 items), ``electrical`` (12
+corner items), ``power``, ``ir``, ``routing``, ``drc``, ``lvs``,
+``clocks`` and ``goals``. ``electrical``, ``power`` and ``ir`` failed only on
+their pending rows, which nothing failed under any more, and were removed
+(69c7474); ``rebuilt`` and ``record`` were open until run A. The project
+checks that followed passed ``scan-shift``, ``four-state``, ``ir``,
+``check-clock`` and ``scan-report``; ``check-layout`` looked for a
+floorplan database of the variant's own and ``sat-timing`` for the new flops
+in the frozen layout, and both were mended in 69c7474 and then passed on the
+trial's layout.
 
-===========================  ==============================  ==================================================
-Figure                       Release 1.0.1, run B            First trial
-===========================  ==============================  ==================================================
-setup, func, SS / TT / FF    +26.8 / +231.1 / +282.2 ps      +9.4 / +216.1 / +270.5 ps
-setup, shift, SS / TT / FF   +693.2 / +786.0 / +835.4 ps     +699.5 / +790.5 / +834.5 ps
-hold, SS / TT / FF           +14.2 / +9.9 / +3.3 ps          +14.4 / +10.0 / +4.1 ps
-worst setup path at SS       a lane's accumulator            ``observe_select_reg`` to ``observe_value[7]_reg``
-cells added / removed        (none)                          1,006 / 396
-cells resized / moved        (none)                          12 / 0
-nets rerouted                (none)                          4,339
-clock-pin slew, TT           41.1 ps                         41.1 ps
-===========================  ==============================  ==================================================
+===========================  ==============================  ==============================  ==============================
+Figure                       Release 1.0.1, run B            First trial                     Fourth trial
+===========================  ==============================  ==============================  ==============================
+setup, func, SS / TT / FF    +26.8 / +231.1 / +282.2 ps      +9.4 / +216.1 / +270.5 ps       +11.9 / +216.7 / +270.9 ps
+setup, shift, SS / TT / FF   +693.2 / +786.0 / +835.4 ps     +699.5 / +790.5 / +834.5 ps     +698.5 / +789.8 / +834.9 ps
+hold, SS / TT / FF           +14.2 / +9.9 / +3.3 ps          +14.4 / +10.0 / +4.1 ps         +14.3 / +8.7 / +0.4 ps
+worst setup path at SS       a lane's accumulator            ``observe_select_reg`` to       ``observe_select_reg`` to
+                                                             ``observe_value[7]_reg``        ``observe_value[26]_reg``
+worst hold path at FF        a lane's accumulator carry      a scan hop                      ``u_source_in.beat_data[125]``
+                                                                                             to ``gen_row[3].data[125]``
+worst slew, SS / TT / FF     191.1 ps at SS                  207.3 ps at SS (fails)          190 / 175 / 171.6 ps
+cells added / removed        (none)                          1,006 / 396                     1,018 / 396
+cells resized / moved        (none)                          12 / 0                          12 / 0
+nets rerouted                (none)                          4,339                           4,469
+clock-pin slew, TT           41.1 ps                         41.1 ps                         41.1 ps
+power, SS, virus steps       82.07 mW                        (not judged)                    82.19 mW
+IR drop, VDD / VSS           (see runs/signoff.csv)          (not judged)                    1.73% / 2.21% (at most 2.4)
+===========================  ==============================  ==============================  ==============================
 
-The goals hold: ``cells_added`` 1,006 against at most 1,880, ``nets_rerouted``
-4,339 against at most 36,284, and ``cells_moved`` 0.
+The worst slew of the fourth trial lies on cells that the ECO did not add
+(``place9125/A`` at SS, ``_099151_/A`` at TT and FF). The goals hold:
+``cells_added`` 1,018 against at most 1,880, ``nets_rerouted`` 4,469 against
+at most 36,284, and ``cells_moved`` 0. ``frozen`` passed its 11 items
+(ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 with
+0 changes each, and no ``except`` entry that matches nothing), with the
+396 swept cells allowed under placement and the 21 new flops under the
+clock tree.
 
-Second trial
-------------
+Hold at FF fell to +0.4 ps, on a path of the source input that the ECO did
+not change: its wires were routed again as neighbours of the repair's
+buffers, after the repair had judged hold on the earlier route's
+extraction. It passes, but with no margin, and no stage after the last
+route repairs hold. The input group's setup at SS fell from +55.2 to
++30.9 ps (``scan_en`` to the ring node's data clock gate), and the output
+group's from +160.9 to +115.4 ps (``res_valid``), both after the scan_en
+tree took the 21 new flops' SE pins and its neighbour wires were routed
+again.
 
-The second trial (3dc749f) ran the repair again with the ECO cells' sizing:
-13 ECO cells went up a drive strength, 95 buffers went in (slew, split loads
-and 32 for hold), 34 cells were resized in place, and 1,907 nets were left
-to route, to +1.5 ps of setup at SS and +4.1 ps of hold at FF by the
-repair's own figure. Its route stopped in the second pass with DRT-1231 on
-``swap_request_reg/SE``, a kept pin whose access point the new wires beside
-it took away (a trap that ``signoff help closing`` names). The route stage
-routed that pin's net again and started over in the same session (64f3cb6).
-In the third trial, from the second's repaired database, the route stopped
-on the same pin at 08:46 and took the wires off its net
-(``scan_en_net_core_0_260``), but the second ``detailed_route`` of the
-session only repeated the first one's 137 markers, with no work in any
-pass. The route stage now writes the database with that net routed globally
-again and ends with status 3, and the make rule starts a fresh session on
-it, up to four sessions (tried with a stand-in router that stops once, and
-one that always stops; not yet with the real one). The third trial's clean
-stage took up the 137 markers and was still routing at the end of the
-session, so it has no sign-off, and the fixes of the slew (the ECO cells'
-sizing) and of the power run are not yet shown by a run.
+Findings 6 to 9
+---------------
+
+New flops and the clock tree (finding 6, ``make sat-timing`` on sign-off's
+extraction, one corner a session). Each new flop's clock arrival against
+the flops that it reads and feeds, at SS and FF:
+
+=======================================  ==============================  ==============================
+Flop                                     SS, ps                          FF, ps
+=======================================  ==============================  ==============================
+``operand_saturated_reg``                438.7, -12.8 to +8.1            258.1, -11.6 to +0.3
+``row_result_clamped_reg``               446.0, -4.5 to +8.4             271.2, -15.2 to +12.6
+``u_config.operand_saturated_seen_reg``  442.7, +0.0 to +17.2            261.8, -5.5 to +9.4
+``u_config.result_saturated_seen_reg``   437.7, -14.7 to +12.5           258.7, -17.6 to +6.7
+``u_config.saturated_count[*]_reg``      432.0 to 448.5, -19.4 to +26.2  257.8 to 269.6, -14.4 to +16.3
+``u_config.step_saturated_reg``          441.8, -9.7 to +11.2            260.5, -9.2 to +2.7
+=======================================  ==============================  ==============================
+
+(arrival, then the flop's arrival less the latest and the earliest of its
+neighbours). ``make check-clock`` passed on the variant: ``clk`` insertion
+393.4 to 461.1 ps at SS, spread 67.7 ps over 14,491 flops (limit 100),
+setup skew -34.1 ps at worst, hold skew +24.9 ps at FF (limit 50), SRAM
+clock pins -97.9 to -58.5 ps from the flops' mean at SS.
+
+Full scan (finding 7, ``make scan-shift`` on the variant's netlist): 17
+chains shifted, 16 core chains of 904 to 906 flops (904 each before) and the
+ring chain of 204, 1,876 shift cycles, every chain passing. ``make
+scan-report``: 14,689 scan hops (14,668 before); 125 hops have a cell
+between (117 before) and 215 cells sit on scan hops (203 before), 81 of
+them hold buffers (76 before), so the new hops needed 5 hold buffers.
+
+Setup on the touched paths (finding 8, ``make sat-timing``, SS): the
+``clk`` group fell from +26.8 ps (a lane's accumulator) to +11.9 ps
+(``observe_value[26]_reg``, behind the copied cone); the operand conversion
+into the broadcast register from +92.3 to +85.5 ps, the broadcast into the
+lanes from +538.9 to +516.8 ps, and the new saturation flag's own path has
++194.2 ps. At FF the same paths have 395.9 ps and more.
+
+Slew margin (finding 9): the repair runs with ``ECO_SLEW_MARGIN`` 10 and
+``ECO_CELL_SLEW`` 150 ps; the worst slew of the fourth trial's layout is
+190 ps at SS, 175 ps at TT and 171.6 ps at FF (limit 200), none on an ECO
+cell; the worst ECO cells left are an AOI21x1 at 162.0 ps and an OA211x2
+at 158.5 ps on the repair's extraction, which have no stronger size.
 
 Repeatability
 -------------

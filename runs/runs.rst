@@ -79,6 +79,7 @@ whole run 7 ECO    637ee92  ECO route (r)       +26.8 ps    0           +3.3 ps 
 whole run 7        637ee92  final layout (j)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   signoff_run_7.rst
 tile, 1.1 run A    946bed0  final layout (z)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   eco_sat_status.rst
 ECO trial 1        (aa)     final layout (j)    +9.4 ps     0           +4.1 ps             0 (k)                     eco_sat_status.rst
+ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -132,4 +133,9 @@ variant half, before the tile's project checks. (aa) The first trial of the
 release 1.1 ECO (``ssn_tile-sat``), its stages run once each in a build
 folder that held run B's layout, with the scripts of 968c6b2 to 2a98001;
 slack from its sign-off, which failed ``electrical``, ``power``, ``ir``,
-``rebuilt`` and ``record``.
+``rebuilt`` and ``record``. (ab) The fourth trial of the release 1.1 ECO: the
+repair's route, the clean stage and the route after it, fill, GDS, hand-off
+and sign-off of f6c0de9 in the first trial's build folder, on the second
+trial's repaired database; hold is sign-off's at FF. Sign-off failed only
+the pending rows of ``electrical``, ``power`` and ``ir``, which nothing
+failed under, and left ``rebuilt`` open.
