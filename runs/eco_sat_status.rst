@@ -237,6 +237,19 @@ neighbours). ``make check-clock`` passed on the variant: ``clk`` insertion
 setup skew -34.1 ps at worst, hold skew +24.9 ps at FF (limit 50), SRAM
 clock pins -97.9 to -58.5 ps from the flops' mean at SS.
 
+Every ``clk`` arrival of the variant is 24 ps later than release 1.0.1's
+at SS (flops 393.4 to 461.1 ps against 369.3 to 436.7 ps, SRAM pins up to
+379.2 against 355.0 ps), while the spread (67.7 against 67.4 ps) and the
+local skews stay. The shift is at the root: the output of ``clkbuf_0_clk``
+arrives at 119.9 ps against 96.1 ps. The wire of the port net ``clk`` is the
+same shape for shape in both databases (15 shapes, 131.6 um, M2 to M7, read
+by a probe script on the stage databases), but sign-off's extraction gives
+it 22.0 fF against 14.2 fF, so the added load comes from the ECO's wires
+around it. No ECO stage keeps new wires away from clock nets. The port
+timing moves with the shift: the input group's setup at SS fell from +55.2
+to +30.9 ps and the output group's from +160.9 to +115.4 ps (above), and
+the variant's Liberty views carry it.
+
 Full scan (finding 7, ``make scan-shift`` on the variant's netlist): 17
 chains shifted, 16 core chains of 904 to 906 flops (904 each before) and the
 ring chain of 204, 1,876 shift cycles, every chain passing. ``make
@@ -257,30 +270,65 @@ Slew margin (finding 9): the repair runs with ``ECO_SLEW_MARGIN`` 10 and
 cell; the worst ECO cells left are an AOI21x1 at 162.0 ps and an OA211x2
 at 158.5 ps on the repair's extraction, which have no stronger size.
 
-Repeatability
--------------
+Runs A and B of release 1.1
+---------------------------
 
-Run A of this session (a clean clone of 946bed0, ``make signoff
-SIGNOFF_FLAGS=--record``, from 06:10) rebuilt the tile's final database
-byte for byte equal to run B's of release 1.0.1, signed the tile off with
-SIGNOFF PASS (29 checks, ``rebuilt`` 4 of 4, ``lock`` 2 of 2) and recorded
-figures equal to the committed ``runs/signoff.csv``. Its variant half wrote
-``sat_registers.txt``, ``synth.v``, ``sat_1_cells.odb`` and the chain table
-equal byte for byte to the trial's. Its variant route was then stopped, since
-its commit lacked the clean stage and the power run's fix; the stop also
-ended the run before the tile's project checks, so run A of this session is
-not a whole run.
+Run A is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record`` of a clean checkout of 69c7474 with an empty build
+folder, 10:41:29 to 13:00:10 on 2026-12-23 (2 h 19 min, exit status 0). It
+built release 1.0.1's final database byte for byte equal to run B's of that
+release (sha256 ``ee32a5ca...``), signed ``ssn_tile`` off with SIGNOFF PASS
+(29 checks) and ran the tile's project checks, all passing. The variant's
+stages wrote ``sat_1_cells.odb`` and ``final.odb`` byte for byte equal to
+the fourth trial's (``final.odb`` sha256 ``d4f2a8a8...``), so every
+figure of the fourth trial above is run A's as well; its route took the same
+course (DRT-1231 on ``swap_request_reg/SE`` in the third pass of the first
+session, then 4,723 markers to 0 in seven passes of the second).
+``ssn_tile-sat`` ended SIGNOFF OPEN: 29 checks passed and ``rebuilt`` was
+open on its pending row, as no views were committed yet; ``record`` wrote
+the variant's 16 figures to ``runs/signoff.csv``. Every project check
+passed on the variant (``scan-shift``, ``four-state``, ``ir``,
+``check-layout``, ``check-clock``, ``sat-timing``, ``scan-report``). Its
+views (``views/sat/``) and recorded row were committed in 586c04c, and
+``signoff run signoff/ssn_tile_sat.toml --only rebuilt,lock`` on run A's
+build folder then passed ``rebuilt`` 4 of 4.
 
-Not done
---------
+Wall time of run A (stage logs, ``reports/stage_times.txt``):
 
-The variant is not signed off. Runs A and B of release 1.1, its committed
-views in ``views/sat/``, its recorded row in ``runs/signoff.csv``, the
-project checks on its layout (``scan-shift``, ``four-state``, ``ir``,
-``check-layout``, ``check-clock``, ``sat-timing``, ``scan-report``) and
-the release note are still to come. The cone copy builds the register read
-and the observe stage's rounding a second time (902 cells where the RTL
-adds 21 flops and a few gates), and the worst setup at SS fell from
-+26.8 ps to +9.4 ps, now on the observe stage that the copy loads. Cut
-points at nets equal in both netlists would shrink the copy, and were not
-tried.
+=========================================================  ==============  ==========
+Part                                                       Clock           Wall
+=========================================================  ==============  ==========
+release 1.0.1's layout, synthesis to GDS                   10:41 to 11:35  53 min
+the ECO, synthesis of the patched RTL to GDS               11:35 to 12:31  56 min
+the ECO's three routes (11_2, 11_5 in two sessions, 11_7)                  45 min
+the variant's hand-off, sign-off and checks                12:31 to 12:58  27 min
+the whole run, the tile's sign-off beside the ECO          10:41 to 13:00  2 h 19 min
+=========================================================  ==============  ==========
+
+Run B is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8`` of a clean
+checkout of 586c04c with an empty build folder, started at 13:04.
+
+Weaknesses and what was not done
+--------------------------------
+
+- The cone copy builds the register read and the observe stage's rounding
+  a second time (902 cells where the RTL adds 21 flops and a few gates),
+  and the worst setup at SS fell from +26.8 ps to +11.9 ps, now on the
+  observe stage that the copy loads. Cut points at nets equal in both
+  netlists would shrink the copy, and were not tried.
+- Hold at FF keeps +0.4 ps (release 1.0.1: +3.3 ps), on a source-input
+  path that the ECO did not change but whose wires it routed again as
+  neighbours of the repair's buffers. The repair judges hold on the
+  extraction of the route before it, and no stage repairs hold after the
+  last route.
+- Every ``clk`` arrival is 24 ps later than release 1.0.1's at SS: the
+  ECO's wires around the unchanged port net ``clk`` raised its extracted
+  load from 14.2 to 22.0 fF. Skew is unchanged; port timing shifts, which
+  the chip reads from the variant's own views.
+- Chain balance (at most two new flops a chain) put 17 of the 21 new flops
+  0.5 to 57.3 um from the flop before them in their chain.
+- Each ECO route goes over every tile: 15 to 19 minutes a route, however
+  few its nets. The repair's route needed a second router session after
+  DRT-1231 on a kept pin.
+- ``SAT_COUNT``'s stop at 0xffff is tested by ``make sat-bench-limit``
+  (65,538 steps, 81 s), outside sign-off's twelve bench runs.

@@ -80,6 +80,7 @@ whole run 7        637ee92  final layout (j)    +26.8 ps    0           +3.3 ps 
 tile, 1.1 run A    946bed0  final layout (z)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   eco_sat_status.rst
 ECO trial 1        (aa)     final layout (j)    +9.4 ps     0           +4.1 ps             0 (k)                     eco_sat_status.rst
 ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
+1.1 run A          69c7474  final layout (ac)   +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -138,4 +139,10 @@ repair's route, the clean stage and the route after it, fill, GDS, hand-off
 and sign-off of f6c0de9 in the first trial's build folder, on the second
 trial's repaired database; hold is sign-off's at FF. Sign-off failed only
 the pending rows of ``electrical``, ``power`` and ``ir``, which nothing
-failed under, and left ``rebuilt`` open.
+failed under, and left ``rebuilt`` open. (ac) Run A of release 1.1: a clean
+checkout of 69c7474 with an empty build folder, ``make signoff
+ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` (2 h 19 min); the
+tile's final database equals run B's of release 1.0.1 byte for byte
+(SIGNOFF PASS, 29 checks), and the variant's equals trial 4's (SIGNOFF
+OPEN, 29 checks, ``rebuilt`` open until its views were committed); figures
+of the variant.
