@@ -306,7 +306,15 @@ the whole run, the tile's sign-off beside the ECO          10:41 to 13:00  2 h 1
 =========================================================  ==============  ==========
 
 Run B is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8`` of a clean
-checkout of 586c04c with an empty build folder, started at 13:04.
+checkout of 586c04c with an empty build folder, 13:04 to 15:30 (2 h 26 min,
+status 0). Both final databases equal run A's byte for byte (``ee32a5ca...``
+and ``d4f2a8a8...``). Sign-off gave SIGNOFF PASS for ``ssn_tile`` (30 checks)
+and for ``ssn_tile-sat`` (31 checks, ``frozen``, ``goals``, ``rebuilt`` 4 of
+4 with 0 differing Liberty entries, and ``record`` equal to run A's row),
+and every project check passed on both; so ``rebuilt`` passes for both
+designs (finding 5). The ECO's stages, synthesis of the patched RTL to GDS,
+took 1 h 0 min (13:58 to 14:58) of the run's 2 h 26 min. Release 1.1 is
+declared on it (``runs/release_1_1.rst``).
 
 Weaknesses and what was not done
 --------------------------------

@@ -81,6 +81,7 @@ tile, 1.1 run A    946bed0  final layout (z)    +26.8 ps    0           +3.3 ps 
 ECO trial 1        (aa)     final layout (j)    +9.4 ps     0           +4.1 ps             0 (k)                     eco_sat_status.rst
 ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
 1.1 run A          69c7474  final layout (ac)   +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
+1.1 run B          586c04c  final layout (ad)   +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   release_1_1.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -145,4 +146,8 @@ ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` (2 h 19 min); the
 tile's final database equals run B's of release 1.0.1 byte for byte
 (SIGNOFF PASS, 29 checks), and the variant's equals trial 4's (SIGNOFF
 OPEN, 29 checks, ``rebuilt`` open until its views were committed); figures
-of the variant.
+of the variant. (ad) Run B of release 1.1: a clean
+checkout of 586c04c with an empty build folder, ``make signoff
+ROUTE_THREADS=14 NUM_THREADS=8`` (2 h 26 min); both final databases equal
+run A's byte for byte; SIGNOFF PASS for ``ssn_tile`` (30 checks) and
+``ssn_tile-sat`` (31 checks).

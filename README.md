@@ -59,26 +59,26 @@ level.
 
 ### Release 1.1 (`ssn_tile-sat`)
 
-Figures from run A of release 1.1 (`make signoff ROUTE_THREADS=14
-NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout of 69c7474 with an
-empty build folder, `runs/eco_sat_status.rst`), whose variant database
-equals the fourth ECO trial's byte for byte. Limits are the tile's, with the
+Figures from run B of release 1.1 (`make signoff ROUTE_THREADS=14
+NUM_THREADS=8` of a clean checkout of 586c04c with an empty build folder,
+`runs/release_1_1.rst`), whose databases equal run A's (69c7474) and the
+fourth ECO trial's byte for byte. Limits are the tile's, with the
 ECO's own goals.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | no negative slack | `func`: +11.9 ps at SS (`observe_select_reg` to `observe_value[26]_reg`), +216.7 ps at TT, +270.9 ps at FF; `shift`: +698.5, +789.8, +834.9 ps (pass) | run A, 69c7474 |
-| Hold, both modes, every corner | no negative slack | +14.3 ps at SS, +8.7 ps at TT, +0.4 ps at FF (`u_source_in.beat_data[125]` to `gen_row[3].data[125]`, a path the ECO rerouted as a neighbour) (pass) | run A, 69c7474 |
-| Slew and load | 200 ps | worst slew 190 ps at SS, 175 ps at TT, 171.6 ps at FF, none on an ECO cell (pass) | run A, 69c7474 |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.1 | `frozen` 11 of 11, 0 changes each; `except` allows the 396 swept cells and the 21 new clock sinks, none unmatched (pass) | run A, 69c7474 |
-| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,018 added, 396 removed, 12 resized; 4,469 nets rerouted (pass) | run A, 69c7474 |
-| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv` and `rtl` against the patched RTL, `mutants` 29 of 30 and 18 of 20, coverage 99.5% of lines and 99.1% of branches (pass) | run A, 69c7474 |
-| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run A, 69c7474 |
-| Clock tree | as for the tile | clock-pin slew 41.1 ps at TT; insertion 393.4 to 461.1 ps at SS (24 ps later than release 1.0.1 throughout), spread 67.7 ps; new flops within -19.4 to +26.2 ps of their neighbours at SS (`make check-clock`, `make sat-timing`, pass) | run A, 69c7474 |
-| Scan | every chain flushes | 16 core chains of 904 to 906 flops and the ring chain of 204 (`make scan-shift`); 81 hold buffers on scan hops (76 before) (pass) | run A, 69c7474 |
-| Power and IR | 2.4% at virus power; 3% at 1.25x | 82.19 mW at SS; sign-off VDD 1.73%, VSS 2.21%; `make ir` at 1.25x VDD 1.44%, VSS 2.01% (pass) | run A, 69c7474 |
-| Views | committed equal rebuilt | `views/sat/` committed from run A (586c04c); `rebuilt` 4 of 4 on run A's build folder | run A, 69c7474 |
-| Sign-off | SIGNOFF PASS | run A: SIGNOFF OPEN, 29 checks pass, `rebuilt` open for want of the views, which it wrote; run B to come | run A, 69c7474 |
+| Setup, both modes, every corner | no negative slack | `func`: +11.9 ps at SS (`observe_select_reg` to `observe_value[26]_reg`), +216.7 ps at TT, +270.9 ps at FF; `shift`: +698.5, +789.8, +834.9 ps (pass) | run B, 586c04c |
+| Hold, both modes, every corner | no negative slack | +14.3 ps at SS, +8.7 ps at TT, +0.4 ps at FF (`u_source_in.beat_data[125]` to `gen_row[3].data[125]`, a path the ECO rerouted as a neighbour) (pass) | run B, 586c04c |
+| Slew and load | 200 ps | worst slew 190 ps at SS, 175 ps at TT, 171.6 ps at FF, none on an ECO cell (pass) | run B, 586c04c |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.1 | `frozen` 11 of 11, 0 changes each; `except` allows the 396 swept cells and the 21 new clock sinks, none unmatched (pass) | run B, 586c04c |
+| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,018 added, 396 removed, 12 resized; 4,469 nets rerouted (pass) | run B, 586c04c |
+| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv` and `rtl` against the patched RTL, `mutants` 29 of 30 and 18 of 20, coverage 99.5% of lines and 99.1% of branches (pass) | run B, 586c04c |
+| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run B, 586c04c |
+| Clock tree | as for the tile | clock-pin slew 41.1 ps at TT; insertion 393.4 to 461.1 ps at SS (24 ps later than release 1.0.1 throughout), spread 67.7 ps; new flops within -19.4 to +26.2 ps of their neighbours at SS (`make check-clock`, `make sat-timing`, pass) | run B, 586c04c |
+| Scan | every chain flushes | 16 core chains of 904 to 906 flops and the ring chain of 204 (`make scan-shift`); 81 hold buffers on scan hops (76 before) (pass) | run B, 586c04c |
+| Power and IR | 2.4% at virus power; 3% at 1.25x | 82.19 mW at SS; sign-off VDD 1.73%, VSS 2.21%; `make ir` at 1.25x VDD 1.44%, VSS 2.01% (pass) | run B, 586c04c |
+| Views | committed equal rebuilt | `views/sat/` committed from run A (69c7474); `rebuilt` 4 of 4, 0 Liberty entries differ, on run B | run B, 586c04c |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** for `ssn_tile-sat` (31 checks) and for `ssn_tile` (30 checks) on run B's own `make signoff` | run B, 586c04c |
 
 ## Status
 
@@ -92,24 +92,19 @@ found every figure equal to run A's.
 `signoff run signoff/ssn_tile.toml --release` on run B's build folder, from
 a clean clone of 637ee92, gave SIGNOFF PASS as well (01:06 to 01:24).
 
-**Release 1.1** (issue 19, saturation status, `runs/eco_sat_status.rst`)
-is built and not yet declared. The function (two sticky bits in `STATUS` and
-`SAT_COUNT` at 0x00f) is written into the specification and the interface
-manual, and lives as patches in `eco/` that make applies to a copy of the
-sources; the patched bench, model tests, coverage and mutants pass in CI.
-The ECO stages (`make sat`) copy the changed registers' cones into release
-1.0.1's final database and route, repair and clean it;
-`signoff/ssn_tile_sat.toml` signs it off with the tile's limits, a `frozen`
-table and its own goals. Run A of release 1.1 (`make signoff
-SIGNOFF_FLAGS=--record` of a clean checkout of 69c7474 with an empty build
-folder, 10:41 to 13:00 on 2026-12-23) rebuilt release 1.0.1 byte for byte
-and signed it off (SIGNOFF PASS, 29 checks), built the variant equal byte
-for byte to the fourth trial, and ended SIGNOFF OPEN for `ssn_tile-sat`:
-29 checks pass, `frozen` and `goals` among them, and `rebuilt` was open
-for want of the views that it wrote; every project check passed on both
-designs. Its views (`views/sat/`) and recorded row are committed
-(586c04c). Run B, a clean checkout of 586c04c, is to give SIGNOFF PASS for
-both designs before release 1.1 is declared.
+**Release 1.1** (`runs/release_1_1.rst`, saturation status as a
+functional ECO on release 1.0.1's layout, `runs/eco_sat_status.rst`) is
+declared on 586c04c. `make signoff ROUTE_THREADS=14 NUM_THREADS=8` of a
+clean checkout of 586c04c with an empty build folder (run B, 13:04 to 15:30
+on 2026-12-23, 2 h 26 min, status 0) gives **SIGNOFF PASS** for `ssn_tile`
+(30 checks, release 1.0.1 rebuilt byte for byte) and **SIGNOFF PASS** for
+`ssn_tile-sat` (31 checks, `frozen`, `goals`, `rebuilt` and `record`
+included), and every project check passes on both. Its views are in
+`views/sat/` and its recorded row in `runs/signoff.csv`, from run A (a
+clean checkout of 69c7474), whose databases run B repeated byte for byte.
+The function (two sticky bits in `STATUS` and `SAT_COUNT` at 0x00f) is in
+the specification and the interface manual; its RTL, bench, model and case
+changes are patches in `eco/`.
 
 ![ECO of release 1.1](doc/images/sat_route.png)
 
@@ -152,11 +147,11 @@ Open items and weaknesses (`signoff/pending` is empty):
   routing) on one machine, by two whole runs and the stage repeats of
   `runs/repeatability.rst`. The two hand-off SDC files hold the same lines
   with two in another order; the GDS files differ in their dates.
-- The worst slew of the layout, 191.1 ps at SS (4.5% margin), is on a
+- Release 1.0.1: the worst slew of the layout, 191.1 ps at SS (4.5% margin), is on a
   scan hop's SI pin: chains ordered by clock subtree are 63% longer flop to
   flop (67,618 against 41,441 um), and their long hops are buffered only
   where repair finds a miss.
-- Hold at FF keeps 3.3 ps; the ECO's target allows for gaps of up to 2 ps
+- Release 1.0.1: hold at FF keeps 3.3 ps; the ECO's target allows for gaps of up to 2 ps
   between its figure and sign-off's, measured on four layouts, and does
   not load TT.
 - SRAM timing is typical only and SRAM power rests on the specification's
@@ -166,7 +161,7 @@ Open items and weaknesses (`signoff/pending` is empty):
   simulation; two tiles that feed each other were not simulated.
 - Mutant 104 survives with an argument, not a proof
   (`runs/mutant_survivors.rst`).
-- Release 1.1 is not declared until run B passes. Its weaknesses
+- Release 1.1's weaknesses
   (`runs/eco_sat_status.rst`): the cone copy builds the register read and
   the observe stage's rounding a second time (902 cells for 21 new flops),
   and the worst setup at SS fell from +26.8 to +11.9 ps, on the observe
@@ -182,8 +177,8 @@ Open items and weaknesses (`signoff/pending` is empty):
 The RTL is frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147). The README's figures come from run B (637ee92) and run A
-(3ae2a7e) of release 1.0.1, and those of release 1.1 from its run A
-(69c7474, `runs/eco_sat_status.rst`).
+(3ae2a7e) of release 1.0.1, and those of release 1.1 from its run B
+(586c04c, `runs/release_1_1.rst`), equal to its run A's (69c7474).
 
 ## Releases
 
@@ -191,7 +186,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 |---|---|---|---|
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
-| 1.1 (`runs/eco_sat_status.rst`) | not declared | run A (69c7474): SIGNOFF PASS for `ssn_tile`, SIGNOFF OPEN for `ssn_tile-sat` (29 pass, `rebuilt` open until its views were committed in 586c04c) | run B of 586c04c to come |
+| 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone |
 
 ## Tools
 
@@ -227,7 +222,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A of release 1.0.1); then the same for release 1.1 (`make sat-signoff`), whose layout is built while the tile's hand-off and sign-off run (2 h 19 min for both in run A of release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both; the views and the checks run `TAIL_JOBS` (3) at a time |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A of release 1.0.1); then the same for release 1.1 (`make sat-signoff`), whose layout is built while the tile's hand-off and sign-off run (2 h 26 min for both in run B of release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both; the views and the checks run `TAIL_JOBS` (3) at a time |
 | `make scan-report` | buffers on the scan hops after global route and in the final layout (`scripts/scan_hops.tcl`), and the scan_en tree's slew at every corner on sign-off's extraction (`scripts/scan_enable_slew.tcl`) |
 | `scripts/repeat_stage.sh`, `scripts/compare_builds.sh` | one stage run again from a build folder's inputs and compared by hash; two build folders compared stage by stage by DEF and guides (`runs/repeatability.rst`) |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
