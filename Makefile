@@ -5,6 +5,10 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/ssn_tile.toml
+# the 1.0 GHz tile's build and sign-off folders, which the ECO of release 1.1
+# starts from whichever design a make builds
+TILE_BUILD = build/ssn_tile
+TILE_SIGNOFF_OUT = build/signoff
 
 # content stamps
 # Stages depend on stamps of the committed files and the settings that they
@@ -71,6 +75,7 @@ include flow/back.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/sat.mk
+include grade/grade.mk
 
 .PHONY: all cases model-test bench trial ci early check-floorplan signoff checks stage-times clean
 
@@ -116,12 +121,17 @@ formal-mutants:
 trial:
 	for lanes in 5 6 7; do $(MAKE) --no-print-directory synth LANES=$$lanes BUILD=build/trial$$lanes || exit 1; done
 
-# constraints and taps of the placed tile
+# constraints and taps of the placed design
+EARLY_OUT ?= build/signoff-early
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.odb --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.odb --out $(EARLY_OUT)
 
-check-floorplan: $(BUILD)/3_place.odb
-	openroad -no_splash -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb
+# FLOORPLAN_REFERENCE: the placed database of the design that this one
+# replaces at the top, whose outline and keep-out it keeps (the speed grade's)
+FLOORPLAN_REFERENCE ?=
+check-floorplan: $(BUILD)/3_place.odb $(BUILD)/power_sources.toml
+	openroad -no_splash -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb \
+	  $(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) --bumps signoff/bumps.toml $(BUILD)/power_sources.toml
 
 # landing checks
 ci: model-test
@@ -130,16 +140,22 @@ ci: model-test
 	$(SIGNOFF) run signoff/ssn_tile_sat.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci-sat
 	$(MAKE) --no-print-directory sat-bench-limit
 	$(MAKE) --no-print-directory formal-mutants
+	$(MAKE) --no-print-directory grade-source
+	$(SIGNOFF) run signoff/ssn_tile_1100.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff-ci-1100
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-stage STAGE=check-floorplan
+	$(MAKE) --no-print-directory grade-stage STAGE=early
 
-# every stage from the sources to GDS, the hand-off views, sign-off in both
-# modes, the project's own checks and the time of each stage; every one runs
-# even when one before it fails. The views of the three corners, and the
-# checks, run TAIL_JOBS at a time, each with its output kept together.
+# one design: every stage from the sources to GDS, the hand-off views,
+# sign-off in both modes, the project's own checks and the time of each
+# stage; every one runs even when one before it fails. The views of the
+# three corners, and the checks, run TAIL_JOBS at a time, each with its
+# output kept together.
 TAIL_JOBS ?= 3
-signoff: $(BUILD)/final.gds $(SIGNOFF_PREREQUISITES)
+design-signoff: $(BUILD)/final.gds $(SIGNOFF_PREREQUISITES)
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	$(SIGNOFF_FIRST) \
@@ -151,6 +167,26 @@ signoff: $(BUILD)/final.gds $(SIGNOFF_PREREQUISITES)
 	$(MAKE) --no-print-directory stage-times || status=1; \
 	$(SIGNOFF_NEXT) \
 	exit $$status
+
+.PHONY: design-signoff
+ifeq ($(BUILD),$(TILE_BUILD))
+# make signoff builds and signs off all three designs: the speed grade's
+# layout starts at once beside the tile's, the ECO's layout starts from the
+# tile's final database (design-signoff, eco/sat.mk), and the grade is signed
+# off last. Their detailed routes take turns (ROUTE_LOCK, flow/back.mk).
+signoff: $(GRADE_BUILD)/design.json
+	mkdir -p $(GRADE_BUILD)/logs
+	status=0; \
+	{ $(GRADE_MAKE) $(GRADE_BUILD)/final.gds > $(GRADE_BUILD)/logs/layout.out 2>&1; \
+	  echo $$? > $(GRADE_BUILD)/logs/layout.status; } & grade_layout=$$!; \
+	$(MAKE) --no-print-directory design-signoff || status=1; \
+	wait $$grade_layout; cat $(GRADE_BUILD)/logs/layout.out; \
+	test "$$(cat $(GRADE_BUILD)/logs/layout.status)" = 0 || status=1; \
+	$(GRADE_MAKE) design-signoff || status=1; \
+	exit $$status
+else
+signoff: design-signoff
+endif
 
 CHECKS ?= scan-shift four-state ir check-layout check-clock check-floorplan
 checks: $(CHECKS)

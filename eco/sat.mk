@@ -39,21 +39,22 @@ sat-model-test: $(SAT_SOURCE)/.patched
 	cd $(SAT_SOURCE) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_model_sat.py
 
 # the variant's layout: an ECO on the final database of the frozen design,
-# made by a make of its own with BUILD set to the variant's folder, so that
-# synthesis, finishing, hand-off, sign-off and the checks run as for the tile;
-# the layout check reads the frozen design's floorplan database, whose core
-# the ECO keeps
+# the tile's (TILE_BUILD, whatever BUILD the make was given), made by a make
+# of its own with BUILD set to the variant's folder, so that synthesis,
+# finishing, hand-off, sign-off and the checks run as for the tile; the
+# layout check reads the frozen design's floorplan database, whose core the
+# ECO keeps
 SAT_RTL = $(addprefix $(SAT_SOURCE)/,$(RTL_FILES))
 SAT_MAKE = $(MAKE) --no-print-directory BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL)" \
-  SAT_START=$(BUILD)/final.odb SAT_START_NETLIST=$(BUILD)/synth.v SAT_START_SIGNOFF=$(SIGNOFF_OUT) ROUTED=sat_6_route \
+  SAT_START=$(TILE_BUILD)/final.odb SAT_START_NETLIST=$(TILE_BUILD)/synth.v SAT_START_SIGNOFF=$(TILE_SIGNOFF_OUT) ROUTED=sat_6_route \
   SIGNOFF_CONFIG=signoff/ssn_tile_sat.toml SIGNOFF_OUT=build/signoff-sat \
   HANDOFF=build/handoff-sat VIEW_EXTRACTION=build/signoff-extract-sat VIEWS=views/sat \
   CHECKS="scan-shift four-state ir check-layout check-clock sat-timing" SCAN_REPORT_STAGES="sat_2_route final" \
-  FLOORPLAN_DATABASE=$(BUILD)/2_floorplan.odb
+  FLOORPLAN_DATABASE=$(TILE_BUILD)/2_floorplan.odb
 
 .PHONY: sat sat-signoff sat-views
 
-ifneq ($(BUILD),$(SAT_BUILD))
+ifeq ($(BUILD),$(TILE_BUILD))
 
 # make signoff builds the variant's layout while the tile's hand-off,
 # sign-off and checks run, and signs the variant off after them
@@ -83,7 +84,7 @@ doc/images/sat_route.png: $(SAT_BUILD)/reports/sat_route.png
 doc/images/sat_route_zoom.png: $(SAT_BUILD)/reports/sat_route_zoom.png
 	convert $< -resize 720x -colors 64 $@
 
-else
+else ifeq ($(BUILD),$(SAT_BUILD))
 
 # a route of the ECO; the router's stop on a pin without access point ends
 # the session with status 3 and a database to start again from, up to three times
@@ -92,7 +93,7 @@ define sat_route
 	rm -f $@.retry
 	start=$<; for attempt in 1 2 3 4; do \
 	  { $(call timed,ROUTE_START=$$start ROUTE_TARGET=$@ ROUTE_STAGE=$(1) ROUTE_LOG=$(BUILD)/logs/$(2).log \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,$(2)); } > $(BUILD)/logs/$(2).log 2>&1; \
+	    $(ROUTE_GUARD) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/sat_route.tcl,$(2)); } > $(BUILD)/logs/$(2).log 2>&1; \
 	  status=$$?; tail -n 25 $(BUILD)/logs/$(2).log; cat $(BUILD)/logs/$(2).log >> $(BUILD)/logs/$(2).all; \
 	  test $$status -eq 3 -a -s $@.retry || break; \
 	  start=$@.retry.$$attempt; mv $@.retry $$start; \

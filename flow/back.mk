@@ -14,9 +14,17 @@ ECO_HOLD_MARGIN ?= $(shell echo $$(($(HOLD_SIGNOFF_MARGIN) + $(ECO_HOLD_GAP))))
 # kept wires whose M1 to M3 guides pass within this many um of a new or
 # resized cell are routed again with the ECO's nets
 ECO_CLEARANCE ?= 0.5
+# nets that keep the tree builder's double-spacing rule through the ECO
+# (flow/eco.tcl); the tile's ECO takes it off every net
+ECO_KEEP_RULE_NETS ?=
 ECO_ROUTE_END_ITER ?= 16
 SETUP_MARGIN ?= 0
 ROUTE_THREADS ?= 14
+# Detailed routing peaks near 25 GB on 14 threads, so the routes of the
+# designs that make signoff builds side by side take turns on this lock; the
+# wait shows in a route's log as flock's "getting lock took" line.
+ROUTE_LOCK ?= $(dir $(BUILD))route.lock
+ROUTE_GUARD = flock --verbose $(ROUTE_LOCK)
 ROUTE_END_ITER ?= 64
 MIN_CLOCK_LAYER ?= M4
 # M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
@@ -46,7 +54,7 @@ SCAN_ENABLE_BRANCH_CELL ?= BUFx12f_ASAP7_75t_R
 SCAN_ENABLE_ROOT_CELL ?= BUFx24_ASAP7_75t_R
 PYTHON_EXE ?= python3
 
-export ECO_EXTRACTION ROUTED HOLD_MARGIN ECO_HOLD_MARGIN ECO_CLEARANCE ECO_ROUTE_END_ITER SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP SCAN_ORDER SCAN_ENABLE_LEAF_SINKS SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_BRANCH_FANOUT SCAN_ENABLE_BRANCH_SPAN SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL SCAN_ENABLE_ROOT_CELL
+export ECO_EXTRACTION ROUTED HOLD_MARGIN ECO_HOLD_MARGIN ECO_CLEARANCE ECO_KEEP_RULE_NETS ECO_ROUTE_END_ITER SETUP_MARGIN ROUTE_THREADS ROUTE_END_ITER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS MACRO_CLOCK_LEAD CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_GATE_CELL CLOCK_FREE_CELL CLOCK_TAP_PITCH CLOCK_TAP_STEP SCAN_ORDER SCAN_ENABLE_LEAF_SINKS SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_BRANCH_FANOUT SCAN_ENABLE_BRANCH_SPAN SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL SCAN_ENABLE_ROOT_CELL
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/macro_clock.tcl flow/scan_order.tcl) \
@@ -72,7 +80,7 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(call stamp,$(FLOW_SDC_FILES) flow/corne
 
 $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(call stamp,flow/detail_route.tcl) \
   $(call settings,5_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITER)
-	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,5_2_route)
+	$(call logged,$(ROUTE_GUARD) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,5_2_route)
 	test -s $@
 
 # parasitics of the routed wires, in a session that writes no database
@@ -94,18 +102,18 @@ ECO_EXTRACTION = $(BUILD)/eco_extraction
 $(ECO_EXTRACTION)/parasitics/SS.spef: $(BUILD)/5_route.odb
 	rm -rf $(ECO_EXTRACTION) $(BUILD)/eco_database && mkdir -p $(BUILD)/eco_database
 	ln -s ../5_route.odb $(BUILD)/eco_database/final.odb
-	$(call logged,$(SIGNOFF) run signoff/ssn_tile.toml -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/eco_database --out $(ECO_EXTRACTION),5_5_eco_extract)
+	$(call logged,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/eco_database --out $(ECO_EXTRACTION),5_5_eco_extract)
 	test -s $@ && test -s $(ECO_EXTRACTION)/parasitics/FF.spef
 
 $(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(ECO_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/eco.tcl flow/stage_report.tcl) \
-  $(call settings,5_eco_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_CLEARANCE SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,5_eco_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_CLEARANCE ECO_KEEP_RULE_NETS SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_6_eco)
 	test -s $@
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb $(call stamp,flow/eco_route.tcl) \
   $(call settings,5_eco,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
-	$(call logged,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_7_eco_route)
+	$(call logged,$(ROUTE_GUARD) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_7_eco_route)
 	test -s $@
 
 $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb $(call stamp,flow/extract.tcl)

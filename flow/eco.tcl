@@ -181,15 +181,26 @@ puts "ECO: $kept nets keep their wires, $guided nets with guides to route"
 # markers were M1 and M2 spacing between such nets and the rails, away from
 # every new cell (runs/route_passes.rst). The rule is a routing choice, not a
 # rule of the kit, so it is taken off for the ECO; the wires keep their
-# shapes.
+# shapes. The nets named in ECO_KEEP_RULE_NETS keep it (the speed grade's
+# port net clk and the tree's root), so that no later wire comes closer to
+# them than the rule allows.
+set keep_rule $::env(ECO_KEEP_RULE_NETS)
 set ruled 0
+set kept_rule 0
 foreach net [$block getNets] {
+  if {[$net getName] in $keep_rule && [$net getNonDefaultRule] ne "NULL"} {
+    incr kept_rule
+    continue
+  }
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr ruled
   }
 }
-puts "ECO: the non-default rule taken off $ruled nets"
+puts "ECO: the non-default rule taken off $ruled nets, kept on $kept_rule"
+if {$kept_rule != [llength $keep_rule]} {
+  error "ECO: [llength $keep_rule] nets named to keep their non-default rule, $kept_rule found with one"
+}
 set figure_file [open $build/figures.txt a]
 puts $figure_file [format "%s eco repair: %d cells added, %d resized, %d nets to route" \
   [clock format [clock seconds] -format %H:%M] $new_cells $resized $guided]

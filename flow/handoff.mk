@@ -41,12 +41,12 @@ $(VIEW_SPEF): $(HANDOFF)/ssn_tile_%.spef: $(VIEW_EXTRACTION)/parasitics/SS.spef
 	cp $$extracted $@
 
 $(VIEW_LIBERTY): $(HANDOFF)/ssn_tile_%.lib: $(HANDOFF)/ssn_tile_%.spef $(BUILD)/final.odb \
-  $(call stamp,constraints/views/timing_model.sdc constraints/func.sdc constraints/common.sdc flow/corners.tcl flow/handoff_liberty.tcl)
+  $(call stamp,$(CONSTRAINTS)/views/timing_model.sdc $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/common.sdc flow/corners.tcl flow/handoff_liberty.tcl)
 	$(call logged,VIEW_CORNER=$* VIEW_SPEF=$< VIEW_LIBERTY=$@ $(OPENROAD_TCL) flow/handoff_liberty.tcl,10_2_handoff_liberty_$*)
 	test -s $@
 
 $(VIEW_SDC): $(HANDOFF)/ssn_tile_%.sdc: $(VIEW_SPEF) $(BUILD)/final.odb \
-  $(call stamp,$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) constraints/common.sdc flow/corners.tcl flow/handoff_sdc.tcl)
+  $(call stamp,$(foreach mode,$(VIEW_MODES),$(CONSTRAINTS)/$(mode).sdc) $(CONSTRAINTS)/common.sdc flow/corners.tcl flow/handoff_sdc.tcl)
 	$(call logged,HANDOFF=$(HANDOFF) VIEW_MODE=$* $(OPENROAD_TCL) flow/handoff_sdc.tcl,10_3_handoff_sdc_$*)
 	test -s $@
 

@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_THREADS)
 read_db $::env(BUILD)/final.odb
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/views/timing_model.sdc
+read_sdc $::env(CONSTRAINTS)/views/timing_model.sdc
 
 # parasitics on every net that has a load
 set annotation $::env(BUILD)/reports/handoff_annotation_$corner.rpt

@@ -8,6 +8,6 @@ foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF)/ssn_tile_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$::env(VIEW_MODE).sdc
+read_sdc $::env(CONSTRAINTS)/$::env(VIEW_MODE).sdc
 
 write_sdc -no_timestamp $::env(HANDOFF)/ssn_tile_$::env(VIEW_MODE).sdc

@@ -24,7 +24,14 @@ foreach {layer kohms} {M8 8.4e-3 M9 8.9e-3} {
 
 # uniform load: cells spread evenly along every row, each drawing the same share
 # of the virus power left after the SRAMs, which draw their own at their footprint
-set macro_mw {fakeram7_2048x39 4.0 fakeregfile_128x64 2.0}
+# SRAM power per macro from the specification's locked limits (LIMITS)
+set limits [open $::env(LIMITS)]
+set limits_text [read $limits]
+close $limits
+set macro_mw {}
+foreach {-> master mw} [regexp -all -inline {macro_mw\.(\w+) = ([0-9.]+)} $limits_text] {
+  dict set macro_mw $master $mw
+}
 set cells {}
 set sram_mw 0.0
 foreach inst [$block getInsts] {

@@ -1,7 +1,12 @@
 BUILD ?= build/ssn_tile
 LANES ?= 6
 NUM_THREADS ?= 8
-FLOW_SDC ?= constraints/ssn_tile.sdc
+# the folder of the design's constraints: the flow's SDC, func.sdc, shift.sdc
+# and views/timing_model.sdc (constraints/1100 for the speed grade)
+CONSTRAINTS ?= constraints
+FLOW_SDC ?= $(CONSTRAINTS)/ssn_tile.sdc
+# the specification's locked limits, whose SRAM power the IR checks read
+LIMITS ?= signoff/ssn_tile.limits.toml
 # the flow's SDC sources its neighbours
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 OPENROAD ?= openroad
@@ -32,7 +37,7 @@ SCAN_MIN_DRIVE ?= 2
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 
-export BUILD LANES NUM_THREADS FLOW_SDC PLATFORM_DIR
+export BUILD LANES NUM_THREADS CONSTRAINTS FLOW_SDC LIMITS PLATFORM_DIR
 export UTILIZATION DIE_HEIGHT CORE_MARGIN LANE_CHANNEL KEEPOUT_CHANNEL KEEPOUT_SIZE KEEPOUT_RISE MACRO_HALO TAP_DISTANCE
 export BUMP_PITCH BUMP_SIZE VIRUS_POWER_MW SUPPLY_VOLTS
 export PLACE_DENSITY CHAINS SCAN_MIN_DRIVE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -72,7 +77,7 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb $(call stamp,flow/bumps.py) $(ca
 	$(call logged,$(OPENROAD_PY) flow/bumps.py $< $(BUILD),3_2_bumps)
 	test -s $@
 
-$(BUILD)/reports/ir_grid.rpt: $(BUILD)/power_sources.toml $(call stamp,flow/ir_grid.tcl) $(call settings,ir_grid,SUPPLY_VOLTS VIRUS_POWER_MW)
+$(BUILD)/reports/ir_grid.rpt: $(BUILD)/power_sources.toml $(call stamp,flow/ir_grid.tcl $(LIMITS)) $(call settings,ir_grid,SUPPLY_VOLTS VIRUS_POWER_MW)
 	$(call logged,$(OPENROAD_TCL) flow/ir_grid.tcl,3_3_ir_grid)
 	test -s $@
 

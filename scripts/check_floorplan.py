@@ -9,7 +9,10 @@ parser = argparse.ArgumentParser(description="Holds the floorplan and the placed
 parser.add_argument("placed", nargs="?", default="build/ssn_tile/3_place.odb")
 parser.add_argument("--floorplan", help="the floorplan stage's database, by default 2_floorplan.odb beside the placed one")
 parser.add_argument("--settings", default="flow/pnr.mk")
-parser.add_argument("--spoil", choices=["bank", "pin", "keepout"],
+parser.add_argument("--reference", help="a design whose drop-in this one is (the 1.0 GHz tile's 3_place.odb): die, core and keep-out must be equal")
+parser.add_argument("--bumps", nargs=2, metavar=("COMMITTED", "BUILT"),
+                    help="the committed bump map (signoff/bumps.toml) and the one built for this die (power_sources.toml), which must be equal")
+parser.add_argument("--spoil", choices=["bank", "pin", "keepout", "reference"],
                     help="damage the placed database in memory first; the check must then fail")
 arguments = parser.parse_args()
 if arguments.floorplan is None:
@@ -117,6 +120,10 @@ elif arguments.spoil == "pin":
     layer = box.getTechLayer()
     odb.dbBox_destroy(box)
     odb.dbBox_create(pin, layer, die.xMax() - round(0.24 * dbu), die.yMax() // 2, die.xMax(), die.yMax() // 2 + layer.getWidth())
+elif arguments.spoil == "reference":
+    # a second keep-out, 1 um east of the first
+    box = next(iter(block.getBlockages())).getBBox()
+    odb.dbBlockage_create(block, box.xMin() + dbu, box.yMin(), box.xMax() + dbu, box.yMax())
 elif arguments.spoil == "keepout":
     blockage = next(iter(block.getBlockages()))
     box = blockage.getBBox()
@@ -323,6 +330,35 @@ else:
     judge("scan chains", not problems,
           f"{chains + 1} chains, core {min(core_lengths)} to {max(core_lengths)} flops, ring {lengths[chains]}"
           + ("; " + "; ".join(problems[:4]) if problems else ""))
+
+# a drop-in: the outline and the keep-out at the reference's coordinates
+if arguments.reference:
+    reference = load(arguments.reference)
+
+    def keepout_boxes(design):
+        return sorted(coords(blockage.getBBox()) for blockage in design.getBlockages()
+                      if not blockage.isSoft() and abs(blockage.getBBox().getDX() - size) <= 10 and abs(blockage.getBBox().getDY() - size) <= 10)
+
+    ours, theirs = keepout_boxes(block), keepout_boxes(reference)
+    same = (coords(block.getDieArea()) == coords(reference.getDieArea()) and coords(block.getCoreArea()) == coords(reference.getCoreArea())
+            and ours == theirs and len(ours) == 1)
+    judge("drop-in", same, f"die {coords(block.getDieArea())}, core {coords(block.getCoreArea())}, keep-out {ours}; "
+          f"{arguments.reference}: die {coords(reference.getDieArea())}, core {coords(reference.getCoreArea())}, keep-out {theirs}")
+
+# the bump map that sign-off reads against the one built for this die
+if arguments.bumps:
+    import tomllib
+    maps = []
+    for path in arguments.bumps:
+        try:
+            with open(path, "rb") as stream:
+                maps.append(tomllib.load(stream))
+        except (OSError, ValueError) as error:
+            sys.exit(f"FAIL cannot read {path}: {error}")
+    sources = [sum(len(points) for points in bump_map.get("power", {}).get("sources", {}).values()) for bump_map in maps]
+    judge("bump map", maps[0] == maps[1] and sources[0] > 0,
+          f"{sources[0]} feed points in {arguments.bumps[0]}, {sources[1]} in {arguments.bumps[1]}, "
+          + ("equal" if maps[0] == maps[1] else "different"))
 
 print(f"floorplan check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
 sys.exit(1 if failures else 0)

@@ -28,13 +28,13 @@ four-state: $(NETLIST) scripts/four_state.py scripts/scan_shift.py tb/four_state
 	$(PYTHON) scripts/four_state.py $(NETLIST) $(FOUR_STATE_OUT)
 
 # static IR drop at 1.0 and 1.25 times the power of the virus steps, with its maps
-ir: $(DATABASE) $(ACTIVITY) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.tcl scripts/ir_map.py
+ir: $(DATABASE) $(ACTIVITY) $(LIMITS) flow/bumps.py scripts/power_map.tcl scripts/ir_drop.tcl scripts/ir_map.py
 	mkdir -p $(IR_OUT)
 	test "$(POWER_PARASITICS)" = placement || test -s $(POWER_PARASITICS) || { echo "ir: $(POWER_PARASITICS) not found; run the sign-off first"; exit 1; }
 	$(call logged,$(OPENROAD_PY) flow/bumps.py $(DATABASE) $(IR_OUT),7_1_ir_bumps)
 	$(call logged,POWER_ODB=$(DATABASE) POWER_ACTIVITY=$(ACTIVITY) POWER_PARASITICS=$(POWER_PARASITICS) POWER_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/power_map.tcl,7_2_ir_power)
 	$(call logged,IR_DATABASE=$(DATABASE) IR_POWER=$(IR_OUT)/instances.tsv IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) $(OPENROAD_TCL) scripts/ir_drop.tcl,7_3_ir_drop)
-	$(PYTHON) scripts/power_map.py $(IR_OUT)/instances.tsv $(IR_OUT)/floorplan.txt $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt; \
+	$(PYTHON) scripts/power_map.py --limits $(LIMITS) $(IR_OUT)/instances.tsv $(IR_OUT)/floorplan.txt $(IR_OUT)/power_map.png > $(IR_OUT)/power_map.rpt; \
 	  keepout=$$?; $(PYTHON) scripts/ir_map.py $(IR_OUT)/ir_drop.txt $(IR_OUT) > $(IR_OUT)/ir.rpt; status=$$?; \
 	  cat $(IR_OUT)/power_map.rpt $(IR_OUT)/ir.rpt; test $$keepout -eq 0 -a $$status -eq 0
 

@@ -9,7 +9,7 @@ set out $::env(IR_OUT)
 file delete $out/ir_drop.txt
 
 # supply of the sign-off power corner
-set limits [open signoff/ssn_tile.limits.toml]
+set limits [open $::env(LIMITS)]
 set limits_text [read $limits]
 close $limits
 regexp {\[power\][^\[]*?corner = "(\w+)"} $limits_text -> corner

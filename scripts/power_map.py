@@ -11,7 +11,7 @@ parser = argparse.ArgumentParser(description="Maps the power-virus power density
 parser.add_argument("instances", help="instances.tsv written by scripts/power_map.tcl")
 parser.add_argument("floorplan", help="floorplan.txt written by scripts/power_map.tcl")
 parser.add_argument("image", help="PNG of the map")
-parser.add_argument("--limits", default="signoff/ssn_tile.limits.toml", help="SRAM power per macro, macro_mw in [power]")
+parser.add_argument("--limits", required=True, help="the locked limits file, whose [power] macro_mw gives the SRAM power per macro")
 parser.add_argument("--window", type=float, default=50.0, help="side of the averaging window, um")
 parser.add_argument("--distance", type=float, default=25.0, help="largest distance of the keep-out's centre from the peak window's centre, um")
 arguments = parser.parse_args()

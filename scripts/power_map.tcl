@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_db $::env(POWER_ODB)
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS)/func.sdc
 source $platform/setRC.tcl
 
 # parasitics: placement estimate, or the extracted SPEF of the power corner

@@ -1,4 +1,4 @@
-include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/ssn_tile.common.toml"]
+include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/shared.toml", "signoff/ssn_tile.common.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 name = "ssn_tile-sat"
-include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/ssn_tile.common.toml", "signoff/ssn_tile_sat.frozen.toml"]
+include = ["signoff/ssn_tile.limits.toml", "signoff/bumps.toml", "signoff/shared.toml", "signoff/ssn_tile.common.toml", "signoff/ssn_tile_sat.frozen.toml"]
 # the patched copy of the sources, from make sat-source
 design = "build/ssn_tile_sat/design.json"
 patience = 4
