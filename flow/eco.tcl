@@ -181,14 +181,38 @@ puts "ECO: $kept nets keep their wires, $guided nets with guides to route"
 # markers were M1 and M2 spacing between such nets and the rails, away from
 # every new cell (runs/route_passes.rst). The rule is a routing choice, not a
 # rule of the kit, so it is taken off for the ECO; the wires keep their
-# shapes. The nets named in ECO_KEEP_RULE_NETS keep it (the speed grade's
-# port net clk and the tree's root), so that no later wire comes closer to
-# them than the rule allows.
+# shapes. The nets named in ECO_KEEP_RULE_NETS (the speed grade's port net
+# clk and the tree's root) keep the double spacing on the clock layers, so
+# that no later wire comes closer to them there, and get the plain rule on
+# the layers below, where their pin access runs beside the rails: with the
+# whole rule kept, the grade's ECO route left two such markers against VSS
+# on M2 after 16 passes.
 set keep_rule $::env(ECO_KEEP_RULE_NETS)
+set tech [ord::get_db_tech]
+set clock_level [[$tech findLayer $::env(MIN_CLOCK_LAYER)] getRoutingLevel]
+set root_rule NULL
 set ruled 0
 set kept_rule 0
 foreach net [$block getNets] {
-  if {[$net getName] in $keep_rule && [$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {[$net getName] in $keep_rule && $rule ne "NULL"} {
+    if {$root_rule eq "NULL"} {
+      set root_rule [odb::dbTechNonDefaultRule_create $block clock_root]
+      foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level == 0 || $level > [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} continue
+        set layer_rule [odb::dbTechLayerRule_create $root_rule $layer]
+        set source [$rule getLayerRule $layer]
+        if {$level >= $clock_level && $source ne "NULL"} {
+          $layer_rule setWidth [$source getWidth]
+          $layer_rule setSpacing [$source getSpacing]
+        } else {
+          $layer_rule setWidth [$layer getWidth]
+          $layer_rule setSpacing [$layer getSpacing]
+        }
+      }
+    }
+    $net setNonDefaultRule $root_rule
     incr kept_rule
     continue
   }

@@ -59,6 +59,7 @@ foreach {layer width frame_width low high origin track_origin track_step} [list 
   }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$half - $width}] -pitch $pitch \
     -offset [expr {fmod($center - $origin, $pitch)}] -snap_to_grid
+  set first_strap($layer) $center
   foreach edge [list [expr {$low - $frame_gap - $pair}] [expr {$high + $frame_gap}]] {
     set center [expr {$edge + $frame_width / 2}]
     set center [expr {$track_origin + round(($center - $track_origin) / $track_step) * $track_step}]
@@ -67,6 +68,80 @@ foreach {layer width frame_width low high origin track_origin track_step} [list 
     lappend frames VDD $layer [expr {round($center * $dbu)}] VSS $layer [expr {round(($center + $frame_width + $frame_spacing) * $dbu)}]
   }
 }
+
+# rail-end straps
+# The rails stop at a macro's halo, and the row's first M2 to M5 stack can
+# stand 5.4 um in from there, so the clock buffers that gather at a row end
+# draw their current along the rail from one side. With RAIL_END_STRAPS set,
+# each net gets an M5 strap on the first clear track outside every halo edge
+# that rows run up to, unless one of its regular straps is already as close.
+set rail_end_straps {}
+if {$::env(RAIL_END_STRAPS)} {
+  set width 0.12
+  set m5_track_origin 0.012
+  set m5_track_step 0.048
+  set rail_overhang 0.1
+  # pdngen dropped a strap 0.12 um from a strap of the other net
+  set spacing 0.2
+  set halo $::env(MACRO_HALO)
+  set core_right [expr {double([$core xMax]) / $dbu}]
+  set halo_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend halo_boxes [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
+        [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
+    }
+  }
+  set fixed {}
+  foreach {net layer center} $frames {
+    if {$layer eq "M5"} { lappend fixed [list [expr {double($center) / $dbu}] 0.504 $net] }
+  }
+  set added {}
+  foreach halo_box $halo_boxes {
+    lassign $halo_box x0 y0 x1 y1
+    foreach {edge side} [list $x0 -1 $x1 1] {
+      set probe [expr {$edge + $side * 0.5}]
+      set middle [expr {($y0 + $y1) / 2}]
+      set rows [expr {$probe > $core_x && $probe < $core_right}]
+      foreach other $halo_boxes {
+        lassign $other other_x0 other_y0 other_x1 other_y1
+        if {$probe > $other_x0 && $probe < $other_x1 && $middle > $other_y0 && $middle < $other_y1} { set rows 0 }
+      }
+      if {!$rows} continue
+
+      # regular straps around the edge, VDD at even steps from the first
+      set straps $fixed
+      set first [expr {round(($edge - $pitch - $first_strap(M5)) / $half)}]
+      for {set k $first} {$k <= $first + 4} {incr k} {
+        lappend straps [list [expr {$first_strap(M5) + $k * $half}] $width [expr {$k % 2 ? "VSS" : "VDD"}]]
+      }
+      set start [expr {($edge + $side * ($width / 2 + $rail_overhang) - $m5_track_origin) / $m5_track_step}]
+      set start [expr {$m5_track_origin + $m5_track_step * ($side < 0 ? floor($start) : ceil($start))}]
+      foreach net {VSS VDD} {
+        for {set x $start} {abs($x - $edge) < $half} {set x [expr {$x + $side * $m5_track_step}]} {
+          set served 0
+          set clear 1
+          foreach strap [concat $straps $added] {
+            lassign $strap strap_x strap_width strap_net
+            set outside [expr {$side * ($strap_x - $edge) >= $strap_width / 2}]
+            if {$strap_net eq $net && $outside && $side * ($strap_x - $x) <= 0} { set served 1 }
+            if {abs($strap_x - $x) < ($strap_width + $width) / 2 + $spacing} { set clear 0 }
+          }
+          if {$served} break
+          if {$clear} {
+            add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset [expr {$x - $core_x}] -number_of_straps 1 -nets $net
+            lappend added [list $x $width $net]
+            lappend rail_end_straps $net M5 [expr {round($x * $dbu)}]
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "rail-end straps: [expr {[llength $rail_end_straps] / 3}]"
+}
+
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$pitch - 0.544}] -pitch [expr {2 * $pitch}] -offset 2.688 -snap_to_grid
 
 # M8 and M9 alternate VDD and VSS every 4.8 um, with one VDD and VSS pair
@@ -114,8 +189,8 @@ add_pdn_connect -grid store -layers {M7 M8}
 
 pdngen
 
-# every frame strap must survive pdngen's clean-up next to the obstruction
-foreach {net layer center} $frames {
+# every frame and rail-end strap must survive pdngen's clean-up next to the obstructions
+foreach {net layer center} [concat $frames $rail_end_straps] {
   set found 0
   foreach wire [[$block findNet $net] getSWires] {
     foreach shape [$wire getWires] {
@@ -126,7 +201,7 @@ foreach {net layer center} $frames {
     }
   }
   if {!$found} {
-    error "keep-out frame: no $net strap on $layer at [expr {double($center) / $dbu}] um"
+    error "pdn: no $net strap on $layer at [expr {double($center) / $dbu}] um"
   }
 }
 

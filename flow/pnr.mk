@@ -29,6 +29,9 @@ BUMP_PITCH ?= 48
 BUMP_SIZE ?= 16
 VIRUS_POWER_MW ?= 80
 SUPPLY_VOLTS ?= 0.63
+# 1 adds an M5 strap of each net beside every macro halo edge where the rails
+# end, so that every rail end has a stack to M5
+RAIL_END_STRAPS ?= 0
 
 # placement and routing
 PLACE_DENSITY ?= 0.48
@@ -39,7 +42,7 @@ MAX_ROUTING_LAYER ?= M7
 
 export BUILD LANES NUM_THREADS CONSTRAINTS FLOW_SDC LIMITS PLATFORM_DIR
 export UTILIZATION DIE_HEIGHT CORE_MARGIN LANE_CHANNEL KEEPOUT_CHANNEL KEEPOUT_SIZE KEEPOUT_RISE MACRO_HALO TAP_DISTANCE
-export BUMP_PITCH BUMP_SIZE VIRUS_POWER_MW SUPPLY_VOLTS
+export BUMP_PITCH BUMP_SIZE VIRUS_POWER_MW SUPPLY_VOLTS RAIL_END_STRAPS
 export PLACE_DENSITY CHAINS SCAN_MIN_DRIVE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD_TCL = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -69,7 +72,7 @@ $(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb $(call stamp,flow/scan_swap.py) $(
 	$(call logged,$(OPENROAD_PY) flow/scan_swap.py $< $@,2_5_scan_swap)
 	test -s $@
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_scan.odb $(call stamp,flow/pdn.tcl) $(call settings,3_pdn,KEEPOUT_SIZE MACRO_HALO)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_scan.odb $(call stamp,flow/pdn.tcl) $(call settings,3_pdn,KEEPOUT_SIZE MACRO_HALO RAIL_END_STRAPS)
 	$(call logged,$(OPENROAD_TCL) flow/pdn.tcl,3_1_pdn)
 	test -s $@
 

@@ -9,7 +9,10 @@ GRADE_PERIOD_PS = 908
 # - ECO_KEEP_RULE_NETS: the port net clk and the tree's root keep the tree's
 #   double-spacing rule through the base ECO, so that no later wire loads
 #   them (release 1.1's ECO raised clk from 14.2 to 22.0 fF)
-GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk"
+# - RAIL_END_STRAPS: an M5 strap of each net beside every macro halo edge
+#   where the rails end, which cleared the VSS hot spot of the tree's tap
+#   buffers beside vector store 0 (13.84 to 8.11 mV at 1.25 times, placed)
+GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1
 
 # a make of its own with BUILD set to the grade's folder, on the patched
 # sources of release 1.1 (make sat-source), with the grade's constraints,
@@ -59,3 +62,13 @@ grade-timing:
 	  $(OPENROAD_TCL) grade/timing_report.tcl > $(GRADE_BUILD)/logs/timing_$(TIMING_STAGE).log 2>&1 \
 	  || { tail -n 25 $(GRADE_BUILD)/logs/timing_$(TIMING_STAGE).log; exit 1; }
 	cat $(GRADE_BUILD)/reports/timing_$(TIMING_STAGE).txt
+
+# the grade's routed layout beside the tile's, for the README
+$(GRADE_BUILD)/reports/route.png: $(GRADE_BUILD)/final.odb flow/route_image.tcl
+	$(GRADE_MAKE) route_image
+
+doc/images/grade_route.png: $(TILE_BUILD)/reports/route.png $(GRADE_BUILD)/reports/route.png
+	mkdir -p $(@D)
+	montage -label '1.0 GHz tile (ssn_tile)' $(TILE_BUILD)/reports/route.png \
+	  -label '1.1 GHz grade (ssn_tile_1100)' $(GRADE_BUILD)/reports/route.png \
+	  -tile 2x1 -geometry 480x+8+8 -pointsize 16 -colors 32 $@

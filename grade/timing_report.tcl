@@ -35,6 +35,24 @@ puts $out [format "setup: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $wns $
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $out [format "hold at SS: worst %.1f ps" $hold]
 
+# leakage at SS, and the SLVT share and hold buffers of the logic cells
+with_output_to_variable power_text { report_power -digits 6 }
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+  error "timing report: no Total line in report_power"
+}
+set logic 0
+set slvt 0
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr logic
+  if {[string match *_SL $master]} { incr slvt }
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+puts $out [format "leakage at SS %.3f mW; %d logic cells, SLVT %.1f%%, %d hold buffers" \
+  [expr {$leakage * 1e3}] $logic [expr {100.0 * $slvt / $logic}] $hold_buffers]
+
 # worst path of each kind
 set macros [get_cells -filter "ref_name =~ fake*"]
 set kinds [list \
