@@ -128,6 +128,45 @@ proc scan_subtree_order {flops chain} {
   return $ordered
 }
 
+# chain ends near the chain's mean clock arrival
+# The first and last flop of a chain are port registers, which sign-off holds
+# to 5% of the period from the port registers' mean arrival. Subtree order
+# puts the latest flop first and the earliest last, so with SCAN_END_WINDOW
+# (ps) an end that lies further than that from the chain's mean arrival is
+# swapped for the flop within it nearest to that end; the new hop at the end
+# gets its hold buffer from the repair after the tree.
+proc chain_ends {ordered} {
+  set sum 0.0
+  foreach entry $ordered { set sum [expr {$sum + [lindex $entry 3]}] }
+  set mean [expr {$sum / [llength $ordered]}]
+  set window $::env(SCAN_END_WINDOW)
+  foreach end {end 0} {
+    set entry [lindex $ordered $end]
+    if {abs([lindex $entry 3] - $mean) <= $window} continue
+    lassign $entry end_x end_y
+    set best ""
+    set best_distance ""
+    set index 0
+    foreach candidate $ordered {
+      lassign $candidate x y flop arrival
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {abs($arrival - $mean) <= $window / 2.0 && ($best eq "" || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best eq ""} { error "scan: no flop within [expr {$window / 2.0}] ps of the chain's mean arrival" }
+    set moved [lindex $ordered $best]
+    set ordered [lreplace $ordered $best $best]
+    if {$end eq "end"} { lappend ordered $moved } else { set ordered [linsert $ordered 0 $moved] }
+    puts [format "scan: chain end %s at %.1f ps swapped for %s at %.1f ps, mean %.1f ps, %.1f um away" \
+      [[lindex $entry 2] getName] [lindex $entry 3] [[lindex $moved 2] getName] [lindex $moved 3] $mean \
+      [expr {double($best_distance) / [$::block getDbUnitsPerMicron]}]]
+  }
+  return $ordered
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   while {1} {
@@ -189,6 +228,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [lsort -integer -decreasing -index 1 [lrange $points $half end]]]
   } else {
     set ordered [scan_subtree_order $flops $chain]
+  }
+  if {$::env(SCAN_END_WINDOW) ne ""} {
+    set ordered [chain_ends $ordered]
   }
 
   set previous $first_net

@@ -12,7 +12,13 @@ GRADE_PERIOD_PS = 908
 # - RAIL_END_STRAPS: an M5 strap of each net beside every macro halo edge
 #   where the rails end, which cleared the VSS hot spot of the tree's tap
 #   buffers beside vector store 0 (13.84 to 8.11 mV at 1.25 times, placed)
-GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1
+# - SCAN_END_WINDOW: chain ends within 15 ps of their chain's mean clock
+#   arrival; the second step's chain 1 ended on an early flop of lane 0,
+#   72.5 ps before the port registers' mean at SS against 45.4 ps
+# - ECO_HOLD_GAP: the second step's gap between the ECO's hold at FF (4.0 ps)
+#   and sign-off's (0.4 ps) was 3.6 ps, taken one and a half times and
+#   rounded up
+GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_GAP=6
 
 # a make of its own with BUILD set to the grade's folder, on the patched
 # sources of release 1.1 (make sat-source), with the grade's constraints,
