@@ -501,3 +501,91 @@ figures are in ``runs/eco_sat_status.rst``.
        At 5% the trial left a 75 um net of the copied cone at 207.3 ps at
        SS in sign-off.
      - the worst slew of the variant's layout at every corner
+
+Speed grade review
+------------------
+
+The plan of the 1.1 GHz speed grade (``ssn_tile_1100``, release 1.2) was
+reviewed before its first run, and release 1.1's record was read for what
+the grade must not repeat. The figures are in ``runs/speed_grade_1100.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 46
+     - Port budgets locked as fixed figures (364, 455, 500 and 409 ps)
+       fail ``sdc`` against an SDC that writes the same shares of the
+       period, and the tile's shift-mode and functional scan-port budgets
+       fail every interface of the grade if it reuses the tile's
+       configuration.
+     - serious
+     - The limits give the budgets as shares of the period
+       (``input_pct``, ``output_pct``). The grade's SDC computes them from
+       its period (``constraints/1100``), and its configuration holds its
+       own shift-mode and scan-port budgets. What the designs share is in
+       ``signoff/shared.toml``.
+     - ``sdc`` and ``constrained`` for the grade in both modes, in its
+       early run and in its sign-off
+   * - 47
+     - The bench has 1 ps resolution, so a 909 ps clock has unequal halves,
+       and a copy of its clock and cycle alignment misread 2,296 of 20,000
+       falling edges, which breaks full-rate streams and the ring run's
+       check.
+     - serious
+     - The grade is timed and simulated at 908 ps, within the
+       specification's 909 ps. Its design description gives 0.908 ns, which
+       sign-off passes to the bench as ``+period_ns``.
+     - ``bench``, ``gatesim``, ``mutants`` and ``coverage`` of the grade,
+       and ``power`` finding the workload at the SDC's period
+   * - 48
+     - ``eco/sat.mk`` starts the ECO from the final database of whatever
+       ``BUILD`` is signed off, so signing the grade off would rebuild
+       ``ssn_tile-sat`` from the grade's layout.
+     - serious
+     - The ECO starts from ``TILE_BUILD`` (``build/ssn_tile``), and its
+       rules exist only in the tile's and the ECO's own makes.
+     - sha256 of the tile's and the ECO's ``final.odb`` against release
+       1.1's run B
+   * - 49
+     - The worst drop is at tap 7's buffer beside store 0, not at the
+       keep-out, and ``scripts/ir_drop.tcl`` and ``scripts/power_map.py``
+       read the tile's limits file by a fixed path, so the grade's check
+       at 1.25 times would use the 1 GHz SRAM figures.
+     - serious
+     - Both scripts and the grid estimate read the design's limits file
+       (``LIMITS``). The hot spot is treated where it is.
+     - the drop at tap 7's place and each rail's worst drop before and
+       after, at both levels, with the SRAM power of each run
+   * - 50
+     - The keep-out cannot move, ``make ir`` fails when its centre lies
+       over 25 um from the hottest 50 um window, the tile has 24.0 um, and
+       the peak has moved 3 um between layouts.
+     - moderate
+     - The keep-out stays at the tile's coordinates (``check-floorplan``
+       compares them), and the distance is measured before routing.
+     - the distance at the placed stage and in the final layout
+   * - 51
+     - Release 1.1 kept +0.4 ps of hold at FF because no stage repaired
+       hold after its last route.
+     - serious
+     - The base ECO stage repairs hold on sign-off's extraction of the
+       routed layout, with the 4 ps target that keeps 2 ps at sign-off,
+       and only its own nets are routed after it.
+     - hold by corner at sign-off, at least 2 ps at FF
+   * - 52
+     - The port net ``clk`` has no spacing rule in the final layout, so
+       release 1.1's ECO wires raised its load from 14.2 to 22.0 fF and
+       moved every ``clk`` arrival by 24 ps.
+     - serious
+     - The tree builder gives the port net and the root its double-spacing
+       rule, which the base ECO took off every net. The grade's ECO keeps
+       it on ``clk`` and ``clknet_0_clk`` (``ECO_KEEP_RULE_NETS``), so the
+       rule stays in its final database.
+     - the rule on both nets in the final database, and the extracted load
+       of ``clk`` against the tile's 14.2 fF

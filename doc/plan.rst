@@ -11,11 +11,14 @@ one flat block in ASAP7, clocked at 1.0 GHz, with about 52,000 instances and
 eight SRAM macros. What is seen at its ports and registers is given in the
 interface manual, which this document does not repeat.
 
-Two revisions are built. Revision 1.0 is release 1.0.1. Revision 1.1 is
+Three designs are built. Revision 1.0 is release 1.0.1. Revision 1.1 is
 release 1.1, the design ``ssn_tile-sat``, which adds the saturation status to
 the routed layout of release 1.0.1 as a functional ECO (see Saturation
-status). Sections and text marked (1.1) hold for revision 1.1 only, and the
-rest for both.
+status). Release 1.2 is the design ``ssn_tile_1100``, revision 1.1's function
+at 1.1 GHz as a layout of its own that the chip can place in the tile's
+stead (see Speed grade 1.2). Sections and text marked (1.1) hold for
+revision 1.1 and the speed grade, and the rest for all three except where
+the speed grade's section says otherwise.
 
 The step
 --------
@@ -415,3 +418,43 @@ Chain 16 on ``ring_clk`` is unchanged. Hold and slew are repaired with
 buffers, and an existing cell is resized only where the new size fits in its
 place. The design ``ssn_tile-sat`` is signed off with the limits of the
 tile.
+
+Speed grade 1.2 (1100)
+----------------------
+
+Release 1.2 adds a 1.1 GHz speed grade, the design ``ssn_tile_1100``. Its
+function is revision 1.1's, from the same patched sources, and the chip must
+be able to place it instead of the 1.0 GHz tile with no change at the top.
+Its outline, ports, pin shapes and pin order equal release 1.0.1's, the
+keep-out lies at the same coordinates, and the bumps are the tile's. It is
+implemented from the sources as a layout of its own, and macro placement,
+the grid below M8 and the clock tree may differ from the tile's where its
+timing or IR needs it.
+
+===========================  ==========================  ==============================
+Figure                       1.0 GHz tile                1.1 GHz grade
+===========================  ==========================  ==============================
+``clk`` period, ``func``     1,000 ps                    908 ps (at most 909 ps)
+gate vector budget           400 ps                      40% of the period, 363.2 ps
+coefficient load budget      500 ps                      50%, 454 ps
+sources budget               550 ps                      55%, 499.4 ps
+results budget               450 ps                      45%, 408.6 ps
+core scan ports, ``func``    300 ps                      30%, 272.4 ps
+resets and crossings bound   1,000 ps                    one period, 908 ps
+SRAM power for IR            4 mW a bank, 2 mW a store   4.4 mW and 2.2 mW
+===========================  ==========================  ==============================
+
+The period is 908 ps rather than 909 ps because the testbench's time
+resolution is 1 ps, so a 909 ps clock has halves of 454 and 455 ps. The port
+budgets keep their share of the period, because the chip's neighbouring
+blocks move to the same clock. Shift mode keeps the grade's functional
+budgets at its 10 ns period, as the tile keeps its own. The register ring,
+scan shift, the 30 and 8 ps uncertainties, 5% on-chip variation, the step
+limit of 256 cycles, the SLVT limit of 35% of the logic cells and the
+clock-tree limits are the tile's. The SRAM power figures are the 1 GHz
+estimates scaled with frequency, and the IR limits (2.4% at virus power,
+3% at 1.25 times) are the tile's.
+
+At 908 ps the period leaves about 730 ps of logic at SS after uncertainty,
+variation, clock-to-output and setup, 90 ps less than the tile's. SLVT
+cells are used only where timing needs them.

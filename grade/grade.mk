@@ -15,10 +15,11 @@ GRADE_PERIOD_PS = 908
 # - SCAN_END_WINDOW: chain ends within 15 ps of their chain's mean clock
 #   arrival; the second step's chain 1 ended on an early flop of lane 0,
 #   72.5 ps before the port registers' mean at SS against 45.4 ps
-# - ECO_HOLD_GAP: the second step's gap between the ECO's hold at FF (4.0 ps)
-#   and sign-off's (0.4 ps) was 3.6 ps, taken one and a half times and
-#   rounded up
-GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_GAP=6
+# - ECO_HOLD_MARGIN: 2 ps to keep at sign-off and the gap between the ECO's
+#   hold at FF and sign-off's, which was 3.6 ps in the second step (4.0
+#   against 0.4 ps), taken one and a half times and rounded up to 6 ps; it is
+#   given as the sum, since the tile's make exports its own 4 ps
+GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8
 
 # a make of its own with BUILD set to the grade's folder, on the patched
 # sources of release 1.1 (make sat-source), with the grade's constraints,

@@ -208,7 +208,10 @@ lock,design,bench,mutants,coverage`, the same on release 1.1's patched copy
 sat-bench-limit`, the proofs of two mutant survivors
 (`make formal-mutants`), the flow through detailed placement,
 the floorplan and scan check (`scripts/check_floorplan.py`) and
-`signoff run --early` on the placed database. Other targets:
+`signoff run --early` on the placed database, then for the speed grade
+`signoff run signoff/ssn_tile_1100.toml --only lock,design`, its flow
+through placement, its floorplan check against the tile's outline, keep-out
+and bump map, and its early run. Other targets:
 
 | Target | Does |
 |---|---|
@@ -222,7 +225,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make route_report`, `eco`, `eco_report` | slack on the extracted routed layout, and the ECO stage: timing repair on the extracted wires (`flow/eco.tcl`), then routing of the changed nets alone (`flow/eco_route.tcl`); fill and the hand-off views start from its database (`ROUTED = 5_eco`; `ROUTED=5_route` skips it) |
 | `make formal-mutants` | k-induction proofs that mutants 22 and 103 change no port, each beside a wrong variant that must fail (`runs/mutant_survivors.rst`) |
 | `make clock_report` | skew and insertion reports of the tree at SS, TT and FF |
-| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A of release 1.0.1); then the same for release 1.1 (`make sat-signoff`), whose layout is built while the tile's hand-off and sign-off run (2 h 26 min for both in run B of release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both; the views and the checks run `TAIL_JOBS` (3) at a time |
+| `make signoff` | every stage from the sources to GDS, the ECO stage included, the hand-off views, then `signoff run signoff/ssn_tile.toml` (both modes, every corner) into `build/signoff`, then the project's checks below, `make scan-report` and the stage times (1 h 29 min on 8 and 14 threads in run A of release 1.0.1); then the same for release 1.1 (`make sat-signoff`), whose layout is built while the tile's hand-off and sign-off run (2 h 26 min for both in run B of release 1.1); the speed grade's layout is built from the start beside the tile's, and the grade is signed off last, with its checks; the designs' detailed routes take turns on a lock (`ROUTE_LOCK`), since each peaks near 25 GB; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three; the views and the checks run `TAIL_JOBS` (3) at a time |
 | `make scan-report` | buffers on the scan hops after global route and in the final layout (`scripts/scan_hops.tcl`), and the scan_en tree's slew at every corner on sign-off's extraction (`scripts/scan_enable_slew.tcl`) |
 | `scripts/repeat_stage.sh`, `scripts/compare_builds.sh` | one stage run again from a build folder's inputs and compared by hash; two build folders compared stage by stage by DEF and guides (`runs/repeatability.rst`) |
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
@@ -231,6 +234,10 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `make sat` | the ECO of release 1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of release 1.0.1's final database with clock leaves, scan_en and chains (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold and slew (`eco/sat_repair.py`), routing again, the nets of any marker left routed once more (`eco/sat_clean.py`), fill and GDS |
 | `make sat-signoff`, `sat-views` | hand-off into `build/handoff-sat`, `signoff run signoff/ssn_tile_sat.toml` into `build/signoff-sat`, the checks `scan-shift`, `four-state`, `ir`, `check-layout`, `check-clock`, `sat-timing` and `scan-report` on the variant; the views renewed in `views/sat/` |
 | `make doc/images/sat_route.png` | the routed variant with the ECO's cells and rerouted nets marked (`eco/sat_image.tcl`) |
+| `make grade-source`, `grade-place`, `grade` | release 1.2, the 1.1 GHz speed grade `ssn_tile_1100` in `build/ssn_tile_1100`: its design description (release 1.1's patched copy at 908 ps), the flow through placement, and through GDS, with its constraints (`constraints/1100`), limits and settings (`GRADE_SETTINGS` in `grade/grade.mk`) |
+| `make grade-stage STAGE=...`, `grade-views` | any target of the grade's make (a stage, `signoff`, `checks`, `early`, `check-floorplan`), and its views renewed in `views/1100/` from `build/handoff-1100` |
+| `make grade-timing TIMING_STAGE=...` | setup at SS of a stage of the grade, with the failing endpoints by unit, the cells on their paths by flavor and type, leakage, SLVT share and hold buffers (`grade/timing_report.tcl`) |
+| `make doc/images/grade_route.png` | the grade's routed layout beside the tile's |
 
 ## Layout of the repository
 
@@ -241,11 +248,12 @@ the floorplan and scan check (`scripts/check_floorplan.py`) and
 | `model/` | bit-exact Python model and the case generator |
 | `tb/` | self-checking testbench |
 | `tests/` | model tests and the generated cases |
-| `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC; the speed grade's in `constraints/1100/` |
 | `flow/` | synthesis and place-and-route stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (the tile, and release 1.1 as `ssn_tile_sat.toml` with its generated `frozen` table), locked limits and open items |
+| `signoff/` | sign-off configurations (the tile, release 1.1 as `ssn_tile_sat.toml` with its generated `frozen` table, release 1.2 as `ssn_tile_1100.toml`, what they share in `shared.toml`), locked limits and open items |
 | `eco/` | release 1.1: patches of the sources, the changed-register finder and the ECO stages |
+| `grade/` | release 1.2: the speed grade's make file, design description and timing report |
 | `runs/` | table of runs and their records |
 | `doc/` | specification, interface, review table, integration notes |
-| `views/` | committed abstract and timing views |
+| `views/` | committed abstract and timing views (release 1.1's in `views/sat/`, release 1.2's in `views/1100/`) |
