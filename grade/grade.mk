@@ -79,3 +79,7 @@ doc/images/grade_route.png: $(TILE_BUILD)/reports/route.png $(GRADE_BUILD)/repor
 	montage -label '1.0 GHz tile (ssn_tile)' $(TILE_BUILD)/reports/route.png \
 	  -label '1.1 GHz grade (ssn_tile_1100)' $(GRADE_BUILD)/reports/route.png \
 	  -tile 2x1 -geometry 480x+8+8 -pointsize 16 -colors 32 $@
+
+# the grade's VSS drop map at 1.25 times virus power, from make ir
+doc/images/grade_ir_vss_125.png: $(GRADE_BUILD)/ir/ir_vss_125.png
+	convert $< -resize 480x -colors 64 $@

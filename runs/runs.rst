@@ -82,6 +82,11 @@ ECO trial 1        (aa)     final layout (j)    +9.4 ps     0           +4.1 ps 
 ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
 1.1 run A          69c7474  final layout (ac)   +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   eco_sat_status.rst
 1.1 run B          586c04c  final layout (ad)   +11.9 ps    0           +0.4 ps             0 (k)        12,221 (c)   release_1_1.rst
+1100 trial         (ai)     detailed placement  -121.4 ps   -7,288 ps   +22.6 ps                                      speed_grade_1100.rst
+1100 step 1        (ai)     global route (ae)   -15.3 ps    -740.8 ps   -0.6 ps   0                      12,216 (c)   speed_grade_1100.rst
+1100 step 2        ff2d97e  global route (af)   -9.6 ps     -134.6 ps   -3.7 ps   0                      12,235 (c)   speed_grade_1100.rst
+1100 step 2        ff2d97e  final layout (ag)   +15.9 ps    0           +0.4 ps             0 (k)        12,242 (c)   speed_grade_1100.rst
+1100 step 3        69d80a5  global route (ah)   -20.8 ps    -260.6 ps   -4.2 ps   0                      12,237 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -151,3 +156,12 @@ checkout of 586c04c with an empty build folder, ``make signoff
 ROUTE_THREADS=14 NUM_THREADS=8`` (2 h 26 min); both final databases equal
 run A's byte for byte; SIGNOFF PASS for ``ssn_tile`` (30 checks) and
 ``ssn_tile-sat`` (31 checks).
+(ae) The speed grade ``ssn_tile_1100`` at 908 ps with every setting of the
+tile; hold at FF. (af) With ``scan_en`` into the ring domain bounded at 1 ns
+in the flow's SDC. (ag) Step 2 routed, ECO stage,
+fill and sign-off, on its global route; the second ECO route used the
+whole double-spacing rule on the root and left 2 router markers; sign-off
+``clocks`` failed on port skew. (ah) Step 3 added the rail-end straps, and
+was stopped at global route to add the chain-end swap. (ai) The working
+tree that became ff2d97e, without the 1 ns bound of ``scan_en`` into the
+ring domain.

@@ -1,0 +1,314 @@
+Speed grade 1100
+================
+
+``ssn_tile_1100`` is release 1.1's function at 1.1 GHz, built from the
+patched sources that ``make sat-source`` writes, with the 1.0 GHz tile's
+outline, ports, pins, keep-out and bumps, so that the chip can place it in
+the tile's stead. It is timed and simulated at 908 ps, within the
+specification's 909 ps. Its constraints are ``constraints/1100``, its
+configuration ``signoff/ssn_tile_1100.toml`` with the locked limits, and its
+make ``grade/grade.mk``, which runs the tile's flow with ``BUILD`` at
+``build/ssn_tile_1100`` and the grade's own settings (``GRADE_SETTINGS``).
+The tile's and the ECO's databases do not depend on any of them.
+
+Every run below was made on 2026-12-23 with 8 threads, and 14 for the
+detailed routes, in build folders of this session that shared the tile's
+release 1.1 build as the frozen reference (run B of release 1.1,
+``ee32a5ca...``). Slack is at SS on the flow's constraints, which leave
+``scan_en`` free, unless the line says sign-off.
+
+Trial
+-----
+
+The trial synthesized the patched RTL with ABC's delay target at 908 ps
+and placed it with every setting of the tile, from the working tree that
+became commit ff2d97e. Synthesis gave 62,177 cells (the tile 61,912), 98.9% LVT
+and no SLVT, since ABC maps to LVT and RVT only. At detailed placement, with
+ideal clocks and placement parasitics, ``grade/timing_report.tcl`` read::
+
+    setup: WNS -121.4 ps, TNS -7288.4 ps, 156 failing endpoints
+    register to register     -121.4 ps  u_sequencer.group_remaining[2]_reg/QN -> sequencer_debug_data[6]_reg/D  (50 points)
+    input to register         -59.8 ps  scan_en -> ring_request_data[2]_reg/SE  (32 points)
+    register to output         68.4 ps  core_reset_n_reg/QN -> coef_ready  (14 points)
+    from an SRAM              -35.2 ps  u_vector_store.gen_store[0].u_store.u_macro/rdata_out[29] -> operand_saturated_reg/D  (36 points)
+    to an SRAM                341.3 ps  u_vector_store.gen_store[1].address[0]_reg/QN -> u_vector_store.gen_store[1].u_store.u_macro/ren_in  (16 points)
+
+The 156 failing endpoints lie in the lanes (120, the accumulate and the
+multiplier's partial sums into ``result`` and ``product``), in the
+sequencer (12, the group counter into the operand entries and the debug
+read) and at the top (24). Their worst paths hold 1,093 distinct cells, 1,077
+of them LVT and 15 RVT, most of them scan flops (173), buffers (119) and
+AO21, OA21, OA211 and XNOR2 gates (94 to 116 each). The sequencer's path
+crosses 24 cells, three of them placement buffers on a 104 ps ``OA21`` with a
+long net. No SLVT cell was yet on any path, so the first means of closure
+was the repair's own threshold swap, which the tile's flow already allows.
+
+A first attempt placed the grade with the tile's SDC, because the tile's
+make exports ``FLOW_SDC`` and the grade's make inherited it through its
+environment: its placement report showed the tile's 1,000 ps. Every
+exported variable is now given again on the grade's command line.
+
+Closure
+-------
+
+Each step ran the grade from the stage that it changed. The stage lines
+are the flow's own (``figures.txt``, SS and FF loaded), the endpoint counts
+and leakage ``grade/timing_report.tcl`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stage
+     - WNS
+     - TNS
+     - Failing endpoints
+     - SLVT
+     - Hold buffers
+     - Leakage at SS
+   * - trial
+     - placement
+     - -121.4 ps
+     - -7,288 ps
+     - 156
+     - 0.0%
+     - 0
+     - 1.934 mW
+   * - 1, the tile's settings
+     - global route
+     - -15.3 ps (report -6.2 ps on registers, -26.5 ps on ``scan_en``)
+     - -740.8 ps
+     - 236, 148 of them in the ring node
+     - 1.3%
+     - 1,246
+     - 2.097 mW
+   * - 2, ``scan_en`` into the ring domain at 1 ns
+     - global route
+     - -9.6 ps
+     - -134.6 ps
+     - 65
+     - 1.3%
+     - 1,568
+     - 2.092 mW
+   * - 2
+     - routed, sign-off's extraction (ECO stage)
+     - +15.9 ps
+     - 0
+     - 0
+     - 1.3%
+     - 1,650 after the ECO
+     -
+   * - tile, release 1.0.1
+     - global route
+     - -6.2 ps
+     - -53.3 ps
+     - 28
+     - 0.6%
+     - 1,279
+     - 2.050 mW
+
+Step 1 ran the tile's clock tree, repair and global route unchanged. The
+repair after the tree reached -8.4 ps at SS with 1.1% SLVT, and the repair at
+global route -15.3 ps. Of the 236 failing endpoints, 148 were clock gates
+and flops of the ring node reached from ``scan_en``::
+
+    272.4  717.6 ^ input external delay
+     73.1  790.8 ^ scan_en (in)
+     44.8  835.6 ^ scan_en_ring_1_0/Y (BUFx24_ASAP7_75t_SL)
+     36.6  872.2 ^ scan_en_ring_0_27/Y (BUFx12f_ASAP7_75t_SL)
+    908.0  908.0   max_delay
+    -15.3   slack (VIOLATED)
+
+The flow leaves ``scan_en`` free so that repair sees the shift paths. Into
+the ``clk`` domain it gets ten periods, and into the ring domain it falls
+under the crossing bound of one functional period, which the grade scales to
+908 ps. The input delay counts from the mean clock arrival (445 ps here)
+while the bound ignores the capture clock's latency, so the path is
+pessimistic by that arrival, and the tile passed it only with its 92 ps
+longer period. ``scan_en`` switches only while both clocks run at the 10 ns
+shift period, so the bound has nothing to do with the functional period. Step
+2 gives ``scan_en`` into the ring domain the tile's 1 ns in the flow's SDC;
+the sign-off modes hold ``scan_en`` by case analysis and never time it.
+
+With that, 65 endpoints failed at global route by up to 9.6 ps, on the lanes'
+accumulate into ``result`` and the multiplier's partial sums into
+``product``, the paths that are also the tile's worst. On the tile the same
+paths went from -6.2 ps at global route to +27.4 ps on sign-off's extraction
+of the routed layout, so step 2 was routed. Its route ended with no marker
+after 1,574 s, and the ECO stage read +15.9 ps at SS on sign-off's
+extraction with nothing to repair for setup. SLVT stayed at 1.3% of the
+logic cells and leakage at SS rose by 2% over the tile's.
+
+Sign-off of step 2
+------------------
+
+Step 2 went on through fill and GDS, and ``make grade-stage STAGE=signoff``
+signed it off (19:24 to 20:05 in the build folder of that step). Sign-off
+failed ``clocks`` and the two items that need run A (``rebuilt``, without
+committed views, and ``record``, without a row) and passed 28 checks, among
+them ``slack``, ``electrical``, ``power``, ``ir``, ``frozen``, ``drc``,
+``lvs``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24) and ``goals``.
+
+=================================  ==========================================================
+Figure (sign-off, step 2)          Value
+=================================  ==========================================================
+setup ``func``                     +15.9 ps at SS, +185.2 ps at TT, +228.2 ps at FF
+setup ``shift``                    +609.2, +692.2, +741.4 ps
+hold, both modes                   +10.6 ps at SS, +7.1 ps at TT, +0.4 ps at FF
+worst slew                         194 ps at SS (``store_read_data[22]_reg/SI``)
+power at SS, virus steps           90.16 mW (leakage 2.23 mW, clock 8.85 mW, macros 61.90 mW)
+IR at virus power                  VDD 1.90% at vector store 0, VSS 2.30% (14.5 mV) at ``clkload46``, (102.87, 218.16) um
+``make ir``, 1.0 and 1.25 times    VDD 1.58% and 1.98%, VSS 1.80% and 2.25% at ``clkload46``; 58.27 mW at 1.0 times with the SRAM figures
+keep-out to hottest 50 um window   24.0 um (limit 25 um)
+``clk`` port net                   16.6 fF extracted at SS (the tile's 14.2 fF)
+port skew, ``clk``                 72.5 ps at SS (limit 45.4), 54.1 ps at TT, 43.1 ps at FF
+``make check-clock``               spread 109.4 ps at SS (limit 100), every other item passed
+=================================  ==========================================================
+
+Three results needed a change before the next layout.
+
+The port skew failed on one register, ``gen_lane[0].u_lane.local_address[9]_reg``,
+which ends chain 1 and drives ``scan_out[1]``. The chains visit the tap
+subtrees from the latest clock to the earliest, so every chain ends on an
+early flop, and this one hangs on ``clkbuf_tap_38`` through lane 0's command
+gate, which the tree builder gave no buffer level below the tap. Its 12 flops
+are the only ones under 390 ps at SS (376 ps against a mean of 456 ps), and
+they also make the spread that ``make check-clock`` failed. The tap
+balancing had put every tap's flops within 401.4 to 421.6 ps on placement
+estimates, and the taps with two buffer levels below them slowed by more on
+the routed wires. With ``SCAN_END_WINDOW`` at 15 ps, ``flow/scan_order.tcl``
+swaps a chain end that lies further than that from its chain's mean arrival
+for the nearest flop within half of it.
+
+Hold at FF kept only +0.4 ps, between two lane 3 flops
+(``product[14]`` to ``accumulator_carry[15]``) on taps 14 and 4, where the
+ECO's own figure was +4.0 ps. The gap of 3.6 ps is three times the largest
+that the tile showed, so the grade's ECO target is 2 ps plus 1.5 times
+that gap, rounded up: 8 ps (``ECO_HOLD_MARGIN``).
+
+The VSS drop of 2.30% sat at the tree's tap buffers beside vector store 0,
+the tile's hot spot, with 0.10 point of margin at 90.16 mW.
+
+IR at the tap buffers beside vector store 0
+--------------------------------------------
+
+Every hot spot of the tile lies within 1 um of a row end beside a macro
+halo, where the M1 and M2 rails stop and the row's first stack from M2 to M5
+stands 3.3 to 4.6 um in, and the worst VSS point of the tile and of step 2
+sits on the tree's tap buffers there (``runs/ir_hotspots.rst``). With
+``RAIL_END_STRAPS``, ``flow/pdn.tcl`` adds an M5 strap of each net on the
+first clear track outside every halo edge that rows run up to, unless the
+net's own regular strap is already as close, and pdngen drops the stacks
+from it to the rails. The grade gets 18 such straps on 10 halo edges. The
+default adds none, and the tile's ``3_pdn.odb`` was compared byte for byte
+with and without the change.
+
+The fix was judged on the placed grade with its clock tree (``4_cts.odb``
+of step 1, built again with and without the straps), before any routing.
+The activity is sign-off's gate-level virus run on that netlist at 908 ps
+(``signoff run --only power`` with ``final.odb`` pointing at the placed
+database; the power check itself stops on the unrouted layout), and the
+straps change neither the netlist nor the placement, so one activity served
+both. ``make ir`` ran with placement parasitics, 57.71 mW at 1.0 times
+(26.91 mW of standard cells and 30.80 mW for the SRAMs at 4.4 and 2.2 mW).
+
+=================================  ===============================================  ===============================================
+Figure (placed, ``make ir``)       Without the straps                               With the straps
+=================================  ===============================================  ===============================================
+VDD worst, 1.0 / 1.25 times        7.60 / 9.50 mV (1.51% at 1.25), tap 3's buffer   5.89 / 7.36 mV (1.17%), a lane 0 flop
+VSS worst, 1.0 / 1.25 times        11.07 / 13.84 mV (2.20% at 1.25), ``clkload46``  6.53 / 8.16 mV (1.30%), tap 36's buffer
+                                   beside store 0
+VSS at that point, 1.0 / 1.25      11.07 / 13.84 mV                                 6.49 / 8.11 mV
+VSS within 3 um of tap 7's place   9.12 / 11.40 mV                                  5.28 / 6.60 mV
+keep-out to hottest 50 um window   24.0 um                                          24.0 um
+setup and hold after the tree      SS -11.5 ps, hold -15.6 ps (SS), -24.2 ps (FF)   the same
+=================================  ===============================================  ===============================================
+
+The same placed databases were also run through ``scripts/ir_drop.tcl``
+alone at 1.0 times with each SRAM at its Liberty power plus the
+specification's figure, as sign-off counts it (88.36 mW). There VSS fell
+from 15.53 mV (2.46%) at ``clkload46`` to 14.59 mV (2.32%), on store 0
+itself, so the next limit is the stores' own grid. That run used a scratch
+copy of the limits file and is not kept. The routed result is under
+Step 4.
+
+The maps of step 2's routed layout are committed as
+``doc/images/grade_ir_vss_125_step2.png`` and ``grade_ir_vss_125.png``
+(step 4), each from ``make ir``.
+
+Clock root
+----------
+
+The tree builder gives the port net ``clk`` and the root net
+``clknet_0_clk`` a double-spacing rule (``CTS_NDR_0``), and the detailed
+route keeps it, but the tile's ECO stage takes every such rule off so that
+its router does not stop on kept wires beside the rails. Release 1.1's ECO
+then routed its wires next to ``clk``. The grade's ECO keeps a rule on the
+two nets (``ECO_KEEP_RULE_NETS``), so that it stays in the final database
+for any later ECO.
+
+In step 2 the whole rule was kept. The ECO route then stopped after its
+16 passes with two markers, both M2 spacing between ``clknet_0_clk`` and a
+VSS rail at the root's pin access, on wires that the first route had
+accepted. From step 4 on, the two nets carry a rule of their own
+(``clock_root``) with the double spacing on M4 to M7, where the trunk runs,
+and the plain width and spacing on M1 to M3.
+
+The extracted load of ``clk`` at SS (sign-off's ``SS.spef``) was 16.6 fF in
+step 2, against 14.2 fF in the tile and 22.0 fF in release 1.1. The
+difference from the tile comes from the grade's own root position and
+route, not from later wires.
+
+Make and CI
+-----------
+
+``make signoff`` now builds and signs off the three designs. The grade's
+layout starts at once beside the tile's, the ECO's layout starts from the
+tile's final database while the tile is handed off and signed off, and the
+grade is signed off last, with its hand-off, checks and stage times. The
+detailed routes of the three designs take turns on ``build/route.lock``
+(``ROUTE_LOCK``), since each peaks near 25 GB on 14 threads, and a route's
+log shows flock's wait. The ECO of release 1.1 now starts from
+``TILE_BUILD`` whatever design a make builds. No whole ``make signoff`` of
+the three designs has been run yet, so its wall time by design is not
+known. From the stage times of this session (synthesis to global route
+about 20 minutes, the detailed route 26 minutes, the ECO stage and its route
+20 minutes, sign-off with hand-off and checks about 45 minutes) and release
+1.1's run B (2 h 26 min for the tile and the ECO), an estimate is 3 to 3.5
+hours.
+
+CI adds ``signoff run signoff/ssn_tile_1100.toml --only lock,design``, the
+grade's flow through placement, its floorplan check against the tile's
+placed database and bump map, and its early run. ``.ci/run`` in a clean
+clone of 452dedd with an empty HOME passed in 21 min 20 s, on a machine
+that was routing the grade at the same time. The grade's bench, mutants and
+coverage at 908 ps are not in CI; they ran in this session (``bench`` 16 of
+16, ``mutants`` and ``coverage`` passing) and run in every sign-off.
+``check-floorplan`` was seen to fail on a second keep-out 1 um east of the
+first (``--spoil reference``) and on a bump map with one point moved by
+0.1 um.
+
+Attempts that failed
+--------------------
+
+- The first placement of the trial read the tile's SDC, because the tile's
+  make exports ``FLOW_SDC`` and the grade's make took it from its
+  environment. The grade's make now names every exported variable that it
+  sets. The same trap set the grade's ECO hold target back to the tile's
+  4 ps when it was given as ``ECO_HOLD_GAP``, which was seen in the make's
+  command line before the ECO stage ran, and it is now given as
+  ``ECO_HOLD_MARGIN``.
+- Step 1 routed globally with ``scan_en`` into the ring domain under the
+  functional crossing bound and failed 148 endpoints there (see Closure).
+- Step 2 kept the whole double-spacing rule on the root, and its ECO route
+  ended with two markers (see Clock root). Sign-off's ``routing`` and
+  ``drc`` passed on that layout, since the rule is a routing choice and not
+  a rule of the kit.
+- Step 2's chain order and ECO hold target failed sign-off's port skew and
+  kept +0.4 ps of hold at FF (see Sign-off of step 2).
+- A rebuild of step 2 in the working checkout picked up an unfinished edit
+  of ``flow/pdn.tcl`` through its content stamp and started again from the
+  grid. It was stopped, and the grade's later steps were built in clean
+  clones of their commits.
+- A first placement of the rail-end straps 0.12 um from a strap of the
+  other net was dropped by pdngen, so they keep 0.2 um.

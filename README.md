@@ -111,6 +111,21 @@ changes are patches in `eco/`.
 The picture is run A's routed variant of release 1.1, with the ECO's cells
 and the nets that it routed again highlighted (`make doc/images/sat_route.png`).
 
+**Release 1.2** (`runs/speed_grade_1100.rst`, issue of the 1.1 GHz speed
+grade `ssn_tile_1100`) is in progress and **not signed off**. The grade is
+release 1.1's function at 908 ps as a layout of its own with the tile's
+outline, ports, pins, keep-out and bumps, built by `make grade` and signed
+off by `make grade-stage STAGE=signoff`. Timing closed with the tile's
+settings after one flow-only constraint change (setup +15.9 ps at SS on
+the second step's sign-off, 1.3% SLVT), and the IR hot spot at the tree's
+tap buffers beside vector store 0 is cleared by rail-end straps
+(`RAIL_END_STRAPS`). STEP4_STATUS No whole `make signoff` of the three
+designs, and neither run A nor run B of release 1.2, has been run, so the
+grade has no committed views (`views/1100/`) and no row in
+`runs/signoff.csv`, and the tile's and the ECO's databases have not yet been
+compared by hash with release 1.1's under the changed make files (the
+tile's grid database was compared and is equal).
+
 Closed:
 
 - **Repeatable flow** (`runs/repeatability.rst`): two runs of the flow
