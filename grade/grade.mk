@@ -70,16 +70,19 @@ grade-timing:
 	  || { tail -n 25 $(GRADE_BUILD)/logs/timing_$(TIMING_STAGE).log; exit 1; }
 	cat $(GRADE_BUILD)/reports/timing_$(TIMING_STAGE).txt
 
-# the grade's routed layout beside the tile's, for the README
-$(GRADE_BUILD)/reports/route.png: $(GRADE_BUILD)/final.odb flow/route_image.tcl
+# the grade's routed layout beside the tile's, for the README; each make
+# draws its own design's picture from its final database
+.PHONY: doc/images/grade_route.png
+doc/images/grade_route.png:
+	$(MAKE) --no-print-directory route_image
 	$(GRADE_MAKE) route_image
-
-doc/images/grade_route.png: $(TILE_BUILD)/reports/route.png $(GRADE_BUILD)/reports/route.png
 	mkdir -p $(@D)
 	montage -label '1.0 GHz tile (ssn_tile)' $(TILE_BUILD)/reports/route.png \
 	  -label '1.1 GHz grade (ssn_tile_1100)' $(GRADE_BUILD)/reports/route.png \
-	  -tile 2x1 -geometry 480x+8+8 -pointsize 16 -colors 32 $@
+	  -tile 2x1 -geometry 480x504+8+8 -pointsize 16 -font DejaVu-Sans miff:- | convert - -depth 8 -colors 32 PNG8:$@
 
-# the grade's VSS drop map at 1.25 times virus power, from make ir
-doc/images/grade_ir_vss_125.png: $(GRADE_BUILD)/ir/ir_vss_125.png
-	convert $< -resize 480x -colors 64 $@
+# the grade's VSS drop map at 1.25 times virus power, from the grade's make ir
+.PHONY: doc/images/grade_ir_vss_125.png
+doc/images/grade_ir_vss_125.png:
+	test -s $(GRADE_BUILD)/ir/ir_vss_125.png
+	convert $(GRADE_BUILD)/ir/ir_vss_125.png -resize 480x -colors 64 $@

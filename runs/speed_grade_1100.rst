@@ -232,9 +232,6 @@ itself, so the next limit is the stores' own grid. That run used a scratch
 copy of the limits file and is not kept. The routed result is under
 Step 4.
 
-The maps of step 2's routed layout are committed as
-``doc/images/grade_ir_vss_125_step2.png`` and ``grade_ir_vss_125.png``
-(step 4), each from ``make ir``.
 
 Clock root
 ----------
@@ -258,6 +255,85 @@ The extracted load of ``clk`` at SS (sign-off's ``SS.spef``) was 16.6 fF in
 step 2, against 14.2 fF in the tile and 22.0 fF in release 1.1. The
 difference from the tile comes from the grade's own root position and
 route, not from later wires.
+
+Step 4
+------
+
+Step 4 is commit 452dedd, built in a clean clone from the placed database of
+step 3 (which already held the rail-end straps) with ``GRADE_SETTINGS`` at
+``ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1
+SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8``. The chain order swapped an end on
+every chain, for example chain 1's ``gen_lane[0].u_lane.local_address[9]_reg``
+at 434.2 ps for ``gen_lane[0].u_lane.local_write_data[37]_reg`` at 493.0 ps
+against a mean of 494.5 ps (placement estimates), 19.7 um away; the longest
+swap took a flop 119 um away.
+
+=======================  ==========  ==========  =========  ====  ============
+Stage (flow, SS)         WNS         TNS         Hold FF    SLVT  Hold buffers
+=======================  ==========  ==========  =========  ====  ============
+after the tree           -11.5 ps    -46.9 ps    -24.2 ps   1.0%  1,351
+global route             -7.8 ps     -277.4 ps   -3.2 ps    1.2%  1,598
+routed (ECO, sign-off    +11.3 ps    0           -14.1 ps   1.2%  1,598
+extraction)
+ECO repaired             +11.3 ps    0           +8.0 ps    1.2%  1,993
+=======================  ==========  ==========  =========  ====  ============
+
+The rail-end straps cost about 12 ps at global route against step 2 (step 3
+read -20.8 ps before the chain-end change), and the route ended with no
+marker after 1,503 s. The ECO's hold target of 8 ps added 407 cells, and
+its route took up 6,868 nets, 6,067 of them kept nets beside the new
+cells. The ECO route ended with no marker after 1,057 s, so the plain rule
+on M1 to M3 cleared the two markers of step 2.
+
+``make grade-stage STAGE=signoff`` on that layout (21:39 to 22:05) passed
+29 checks and failed only ``rebuilt`` and ``record``, which need run A and
+are rows of ``signoff/pending``:
+
+=================================  ==========================================================
+Figure (sign-off, step 4)          Value
+=================================  ==========================================================
+setup ``func``                     +12.3 ps at SS (``gen_lane[2].u_lane.accumulator_sum[3]`` to ``result[60]``), +181.5 ps at TT, +227.9 ps at FF
+setup ``shift``                    +617.3, +697.6, +745.0 ps
+hold, both modes                   +13.6 ps at SS, +9.5 ps at TT, +2.3 ps at FF (a scan hop in the lookup table)
+worst slew                         192 ps at SS, 170.1 ps at TT, 173.9 ps at FF
+clocks                             port skew 25.6 ps at SS (limit 45.4), clock-pin slew 44.7 ps at TT
+power at SS, virus steps           90.17 mW (leakage 2.23 mW, clock 8.86 mW, macros 61.90 mW)
+IR at virus power                  VDD 1.89% and VSS 2.17% (13.7 mV), both at vector store 0
+``clk`` port net                   16.2 fF extracted at SS, rule ``clock_root`` in the final database
+frozen                             ports, pins, pin order, outline: 0 changes each
+SLVT, cells                        1.2% of the logic cells; 12,267 um2 of cells
+=================================  ==========================================================
+
+Against step 2 the VSS drop moved from the tap buffers beside store 0
+(2.30%) to store 0 itself (2.17%), as the placed run had shown, and hold at
+FF went from +0.4 to +2.3 ps. The step's final database is
+``a720d090...`` (sha256).
+
+The project's checks on step 4 passed ``scan-shift`` (17 chains),
+``four-state``, ``check-layout`` (1.2% SLVT, nothing in the keep-out),
+``check-floorplan`` (the drop-in, the keep-out and the bump map equal to
+the tile's) and ``ir``, and failed ``check-clock`` on the spread of ``clk``
+at SS, 113.3 ps against 100 ps; its local skews passed (-43.8 ps setup at
+SS, +33.5 ps hold at FF). ``make ir`` read:
+
+==========  ===============================  ===============================
+Level       VDD                              VSS
+==========  ===============================  ===============================
+1.0 times   6.01 mV (0.95%)                  6.62 mV (1.05%)
+1.25 times  7.51 mV (1.19%), tap 15's        8.27 mV (1.31%), tap 36's
+            buffer                           buffer
+==========  ===============================  ===============================
+
+Against step 2 (1.98% and 2.25% at 1.25 times) the worst drops fell by a
+third, and the keep-out's centre stays 24.0 um from the hottest 50 um
+window. The map is ``doc/images/grade_ir_vss_125.png``, and step 2's is
+``doc/images/grade_ir_vss_125_step2.png`` (both ``make
+doc/images/grade_ir_vss_125.png`` on their build).
+
+.. image:: ../doc/images/grade_route.png
+
+The picture (``make doc/images/grade_route.png``) shows the tile of release
+1.1's run B beside step 4's routed grade.
 
 Make and CI
 -----------
@@ -312,3 +388,29 @@ Attempts that failed
   clones of their commits.
 - A first placement of the rail-end straps 0.12 um from a strap of the
   other net was dropped by pdngen, so they keep 0.2 um.
+
+Open
+----
+
+- Runs A and B of release 1.2 have not been made, so the grade has no
+  committed views and no recorded row (both are rows of
+  ``signoff/pending``), the wall time of ``make signoff`` by design is an
+  estimate, and the sha256 of the tile's and the ECO's ``final.odb`` have not
+  been compared with release 1.1's run B (``ee32a5ca...``,
+  ``d4f2a8a8...``) under the changed make files. With the defaults, the
+  changed scripts issue the same commands as before, and the tile's
+  ``3_pdn.odb`` was compared byte for byte, but no later stage of the tile
+  was rebuilt.
+- ``make check-clock`` fails: the flops of ``clk`` spread over 113.3 ps at
+  SS in step 4 (109.4 ps in step 2), against the project's 100 ps, because
+  lane 0's command gate hangs on a tap without buffer levels below it
+  (``clkbuf_tap_38``) and the tap balancing is judged on placement
+  estimates. The chain-end swap took those flops off the ports, and
+  sign-off's port skew passes, but their arrival is unchanged. Balancing
+  the taps again after global route is the next attempt; none was made.
+- The VSS margin at the vector stores is small: sign-off read 2.17% at
+  store 0 in step 4 (limit 2.4%), and the stores' own grid was not changed.
+- Hold at FF keeps +2.3 ps on step 4, just above the 2 ps that the project
+  keeps, with an ECO target of 8 ps derived from one measured gap.
+- The grade's bench, mutants and coverage run in sign-off and were run in
+  this session, but are not in CI.

@@ -119,12 +119,25 @@ off by `make grade-stage STAGE=signoff`. Timing closed with the tile's
 settings after one flow-only constraint change (setup +15.9 ps at SS on
 the second step's sign-off, 1.3% SLVT), and the IR hot spot at the tree's
 tap buffers beside vector store 0 is cleared by rail-end straps
-(`RAIL_END_STRAPS`). STEP4_STATUS No whole `make signoff` of the three
+(`RAIL_END_STRAPS`). The fourth step's layout (commit 452dedd, built and
+signed off in this session's build folder) passed 29 sign-off checks and
+failed only `rebuilt` and `record`, which need run A: setup +12.3 ps at SS,
+hold +2.3 ps at FF, power 90.17 mW, IR VDD 1.89% and VSS 2.17% at vector
+store 0, port skew 25.6 ps, 1.2% SLVT, `clk` 16.2 fF (the tile's 14.2 fF).
+Of the project's checks only `check-clock` failed: the spread of `clk` at SS
+is 113.3 ps against 100 ps, on 12 flops of lane 0 behind a tap without
+buffer levels (open). No whole `make signoff` of the three
 designs, and neither run A nor run B of release 1.2, has been run, so the
 grade has no committed views (`views/1100/`) and no row in
 `runs/signoff.csv`, and the tile's and the ECO's databases have not yet been
 compared by hash with release 1.1's under the changed make files (the
 tile's grid database was compared and is equal).
+
+![Tile and speed grade](doc/images/grade_route.png)
+
+The picture is the tile of release 1.1's run B beside the grade's fourth
+step (`make doc/images/grade_route.png`): the same outline, banks, stores,
+keep-out and pins, with the grade's own placement and routing.
 
 Closed:
 
@@ -202,6 +215,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone |
+| 1.2 (`runs/speed_grade_1100.rst`) | not declared | not signed off: `ssn_tile_1100` passes 29 checks on the fourth step's layout and lacks the views and row of a run A; `check-clock` fails on the clock spread | runs A and B not made |
 
 ## Tools
 
