@@ -87,6 +87,7 @@ ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps 
 1100 step 2        ff2d97e  global route (af)   -9.6 ps     -134.6 ps   -3.7 ps   0                      12,235 (c)   speed_grade_1100.rst
 1100 step 2        ff2d97e  final layout (ag)   +15.9 ps    0           +0.4 ps             0 (k)        12,242 (c)   speed_grade_1100.rst
 1100 step 3        69d80a5  global route (ah)   -20.8 ps    -260.6 ps   -4.2 ps   0                      12,237 (c)   speed_grade_1100.rst
+1100 step 4        452dedd  final layout (aj)   +12.3 ps    0           +2.3 ps             0 (k)        12,267 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -165,3 +166,7 @@ whole double-spacing rule on the root and left 2 router markers; sign-off
 was stopped at global route to add the chain-end swap. (ai) The working
 tree that became ff2d97e, without the 1 ns bound of ``scan_en`` into the
 ring domain.
+(aj) Step 4, from step 3's placed database with the chain-end swap and the
+grade's ECO hold target of 8 ps, routed, ECO stage, fill and sign-off; setup
+and hold from sign-off (hold at FF); sign-off passed 29 checks and failed
+``rebuilt`` and ``record``, which need run A.
