@@ -62,6 +62,10 @@ foreach inst [$block getInsts] {
 set before [net_pins]
 
 global_route -start_incremental
+# early clock groups delayed on sign-off's extraction (the speed grade only)
+if {$::env(ECO_CLOCK_WINDOW) ne ""} {
+  source flow/eco_clock.tcl
+}
 # slew misses left by the global-route repair (28 at SS, up to 223 ps against
 # 200, in the first run at density 0.48), then setup and hold
 repair_design
