@@ -19,7 +19,12 @@ GRADE_PERIOD_PS = 908
 #   hold at FF and sign-off's, which was 3.6 ps in the second step (4.0
 #   against 0.4 ps), taken one and a half times and rounded up to 6 ps; it is
 #   given as the sum, since the tile's make exports its own 4 ps
-GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8
+# - ECO_CLOCK_WINDOW: groups of flops whose earliest clk arrival at SS lies
+#   more than 40 ps before the mean on sign-off's extraction of the routed
+#   wires get delay cells in the base ECO (flow/eco_clock.tcl); the fourth
+#   step's 12 flops behind lane 0's command gate arrived at 376 ps against a
+#   mean of 456 ps, and clk spread over 113.3 ps against the project's 100 ps
+GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8 ECO_CLOCK_WINDOW=40
 
 # a make of its own with BUILD set to the grade's folder, on the patched
 # sources of release 1.1 (make sat-source), with the grade's constraints,
