@@ -34,7 +34,8 @@ MIN_CLOCK_LAYER ?= M4
 # M4 to M7 stay mostly empty, so global routing leaves M2 and M3 to pin access
 LAYER_ADJUSTMENTS ?= M2 0.7 M3 0.6 M4 0.4 M5 0.3 M6 0.2 M7 0.2
 CLOCK_CORNERS ?= ss tt ff
-# the routed database that fill and the hand-off views start from, 5_eco or 5_route
+# the routed database that fill and the hand-off views start from, 5_eco,
+# 5_eco_hold (a second ECO round) or 5_route
 ROUTED ?= 5_eco
 CLOCK_GROUP_SINKS ?= 16
 CLOCK_GROUP_SPAN ?= 32
@@ -121,6 +122,32 @@ $(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.odb $(ECO_EXTRACTION)/parasitics/SS.
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb $(call stamp,flow/eco_route.tcl) \
   $(call settings,5_eco,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
 	$(call logged,$(ROUTE_GUARD) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_7_eco_route)
+	test -s $@
+
+# A second round of the ECO (ROUTED=5_eco_hold, the speed grade): the first
+# round's route reroutes the kept nets beside its new cells, clock leaves
+# among them, and the grade's sign-off read a scan hop at FF 9.4 ps below
+# the first round's figure. Sign-off's extraction of the ECO's routed
+# database, then flow/eco.tcl and flow/eco_route.tcl again (ECO_ROUND=hold)
+# with ECO_HOLD_ROUND_MARGIN, the tile's ECO target, since this round
+# changes little; the early clock groups are not judged again.
+ECO_HOLD_ROUND_MARGIN ?= $(shell echo $$(($(HOLD_SIGNOFF_MARGIN) + $(ECO_HOLD_GAP))))
+ECO_HOLD_EXTRACTION = $(BUILD)/eco_hold_extraction
+$(ECO_HOLD_EXTRACTION)/parasitics/SS.spef: $(BUILD)/5_eco.odb
+	rm -rf $(ECO_HOLD_EXTRACTION) $(BUILD)/eco_hold_database && mkdir -p $(BUILD)/eco_hold_database
+	ln -s ../5_eco.odb $(BUILD)/eco_hold_database/final.odb
+	$(call logged,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/eco_hold_database --out $(ECO_HOLD_EXTRACTION),5_10_eco_hold_extract)
+	test -s $@ && test -s $(ECO_HOLD_EXTRACTION)/parasitics/FF.spef
+
+$(BUILD)/5_eco_hold_repair.odb: $(BUILD)/5_eco.odb $(ECO_HOLD_EXTRACTION)/parasitics/SS.spef \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/eco.tcl flow/stage_report.tcl) \
+  $(call settings,5_eco_hold_repair,FLOW_SDC ECO_HOLD_ROUND_MARGIN ECO_CLEARANCE ECO_KEEP_RULE_NETS SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+	$(call logged,ECO_ROUND=hold ECO_EXTRACTION=$(ECO_HOLD_EXTRACTION) ECO_HOLD_MARGIN=$(ECO_HOLD_ROUND_MARGIN) ECO_CLOCK_WINDOW= $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl,5_11_eco_hold)
+	test -s $@
+
+$(BUILD)/5_eco_hold.odb: $(BUILD)/5_eco_hold_repair.odb $(call stamp,flow/eco_route.tcl) \
+  $(call settings,5_eco_hold,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
+	$(call logged,ECO_ROUND=hold $(ROUTE_GUARD) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl,5_12_eco_hold_route)
 	test -s $@
 
 $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb $(call stamp,flow/extract.tcl)

@@ -5,10 +5,27 @@
 # changed. flow/eco_route.tcl routes them in a session of its own, without the
 # timing data in memory. The database is written before any further
 # extraction.
+#
+# With ECO_ROUND at "hold" (flow/back.mk, the speed grade), the same session
+# runs again on the ECO's own routed database, 5_eco.odb, and its sign-off
+# extraction, as a second round whose names carry "eco_hold"; it repairs
+# what the first round's route moved, so that hold is repaired after the
+# last route.
 set corners {ss ff}
 source flow/corners.tcl
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(BUILD)/5_route.odb
+set eco_round ""
+if {[info exists ::env(ECO_ROUND)]} { set eco_round $::env(ECO_ROUND) }
+if {$eco_round eq ""} {
+  set eco_input 5_route
+  set eco_name eco
+} elseif {$eco_round eq "hold"} {
+  set eco_input 5_eco
+  set eco_name eco_hold
+} else {
+  error "eco: ECO_ROUND is $eco_round, not empty or hold"
+}
+read_db $::env(BUILD)/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -52,7 +69,7 @@ proc net_pins {} {
   return $pins
 }
 
-stage_report eco_pre_repair
+stage_report ${eco_name}_pre_repair
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -77,7 +94,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # the ECO's own figure after repair, on sign-off's extraction for the kept
 # wires and the resizer's estimates for the changed ones; sign-off's
 # extraction of the ECO's layout is compared with it
-stage_report eco_repaired
+stage_report ${eco_name}_repaired
 
 # Only new and resized cells move: every other placed cell is locked while
 # they are legalized, and placed again after.
@@ -160,7 +177,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $new_cells cells added, $resized resized, $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
 # The router routes every net that has guides, and the global route's guides
 # stay in the database for every net: the first try rerouted all 82,000 nets
@@ -201,6 +218,9 @@ foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {[$net getName] in $keep_rule && $rule ne "NULL"} {
     if {$root_rule eq "NULL"} {
+      set root_rule [$block findNonDefaultRule clock_root]
+    }
+    if {$root_rule eq "NULL"} {
       set root_rule [odb::dbTechNonDefaultRule_create $block clock_root]
       foreach layer [$tech getLayers] {
         set level [$layer getRoutingLevel]
@@ -230,8 +250,8 @@ if {$kept_rule != [llength $keep_rule]} {
   error "ECO: [llength $keep_rule] nets named to keep their non-default rule, $kept_rule found with one"
 }
 set figure_file [open $build/figures.txt a]
-puts $figure_file [format "%s eco repair: %d cells added, %d resized, %d nets to route" \
-  [clock format [clock seconds] -format %H:%M] $new_cells $resized $guided]
+puts $figure_file [format "%s %s repair: %d cells added, %d resized, %d nets to route" \
+  [clock format [clock seconds] -format %H:%M] [string map {_ " "} $eco_name] $new_cells $resized $guided]
 close $figure_file
 
-write_db $build/5_eco_repair.odb
+write_db $build/5_${eco_name}_repair.odb

@@ -24,7 +24,13 @@ GRADE_PERIOD_PS = 908
 #   wires get delay cells in the base ECO (flow/eco_clock.tcl); the fourth
 #   step's 12 flops behind lane 0's command gate arrived at 376 ps against a
 #   mean of 456 ps, and clk spread over 113.3 ps against the project's 100 ps
-GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8 ECO_CLOCK_WINDOW=40
+# - ROUTED=5_eco_hold: a second ECO round on the first round's routed layout
+#   and its sign-off extraction (flow/back.mk), since sign-off read a scan
+#   hop in the lookup table at -1.4 ps at FF where the first round had left
+#   at least 8 ps, after its route had rerouted the kept nets beside its new
+#   cells
+GRADE_SETTINGS ?= ECO_KEEP_RULE_NETS="clk clknet_0_clk" RAIL_END_STRAPS=1 SCAN_END_WINDOW=15 ECO_HOLD_MARGIN=8 ECO_CLOCK_WINDOW=40 \
+  ROUTED=5_eco_hold
 
 # a make of its own with BUILD set to the grade's folder, on the patched
 # sources of release 1.1 (make sat-source), with the grade's constraints,
