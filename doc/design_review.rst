@@ -575,9 +575,13 @@ the grade must not repeat. The figures are in ``runs/speed_grade_1100.rst``.
        hold after its last route.
      - serious
      - The base ECO stage repairs hold on sign-off's extraction of the
-       routed layout, with the 4 ps target that keeps 2 ps at sign-off,
-       and only its own nets are routed after it.
-     - hold by corner at sign-off, at least 2 ps at FF
+       routed layout, and only its own nets are routed after it. For the
+       grade, whose first round's route moved a scan hop by 9.4 ps, a
+       second round repairs hold again on sign-off's extraction of that
+       route, with the tile's 4 ps target (``ROUTED=5_eco_hold``), and
+       routes only its own nets.
+     - hold by corner at sign-off, at least 2 ps at FF, and the hold
+       repair's place in the stage order
    * - 52
      - The port net ``clk`` has no spacing rule in the final layout, so
        release 1.1's ECO wires raised its load from 14.2 to 22.0 fF and

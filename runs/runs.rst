@@ -88,6 +88,8 @@ ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps 
 1100 step 2        ff2d97e  final layout (ag)   +15.9 ps    0           +0.4 ps             0 (k)        12,242 (c)   speed_grade_1100.rst
 1100 step 3        69d80a5  global route (ah)   -20.8 ps    -260.6 ps   -4.2 ps   0                      12,237 (c)   speed_grade_1100.rst
 1100 step 4        452dedd  final layout (aj)   +12.3 ps    0           +2.3 ps             0 (k)        12,267 (c)   speed_grade_1100.rst
+1100 step 5, one   7f05c7f  final layout (ak)   +12.3 ps    0           -1.4 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
+1100 step 5        a5cb7cd  final layout (ak)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -170,3 +172,9 @@ ring domain.
 grade's ECO hold target of 8 ps, routed, ECO stage, fill and sign-off; setup
 and hold from sign-off (hold at FF); sign-off passed 29 checks and failed
 ``rebuilt`` and ``record``, which need run A.
+(ak) Step 5, in one build folder: a clean clone of 58ba1a9 through the
+detailed route, then the ECO with the early clock groups of 7f05c7f's
+settings (one round; sign-off failed ``slack`` on hold at FF), then the
+second ECO round of a5cb7cd on that layout; setup and hold from sign-off
+(hold at FF); the second sign-off passed 29 checks, with ``rebuilt`` and
+``record`` open until run A.

@@ -335,6 +335,92 @@ doc/images/grade_ir_vss_125.png`` on their build).
 The picture (``make doc/images/grade_route.png``) shows the tile of release
 1.1's run B beside step 4's routed grade.
 
+Step 5: the clock spread and hold after the last route
+-------------------------------------------------------
+
+Step 5 keeps step 4's layout up to the detailed route and changes only the
+ECO. Its runs were made in a build folder of this session (run (ak) of the
+runs table): a clean clone of 58ba1a9 built the grade from synthesis to the
+detailed route (no marker, 1,268 s of routing), the same stages as step 4,
+and the ECO and sign-off then ran from commits 80b19bb, 7f05c7f and a5cb7cd.
+
+**The clock spread.** On sign-off's extraction of the routed database (the
+ECO's own extraction), the 14,491 flops of ``clk`` arrived at 374.8 to
+484.6 ps at SS, mean 456.1 ps, a spread of 109.8 ps. The 12 flops behind
+lane 0's command gate (``gen_lane[0].u_lane.u_command_gate.u_icg``) were
+the earliest group by 29 ps. ``flow/eco_clock.tcl`` now runs in the ECO,
+after its incremental global route has started and before its repair, when
+``ECO_CLOCK_WINDOW`` is set (the grade: 40 ps; the tile: empty). It groups
+the flops of ``clk`` by the leaf cell that clocks them (a clock gate or a
+free-flop buffer of the tree's first stage) and puts delay cells
+(``CLOCK_FREE_CELL``, about ``CLOCK_TAP_STEP`` = 15 ps each) in front of
+each group whose earliest flop lies more than the window before the mean,
+never so many that the group's latest flop passes the latest flop of
+``clk``. On this layout it put 8 cells in front of 6 leaf cells: 3 in front
+of lane 0's command gate (374.8 ps), 1 each in front of its clone
+``u_icg_4`` (408.8 ps) and of the free-flop buffers ``clkbuf_free_clk_2``,
+``_10``, ``_11`` and ``_53`` (404.3 to 415.7 ps), with the earliest group
+estimated at 416.7 ps (``reports/eco_clock.rpt``). The ECO then added 394
+hold buffers and 12 slew buffers (414 cells with the delay cells), and its
+route took up 6,938 nets and ended with no marker after 1,132 s.
+
+Sign-off of that layout passed 28 checks and failed ``slack`` on hold at FF
+alone; ``make check-clock`` passed with a spread of 74.2 ps (416.8 to
+491.0 ps) at SS:
+
+=================================  ==========================================================
+Figure (sign-off, step 5, one ECO  Value
+round)
+=================================  ==========================================================
+setup ``func``                     +12.3 ps at SS, +180.0 ps at TT, +227.6 ps at FF
+hold, both modes                   +13.5 ps at SS, +8.2 ps at TT, **-1.4 ps at FF**
+``clk`` at SS (``check-clock``)    416.8 to 491.0 ps, spread 74.2 ps (limit 100); local skew -39.0 ps setup at SS, +33.5 ps hold at FF
+=================================  ==========================================================
+
+**Hold after the last route.** The miss at FF was one scan hop in the
+lookup table, ``u_lookup.gen_converter[5].gen_entry[1].data[16]_reg/QN`` to
+``gen_converter[3].gen_entry[1].data[16]_reg/SI``: a direct wire of 0.4 ps
+whose capture clock arrives 51.5 ps after its launch clock at FF, on two
+leaf nets of tap 11. The ECO had read at least +8.0 ps at FF before its
+route, on the extraction of the kept wires and the resizer's estimates for
+the changed nets; its route rerouted 6,127 kept nets beside the new cells,
+clock leaves among them, and sign-off read 9.4 ps less. Step 2 (+0.4 ps)
+and step 4 (+2.3 ps) had missed or nearly missed on scan hops of the same
+table. A larger ECO target would only move the gap, so the grade now runs
+the ECO a second time (``ROUTED=5_eco_hold``, ``ECO_ROUND=hold`` in
+``flow/eco.tcl`` and ``flow/eco_route.tcl``): sign-off's extraction of the
+first round's routed database, the same repair with the tile's target of
+4 ps (``ECO_HOLD_ROUND_MARGIN``) and without the clock groups, and a route
+of what it changed. On the same layout the second round read -1.4 ps at FF
+before repair, as sign-off had, added 5 hold buffers, routed 56 nets with
+no marker (1,101 s, most of it the router's passes over every tile), and
+read +4.4 ps at FF after.
+
+Sign-off of the second round's layout (the same build folder) passed 29
+checks, failed none, and left open only ``rebuilt`` and ``record``, which
+need run A; every project check passed:
+
+=================================  ==========================================================
+Figure (sign-off, step 5)          Value
+=================================  ==========================================================
+setup ``func``                     +12.3 ps at SS, +180.9 ps at TT, +227.9 ps at FF
+setup ``shift``                    +617.3, +697.6, +745.0 ps
+hold, both modes                   +13.5 ps at SS, +9.4 ps at TT, +4.9 ps at FF
+clocks                             port skew 25.7 ps at SS, clock-pin slew 44.7 ps
+``make check-clock``               ``clk`` 416.8 to 490.1 ps at SS, spread 73.3 ps (limit 100); SRAM pins -136.2 to -63.1 ps from the mean; local skew -39.0 ps (setup, SS) and +33.5 ps (hold, FF)
+power at SS, virus steps           90.19 mW (leakage 2.23 mW)
+IR at virus power                  VDD and VSS as step 4: VSS 2.17% (13.7 mV) at vector store 0
+``make ir``, 1.0 times             VDD 0.95% (6.01 mV) at tap 15's buffer, 58.29 mW
+cells                              72,474 placed, 12,268 um2 of cells, 1.2% SLVT, 1,997 hold buffers
+=================================  ==========================================================
+
+In that folder the hand-off was stopped by hand (its make restarted the
+first ECO round after the checkout had moved to a5cb7cd), and the GDS was
+written again from the second round's database 2 minutes after sign-off
+had started. ``drc`` cut its windows from the new GDS; whether ``lvs`` read
+the old or the new one was not established. Run A of release 1.2 repeats
+every figure of this section from a clean checkout.
+
 Make and CI
 -----------
 
@@ -388,6 +474,15 @@ Attempts that failed
   clones of their commits.
 - A first placement of the rail-end straps 0.12 um from a strap of the
   other net was dropped by pdngen, so they keep 0.2 um.
+- Step 5's first ECO round alone (the clock groups and a hold target of
+  8 ps) left a lookup-table scan hop at -1.4 ps at FF in sign-off, 9.4 ps
+  below the ECO's figure, after its route had rerouted the kept nets
+  beside its new cells (see Step 5).
+- A rebuild in step 5's folder restarted the first ECO round twice, since
+  the checkout had moved to a commit with a changed ``flow/eco.tcl`` and
+  the hand-off's and checks' makes judged its content stamp; ``make -o``
+  reached only the first make. Both restarts were stopped, the second one
+  a minute into its route beside run A's detailed route.
 
 Open
 ----
@@ -401,16 +496,14 @@ Open
   changed scripts issue the same commands as before, and the tile's
   ``3_pdn.odb`` was compared byte for byte, but no later stage of the tile
   was rebuilt.
-- ``make check-clock`` fails: the flops of ``clk`` spread over 113.3 ps at
-  SS in step 4 (109.4 ps in step 2), against the project's 100 ps, because
-  lane 0's command gate hangs on a tap without buffer levels below it
-  (``clkbuf_tap_38``) and the tap balancing is judged on placement
-  estimates. The chain-end swap took those flops off the ports, and
-  sign-off's port skew passes, but their arrival is unchanged. Balancing
-  the taps again after global route is the next attempt; none was made.
+- The clock spread is mended in the ECO on the routed wires, not in the
+  tree: the taps are still balanced on placement estimates, and the
+  grade's ECO delays six leaf groups by 15 to 45 ps (step 5). Balancing the
+  taps again after global route was not tried.
 - The VSS margin at the vector stores is small: sign-off read 2.17% at
   store 0 in step 4 (limit 2.4%), and the stores' own grid was not changed.
-- Hold at FF keeps +2.3 ps on step 4, just above the 2 ps that the project
-  keeps, with an ECO target of 8 ps derived from one measured gap.
+- Hold at FF keeps +4.9 ps in step 5 after a second ECO round whose
+  target (4 ps) is the tile's; sign-off read 0.5 ps more than that round's
+  own figure (+4.4 ps), on one layout only.
 - The grade's bench, mutants and coverage run in sign-off and were run in
   this session, but are not in CI.
