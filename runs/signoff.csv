@@ -31,3 +31,19 @@ ssn_tile-sat,setup_slack_ns,0.011912
 ssn_tile-sat,synth_cells,62169
 ssn_tile-sat,timed_endpoints,63034
 ssn_tile-sat,wire_length_um,590562
+ssn_tile_1100,bench_step_cycles,250
+ssn_tile_1100,bench_virus_from_ns,3819.5
+ssn_tile_1100,bench_virus_to_ns,13544.2
+ssn_tile_1100,cell_area_um2,12268.5
+ssn_tile_1100,core_area_um2,59705.6
+ssn_tile_1100,die_area_um2,65654.4
+ssn_tile_1100,excepted_endpoints,292
+ssn_tile_1100,exceptions,7
+ssn_tile_1100,hold_slack_ns,0.00486
+ssn_tile_1100,max_delays_ns,0.908
+ssn_tile_1100,period_ns,0.908
+ssn_tile_1100,power_mw,90.1872
+ssn_tile_1100,setup_slack_ns,0.012279
+ssn_tile_1100,synth_cells,62169
+ssn_tile_1100,timed_endpoints,63082
+ssn_tile_1100,wire_length_um,566461
