@@ -90,6 +90,7 @@ ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps 
 1100 step 4        452dedd  final layout (aj)   +12.3 ps    0           +2.3 ps             0 (k)        12,267 (c)   speed_grade_1100.rst
 1100 step 5, one   7f05c7f  final layout (ak)   +12.3 ps    0           -1.4 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 1100 step 5        a5cb7cd  final layout (ak)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
+1.2 run A          a5cb7cd  final layout (al)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -178,3 +179,9 @@ settings (one round; sign-off failed ``slack`` on hold at FF), then the
 second ECO round of a5cb7cd on that layout; setup and hold from sign-off
 (hold at FF); the second sign-off passed 29 checks, with ``rebuilt`` and
 ``record`` open until run A.
+(al) Run A of release 1.2: a clean checkout of a5cb7cd with an empty build
+folder, ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record``; the tile's and the ECO's final databases equal
+release 1.1's run B, both SIGNOFF PASS; the grade's sign-off was started by
+hand in its folder (29 checks, ``rebuilt`` and ``record`` left for the
+commit of its views and row); figures of the grade.

@@ -421,6 +421,54 @@ had started. ``drc`` cut its windows from the new GDS; whether ``lvs`` read
 the old or the new one was not established. Run A of release 1.2 repeats
 every figure of this section from a clean checkout.
 
+Run A of release 1.2
+--------------------
+
+Run A is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record`` of a clean checkout of a5cb7cd with an empty build
+folder and an empty HOME, started at 00:50 on 2026-12-24 (run (al)). Its
+detailed routes took turns on the lock, and the waits show in the logs
+(1,044, 1,718, 195, 819 and 943 s). Until 01:07 a hold on run A's lock
+kept its routes from starting beside a route of step 5's folder; its first
+route asked for the lock after that.
+
+- The tile's ``final.odb`` is ``ee32a5ca...`` and the ECO's ``d4f2a8a8...``,
+  equal to release 1.1's run B byte for byte. ``ssn_tile`` gave SIGNOFF
+  PASS (29 checks; its checks ended at 03:03:38, 2 h 13 min after the
+  start), and ``ssn_tile-sat`` SIGNOFF PASS (30 checks; its sign-off ended
+  at 04:18:16, 3 h 28 min after the start). The ECO's repair route took two
+  attempts (the first ended with status 3, its designed retry).
+- The grade's layout ended at 03:20:49 (``final.gds``, 2 h 31 min after the
+  start), and its ``final.odb`` is ``0388a3af...``, equal to step 5's byte
+  for byte; its ``5_route.odb`` equals the one of step 5's folder, and its
+  ECO's clock report is the same file.
+- So that the grade's views and row could land in this session, its
+  hand-off and sign-off were started by hand in run A's checkout and build
+  folder at 03:47 (``make grade-stage STAGE=design-signoff
+  SIGNOFF_FLAGS=--record``), while run A's make was still routing the ECO.
+  That sign-off (03:55 to 04:14) passed 29 checks, failed ``record`` only on
+  its own pending row (16 figures written) and left ``rebuilt`` open for
+  want of committed views; the project's checks passed (04:14 to 04:22). Its views and row
+  are committed, the two pending rows are removed, and ``signoff run
+  signoff/ssn_tile_1100.toml --only lock,rebuilt`` on that commit passed
+  ``rebuilt`` 4 of 4. Run A's make runs the grade's sign-off again at its
+  end; that run had not ended when this was committed, so the wall time of
+  the whole ``make signoff`` is not known.
+
+=================================  ==========================================================
+Figure (sign-off, run A)           Value
+=================================  ==========================================================
+setup ``func``                     +12.3 ps at SS, +180.9 ps at TT, +227.9 ps at FF
+setup ``shift``                    +617.3, +697.6, +745.0 ps
+hold, both modes                   +13.5 ps at SS, +9.4 ps at TT, +4.9 ps at FF
+clocks                             port skew 25.7 ps at SS, clock-pin slew 44.7 ps
+power at SS, virus steps           90.19 mW (leakage 2.23 mW)
+IR at virus power                  VSS 2.17% (13.7 mV) at vector store 0
+``make ir``, 1.25 times            VDD 1.19% at tap 15's buffer, VSS 1.31% at tap 36's buffer; keep-out 24.0 um from the hottest window
+cells                              72,474 placed, 62,024 logic cells, 12,268 um2 of cells
+frozen                             ports, pins, pin order, outline: passed (4 of 4)
+=================================  ==========================================================
+
 Make and CI
 -----------
 
@@ -487,15 +535,11 @@ Attempts that failed
 Open
 ----
 
-- Runs A and B of release 1.2 have not been made, so the grade has no
-  committed views and no recorded row (both are rows of
-  ``signoff/pending``), the wall time of ``make signoff`` by design is an
-  estimate, and the sha256 of the tile's and the ECO's ``final.odb`` have not
-  been compared with release 1.1's run B (``ee32a5ca...``,
-  ``d4f2a8a8...``) under the changed make files. With the defaults, the
-  changed scripts issue the same commands as before, and the tile's
-  ``3_pdn.odb`` was compared byte for byte, but no later stage of the tile
-  was rebuilt.
+- Run B of release 1.2 has not been made, so release 1.2 is not
+  declared. Run A's own make had not ended when its views were committed,
+  so the wall time of ``make signoff`` for all three designs is not known;
+  the stage times above give 2 h 13 min for the tile, 3 h 28 min for the
+  ECO's sign-off and 2 h 31 min for the grade's layout.
 - The clock spread is mended in the ECO on the routed wires, not in the
   tree: the taps are still balanced on placement estimates, and the
   grade's ECO delays six leaf groups by 15 to 45 ps (step 5). Balancing the

@@ -112,26 +112,30 @@ The picture is run A's routed variant of release 1.1, with the ECO's cells
 and the nets that it routed again highlighted (`make doc/images/sat_route.png`).
 
 **Release 1.2** (`runs/speed_grade_1100.rst`, issue of the 1.1 GHz speed
-grade `ssn_tile_1100`) is in progress and **not signed off**. The grade is
-release 1.1's function at 908 ps as a layout of its own with the tile's
-outline, ports, pins, keep-out and bumps, built by `make grade` and signed
-off by `make grade-stage STAGE=signoff`. Timing closed with the tile's
-settings after one flow-only constraint change (setup +15.9 ps at SS on
-the second step's sign-off, 1.3% SLVT), and the IR hot spot at the tree's
-tap buffers beside vector store 0 is cleared by rail-end straps
-(`RAIL_END_STRAPS`). The fourth step's layout (commit 452dedd, built and
-signed off in this session's build folder) passed 29 sign-off checks and
-failed only `rebuilt` and `record`, which need run A: setup +12.3 ps at SS,
-hold +2.3 ps at FF, power 90.17 mW, IR VDD 1.89% and VSS 2.17% at vector
-store 0, port skew 25.6 ps, 1.2% SLVT, `clk` 16.2 fF (the tile's 14.2 fF).
-Of the project's checks only `check-clock` failed: the spread of `clk` at SS
-is 113.3 ps against 100 ps, on 12 flops of lane 0 behind a tap without
-buffer levels (open). No whole `make signoff` of the three
-designs, and neither run A nor run B of release 1.2, has been run, so the
-grade has no committed views (`views/1100/`) and no row in
-`runs/signoff.csv`, and the tile's and the ECO's databases have not yet been
-compared by hash with release 1.1's under the changed make files (the
-tile's grid database was compared and is equal).
+grade `ssn_tile_1100`) is in progress and **not signed off**: run A is
+made and committed, run B is not. The grade is release 1.1's function at
+908 ps as a layout of its own with the tile's outline, ports, pins,
+keep-out and bumps, built by `make grade` and signed off by `make
+grade-stage STAGE=signoff`. Run A (`make signoff ROUTE_THREADS=14
+NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout of a5cb7cd with an
+empty build folder, from 00:50 on 2026-12-24) rebuilt the tile's and the
+ECO's final databases byte for byte as release 1.1's run B (`ee32a5ca...`,
+`d4f2a8a8...`), with SIGNOFF PASS for `ssn_tile` (29 checks) and
+`ssn_tile-sat` (30 checks). The grade's hand-off and sign-off were started
+by hand in run A's checkout once its layout was done (03:48 to 04:22), so
+that its views (`views/1100/`) and recorded row land within the session;
+run A's own make had not ended when this was committed. That sign-off
+passed 29 checks, with `rebuilt` (no committed views yet) and `record`
+(its pending row) left, both of which the committed views and row settle
+(`rebuilt` 4 of 4 in a check of this commit); every project check passed.
+Grade figures (run A): setup +12.3 ps at SS, +180.9 at TT, +227.9 at FF;
+hold +13.5, +9.4, +4.9 ps; power 90.19 mW at SS (leakage 2.23 mW); IR VSS
+2.17% at vector store 0 (`make ir` at 1.25 times: VDD 1.19%, VSS 1.31%); port skew 25.7 ps; `clk` spread 73.3 ps at SS
+(`make check-clock`, limit 100); 1.2% SLVT. Step 5 mended the clock spread
+in the ECO (`ECO_CLOCK_WINDOW`) and repairs hold again after the ECO's
+route (`ROUTED=5_eco_hold`). Run B, a clean checkout of this commit, is
+the next run; release 1.2 is declared only on its SIGNOFF PASS for all three
+designs.
 
 ![Tile and speed grade](doc/images/grade_route.png)
 
@@ -215,7 +219,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone |
-| 1.2 (`runs/speed_grade_1100.rst`) | not declared | not signed off: `ssn_tile_1100` passes 29 checks on the fourth step's layout and lacks the views and row of a run A; `check-clock` fails on the clock spread | runs A and B not made |
+| 1.2 (`runs/speed_grade_1100.rst`) | not declared | not signed off: run A's `ssn_tile_1100` passed 29 checks and every project check, and its views and row are committed; `ssn_tile` and `ssn_tile-sat` gave SIGNOFF PASS in run A | run A made (a5cb7cd); run B not made |
 
 ## Tools
 
