@@ -184,4 +184,5 @@ folder, ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
 SIGNOFF_FLAGS=--record``; the tile's and the ECO's final databases equal
 release 1.1's run B, both SIGNOFF PASS; the grade's sign-off was started by
 hand in its folder (29 checks, ``rebuilt`` and ``record`` left for the
-commit of its views and row); figures of the grade.
+commit of its views and row); the make was stopped during the ECO's
+project checks; figures of the grade.

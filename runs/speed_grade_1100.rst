@@ -451,9 +451,11 @@ route asked for the lock after that.
   want of committed views; the project's checks passed (04:14 to 04:22). Its views and row
   are committed, the two pending rows are removed, and ``signoff run
   signoff/ssn_tile_1100.toml --only lock,rebuilt`` on that commit passed
-  ``rebuilt`` 4 of 4. Run A's make runs the grade's sign-off again at its
-  end; that run had not ended when this was committed, so the wall time of
-  the whole ``make signoff`` is not known.
+  ``rebuilt`` 4 of 4. Run A's make was stopped at 04:24, during the
+  ECO's project checks and before its own repeat of the grade's sign-off,
+  so that the session could land: the ECO's project checks did not all
+  run in run A, and the wall time of the whole ``make signoff`` is not
+  known. The tile's project checks passed.
 
 =================================  ==========================================================
 Figure (sign-off, run A)           Value
@@ -536,8 +538,8 @@ Open
 ----
 
 - Run B of release 1.2 has not been made, so release 1.2 is not
-  declared. Run A's own make had not ended when its views were committed,
-  so the wall time of ``make signoff`` for all three designs is not known;
+  declared. Run A's own make was stopped at 04:24 during the ECO's project
+  checks, so those checks did not all run in run A, and the wall time of ``make signoff`` for all three designs is not known;
   the stage times above give 2 h 13 min for the tile, 3 h 28 min for the
   ECO's sign-off and 2 h 31 min for the grade's layout.
 - The clock spread is mended in the ECO on the routed wires, not in the

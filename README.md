@@ -124,7 +124,8 @@ ECO's final databases byte for byte as release 1.1's run B (`ee32a5ca...`,
 `ssn_tile-sat` (30 checks). The grade's hand-off and sign-off were started
 by hand in run A's checkout once its layout was done (03:48 to 04:22), so
 that its views (`views/1100/`) and recorded row land within the session;
-run A's own make had not ended when this was committed. That sign-off
+run A's own make was then stopped at 04:24, during the ECO's project checks
+(which did not all run) and before its repeat of the grade's sign-off. That sign-off
 passed 29 checks, with `rebuilt` (no committed views yet) and `record`
 (its pending row) left, both of which the committed views and row settle
 (`rebuilt` 4 of 4 in a check of this commit); every project check passed.
