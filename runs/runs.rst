@@ -91,6 +91,7 @@ ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps 
 1100 step 5, one   7f05c7f  final layout (ak)   +12.3 ps    0           -1.4 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 1100 step 5        a5cb7cd  final layout (ak)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 1.2 run A          a5cb7cd  final layout (al)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
+tile, 1.2 run B    31c2852  final layout (am)   +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
@@ -186,3 +187,9 @@ release 1.1's run B, both SIGNOFF PASS; the grade's sign-off was started by
 hand in its folder (29 checks, ``rebuilt`` and ``record`` left for the
 commit of its views and row); the make was stopped during the ECO's
 project checks; figures of the grade.
+(am) Run B of release 1.2: a clean checkout of 31c2852 with an empty build
+folder, ``make signoff ROUTE_THREADS=14 NUM_THREADS=8``, from 06:11 on
+2026-12-24; not ended when the session landed. The row is the tile's:
+its final database equals release 1.1's run B (``ee32a5ca...``), SIGNOFF
+PASS with 30 checks and every project check; the grade's final database
+equals run A's (``0388a3af...``), its sign-off had not ended.

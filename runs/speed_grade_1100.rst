@@ -471,23 +471,78 @@ cells                              72,474 placed, 62,024 logic cells, 12,268 um2
 frozen                             ports, pins, pin order, outline: passed (4 of 4)
 =================================  ==========================================================
 
+Run B of release 1.2
+--------------------
+
+Run B is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8`` of a clean
+checkout of 31c2852 with an empty build folder and an empty HOME, started at
+06:11:41 on 2026-12-24 (run (am)). It had not ended when the session landed (about 12:05), so
+release 1.2 is not declared; what it had done by 11:45 is below.
+
+- The tile's ``final.odb`` is ``ee32a5ca...``, equal to release 1.1's run B
+  and run A of release 1.2 byte for byte. ``ssn_tile`` gave **SIGNOFF PASS**
+  with 30 checks, ``rebuilt`` and ``record`` among them (sign-off 09:27:40
+  to 10:12:22, 4 h 1 min after the start), and every project check passed
+  (``make checks`` 10:12:22 to 10:24:44: ``scan-shift`` 17 chains,
+  ``four-state``, ``ir`` at 1.25 times, ``check-layout`` with 0.6% SLVT,
+  ``check-clock``, ``check-floorplan``).
+- The grade's layout ended at 11:20:52 (5 h 9 min after the start), and its
+  ``final.odb`` is ``0388a3af...``, equal to run A's and to step 5's byte
+  for byte. As in run A, its hand-off and sign-off (``make grade-stage
+  STAGE=design-signoff ROUTE_THREADS=14 NUM_THREADS=8``) were started in run
+  B's checkout and build folder by a script that waited for the layout's
+  status, at 11:21:12, beside run B's own make; the hand-off ended at
+  11:32:36, and the grade's sign-off had not ended when the session landed.
+  No sign-off figure of the grade is from run B.
+- The ECO (``ssn_tile-sat``) started from the tile's final database at
+  09:13 and had run its cells (to 09:21), its route (to 10:45), its
+  extraction and repair (to 11:02); its repair route started on the lock at
+  11:19. Its final database, sign-off and checks are not from run B.
+- On this machine every stage took 1.3 to 2 times as long as in run A: the
+  grade's synthesis 99 s (run A 64 s), tree 322 s (203 s), repair after the
+  tree 378 s (238 s) and global route 1,372 s (854 s); the tile's detailed
+  route 3,434 s with no wait on the lock (1,745 s in an earlier start of run B,
+  which a restart of the machine ended).
+  The routes took the lock in this order: the tile's route (06:47 to
+  07:45), the grade's route (07:45 to 08:37), the tile's ECO route (08:37
+  to 09:11), the grade's ECO route (09:11 to 10:00), the ECO's
+  (``ssn_tile-sat``) route (10:00 to 10:45), the grade's second ECO round's route (10:45 to 11:19)
+  and the ECO's repair route (from 11:19). The waits on the lock were 0,
+  2,964, 2,611, 536, 2,343 and 1,979 s; the grade's hold route, which routed
+  only the second round's nets, held it 34 minutes, most of it the
+  router's passes over every tile.
+- ``.ci/run`` in a clean clone of aa81eb2 with an empty HOME, run at the
+  lowest priority beside run B, passed in 37 min 4 s (08:14 to 08:51).
+
 Make and CI
 -----------
 
-``make signoff`` now builds and signs off the three designs. The grade's
+``make signoff`` builds and signs off the three designs. The grade's
 layout starts at once beside the tile's, the ECO's layout starts from the
 tile's final database while the tile is handed off and signed off, and the
 grade is signed off last, with its hand-off, checks and stage times. The
 detailed routes of the three designs take turns on ``build/route.lock``
 (``ROUTE_LOCK``), since each peaks near 25 GB on 14 threads, and a route's
-log shows flock's wait. The ECO of release 1.1 now starts from
-``TILE_BUILD`` whatever design a make builds. No whole ``make signoff`` of
-the three designs has been run yet, so its wall time by design is not
-known. From the stage times of this session (synthesis to global route
-about 20 minutes, the detailed route 26 minutes, the ECO stage and its route
-20 minutes, sign-off with hand-off and checks about 45 minutes) and release
-1.1's run B (2 h 26 min for the tile and the ECO), an estimate is 3 to 3.5
-hours.
+log shows flock's wait. The ECO of release 1.1 starts from ``TILE_BUILD``
+whatever design a make builds.
+
+Neither whole run has ended, so the wall time of ``make signoff`` for the
+three designs is not measured. Run A was stopped after 3 h 34 min, during
+the ECO's project checks. In run B (section Run B of release 1.2), on a
+machine on which every stage took 1.3 to 2 times as long, the tile was
+signed off and checked after 4 h 13 min, the grade's layout ended after
+5 h 9 min, and the ECO's repair route took the lock after 5 h 7 min. From its
+stage times, the ECO's repair route, finish, hand-off, sign-off and checks
+(about 1 h 45 min there) and then the make's own sign-off and checks of the
+grade (about 1 h 10 min) would end it after about 8 hours: the issue's
+four and a half hours is not met on that machine, and in run A's, on which
+stages were 1.3 to 2 times faster, the make would have ended after about
+4 h 30 min to 5 h by the same reckoning. Six detailed routes take the lock
+in turn (the tile, the grade, the tile's ECO, the grade's ECO, the ECO of
+release 1.1 and the grade's second ECO round), with the ECO's repair route
+a seventh, and the make signs the grade off only after the ECO's sign-off,
+although its layout ends earlier; both runs started the grade's sign-off
+by hand as soon as its layout ended.
 
 CI adds ``signoff run signoff/ssn_tile_1100.toml --only lock,design``, the
 grade's flow through placement, its floorplan check against the tile's
@@ -537,11 +592,18 @@ Attempts that failed
 Open
 ----
 
-- Run B of release 1.2 has not been made, so release 1.2 is not
-  declared. Run A's own make was stopped at 04:24 during the ECO's project
-  checks, so those checks did not all run in run A, and the wall time of ``make signoff`` for all three designs is not known;
-  the stage times above give 2 h 13 min for the tile, 3 h 28 min for the
-  ECO's sign-off and 2 h 31 min for the grade's layout.
+- Release 1.2 is not declared: run B of 31c2852 had not ended when the
+  session landed. It gave SIGNOFF PASS for ``ssn_tile`` with every project
+  check and rebuilt the tile's and the grade's final databases byte for
+  byte, but the grade's sign-off and checks and the ECO's final database,
+  sign-off and checks are not from a whole run, and run A's own make did
+  not run all of the ECO's project checks.
+- The wall time of ``make signoff`` for the three designs is not measured;
+  on run B's machine it would take about 8 hours (section Make and CI),
+  against the issue's four and a half. Not tried: signing the grade off as
+  soon as its layout ends, inside the make, and routing only the changed
+  regions in the ECO rounds (the grade's second round routed 56 nets in 34
+  minutes on run B's machine).
 - The clock spread is mended in the ECO on the routed wires, not in the
   tree: the taps are still balanced on placement estimates, and the
   grade's ECO delays six leaf groups by 15 to 45 ps (step 5). Balancing the
@@ -551,5 +613,5 @@ Open
 - Hold at FF keeps +4.9 ps in step 5 after a second ECO round whose
   target (4 ps) is the tile's; sign-off read 0.5 ps more than that round's
   own figure (+4.4 ps), on one layout only.
-- The grade's bench, mutants and coverage run in sign-off and were run in
-  this session, but are not in CI.
+- The grade's bench, mutants and coverage run in its sign-off (step 5 and
+  run A passed them), but are not in CI.

@@ -112,31 +112,34 @@ The picture is run A's routed variant of release 1.1, with the ECO's cells
 and the nets that it routed again highlighted (`make doc/images/sat_route.png`).
 
 **Release 1.2** (`runs/speed_grade_1100.rst`, issue of the 1.1 GHz speed
-grade `ssn_tile_1100`) is in progress and **not signed off**: run A is
-made and committed, run B is not. The grade is release 1.1's function at
-908 ps as a layout of its own with the tile's outline, ports, pins,
-keep-out and bumps, built by `make grade` and signed off by `make
-grade-stage STAGE=signoff`. Run A (`make signoff ROUTE_THREADS=14
-NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout of a5cb7cd with an
-empty build folder, from 00:50 on 2026-12-24) rebuilt the tile's and the
-ECO's final databases byte for byte as release 1.1's run B (`ee32a5ca...`,
+grade `ssn_tile_1100`) is in progress and **not signed off**. The grade is
+release 1.1's function at 908 ps as a layout of its own with the tile's
+outline, ports, pins, keep-out and bumps, built by `make grade` and signed
+off by `make grade-stage STAGE=design-signoff`. Run A (`make signoff
+ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout
+of a5cb7cd, from 00:50 on 2026-12-24) rebuilt the tile's and the ECO's
+final databases byte for byte as release 1.1's run B (`ee32a5ca...`,
 `d4f2a8a8...`), with SIGNOFF PASS for `ssn_tile` (29 checks) and
-`ssn_tile-sat` (30 checks). The grade's hand-off and sign-off were started
-by hand in run A's checkout once its layout was done (03:48 to 04:22), so
-that its views (`views/1100/`) and recorded row land within the session;
-run A's own make was then stopped at 04:24, during the ECO's project checks
-(which did not all run) and before its repeat of the grade's sign-off. That sign-off
-passed 29 checks, with `rebuilt` (no committed views yet) and `record`
-(its pending row) left, both of which the committed views and row settle
-(`rebuilt` 4 of 4 in a check of this commit); every project check passed.
-Grade figures (run A): setup +12.3 ps at SS, +180.9 at TT, +227.9 at FF;
-hold +13.5, +9.4, +4.9 ps; power 90.19 mW at SS (leakage 2.23 mW); IR VSS
-2.17% at vector store 0 (`make ir` at 1.25 times: VDD 1.19%, VSS 1.31%); port skew 25.7 ps; `clk` spread 73.3 ps at SS
-(`make check-clock`, limit 100); 1.2% SLVT. Step 5 mended the clock spread
-in the ECO (`ECO_CLOCK_WINDOW`) and repairs hold again after the ECO's
-route (`ROUTED=5_eco_hold`). Run B, a clean checkout of this commit, is
-the next run; release 1.2 is declared only on its SIGNOFF PASS for all three
-designs.
+`ssn_tile-sat` (30 checks); the grade's hand-off and sign-off were started
+by hand in its folder once its layout was done and passed 29 checks and
+every project check, with `rebuilt` and `record` left for the commit of its
+views (`views/1100/`) and row; run A's make was stopped at 04:24, during
+the ECO's project checks. Run B (`make signoff ROUTE_THREADS=14
+NUM_THREADS=8` of a clean checkout of 31c2852, from 06:11 on 2026-12-24)
+had not ended when the session landed: it gave **SIGNOFF PASS** for
+`ssn_tile` (30 checks, `rebuilt` and `record` included, 4 h 1 min after its
+start) with every project check, and the grade's `final.odb` equal to run
+A's byte for byte (`0388a3af...`, layout ended after 5 h 9 min), but the
+grade's sign-off and the ECO's repair route were still running. On run B's
+machine every stage took 1.3 to 2 times as long as in run A, and the whole
+make would take about 8 hours, against the issue's four and a half; its
+wall time is not measured. Grade figures (run A's sign-off): setup +12.3 ps
+at SS, +180.9 at TT, +227.9 at FF; hold +13.5, +9.4, +4.9 ps; power 90.19 mW
+at SS (leakage 2.23 mW); IR VSS 2.17% at vector store 0 (`make ir` at 1.25
+times: VDD 1.19%, VSS 1.31%); port skew 25.7 ps; `clk` spread 73.3 ps at SS
+(`make check-clock`, limit 100); 1.2% SLVT; `clk` port net 16.2 fF at SS
+(the tile: 14.2 fF). Release 1.2 is declared only on a whole clean run's
+SIGNOFF PASS for all three designs.
 
 ![Tile and speed grade](doc/images/grade_route.png)
 
@@ -211,7 +214,8 @@ The RTL is frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147). The README's figures come from run B (637ee92) and run A
 (3ae2a7e) of release 1.0.1, and those of release 1.1 from its run B
-(586c04c, `runs/release_1_1.rst`), equal to its run A's (69c7474).
+(586c04c, `runs/release_1_1.rst`), equal to its run A's (69c7474); the
+speed grade's from run A of release 1.2 (a5cb7cd) and run B (31c2852).
 
 ## Releases
 
@@ -220,7 +224,7 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone |
-| 1.2 (`runs/speed_grade_1100.rst`) | not declared | not signed off: run A's `ssn_tile_1100` passed 29 checks and every project check, and its views and row are committed; `ssn_tile` and `ssn_tile-sat` gave SIGNOFF PASS in run A | run A made (a5cb7cd); run B not made |
+| 1.2 (`runs/speed_grade_1100.rst`) | not declared | not signed off: run A's `ssn_tile_1100` passed 29 checks and every project check, and its views and row are committed; `ssn_tile` and `ssn_tile-sat` gave SIGNOFF PASS in run A, `ssn_tile` in run B | run A made (a5cb7cd); run B (31c2852) not ended: `ssn_tile` SIGNOFF PASS, the grade's layout rebuilt byte for byte, its sign-off and the ECO's not ended |
 
 ## Tools
 
