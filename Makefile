@@ -169,24 +169,11 @@ design-signoff: $(BUILD)/final.gds $(SIGNOFF_PREREQUISITES)
 	exit $$status
 
 .PHONY: design-signoff
-ifeq ($(BUILD),$(TILE_BUILD))
-# make signoff builds and signs off all three designs: the speed grade's
-# layout starts at once beside the tile's, the ECO's layout starts from the
-# tile's final database (design-signoff, eco/sat.mk), and the grade is signed
-# off last. Their detailed routes take turns (ROUTE_LOCK, flow/back.mk).
-signoff: $(GRADE_BUILD)/design.json
-	mkdir -p $(GRADE_BUILD)/logs
-	status=0; \
-	{ $(GRADE_MAKE) $(GRADE_BUILD)/final.gds > $(GRADE_BUILD)/logs/layout.out 2>&1; \
-	  echo $$? > $(GRADE_BUILD)/logs/layout.status; } & grade_layout=$$!; \
-	$(MAKE) --no-print-directory design-signoff || status=1; \
-	wait $$grade_layout; cat $(GRADE_BUILD)/logs/layout.out; \
-	test "$$(cat $(GRADE_BUILD)/logs/layout.status)" = 0 || status=1; \
-	$(GRADE_MAKE) design-signoff || status=1; \
-	exit $$status
-else
+# make signoff builds and signs off the tile and the ECO of release 1.1, whose
+# layout starts from the tile's final database (design-signoff, eco/sat.mk).
+# The speed grade is built and signed off by make grade and make grade-stage
+# STAGE=design-signoff alone.
 signoff: design-signoff
-endif
 
 CHECKS ?= scan-shift four-state ir check-layout check-clock check-floorplan
 checks: $(CHECKS)

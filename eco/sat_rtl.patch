@@ -1,7 +1,7 @@
 diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
 --- a/rtl/ssn_config.sv
 +++ b/rtl/ssn_config.sv
-@@ -32,6 +32,8 @@
+@@ -33,6 +33,8 @@
    input  logic             bad_beat_event,
    input  logic [LANES-1:0] sec_events,
    input  logic [LANES-1:0] ded_events,
@@ -10,7 +10,7 @@ diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
    output logic             table_read_pending,
    output logic             ring_read_request,
    output logic             ring_read_bank,
-@@ -88,6 +90,10 @@
+@@ -90,6 +92,10 @@
    logic        ded_seen;
    logic        lookup_miss_seen;
    logic        bad_beat_seen;
@@ -21,7 +21,7 @@ diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
    logic [31:0] step_count;
    logic [15:0] overrun_count;
    logic [15:0] malformed_count;
-@@ -135,7 +141,7 @@
+@@ -146,7 +152,7 @@
  
    // address decode
    assign register_space = access_address[15:8] == 8'h00;
@@ -30,7 +30,7 @@ diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
    assign descriptor_read = access_address[15:6] == 10'h004;
    assign operand_read = access_address[15:8] == 8'h02;
    assign lookup_read = access_address[15:7] == 9'h006 && access_address[3:0] < 4'd12;
-@@ -312,6 +318,19 @@
+@@ -323,6 +329,19 @@
      end
    end
  
@@ -50,7 +50,7 @@ diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
    // counters
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -376,13 +395,22 @@
+@@ -387,13 +406,22 @@
      .count    (lookup_miss_count)
    );
  
@@ -74,7 +74,7 @@ diff -ru a/rtl/ssn_config.sv b/rtl/ssn_config.sv
        5'h04: register_value = step_count;
        5'h05: register_value = {16'd0, overrun_count};
        5'h06: register_value = {16'd0, malformed_count};
-@@ -394,6 +422,7 @@
+@@ -405,6 +433,7 @@
        5'h0c: register_value = {21'd0, nodal_size};
        5'h0d: register_value = switch_state;
        5'h0e: register_value = {16'd0, diode_flags};
@@ -116,7 +116,7 @@ diff -ru a/rtl/ssn_result_out.sv b/rtl/ssn_result_out.sv
 diff -ru a/rtl/ssn_tile.sv b/rtl/ssn_tile.sv
 --- a/rtl/ssn_tile.sv
 +++ b/rtl/ssn_tile.sv
-@@ -139,6 +139,9 @@
+@@ -140,6 +140,9 @@
    logic        row_result_valid;
    logic [6:0]  row_result_entry;
    logic [31:0] row_result_value;
@@ -126,7 +126,7 @@ diff -ru a/rtl/ssn_tile.sv b/rtl/ssn_tile.sv
  
    // datapath
    logic [LANES-1:0]    bank_read_lanes;
-@@ -314,7 +317,9 @@
+@@ -315,7 +318,9 @@
      .observe_value       (observe_value),
      .row_result_valid    (row_result_valid),
      .row_result_entry    (row_result_entry),
@@ -137,7 +137,7 @@ diff -ru a/rtl/ssn_tile.sv b/rtl/ssn_tile.sv
    );
  
    ssn_source_in u_source_in (
-@@ -349,8 +354,10 @@
+@@ -350,8 +355,10 @@
      .row_result_valid  (row_result_valid),
      .row_result_entry  (row_result_entry),
      .row_result_value  (row_result_value),
@@ -149,7 +149,7 @@ diff -ru a/rtl/ssn_tile.sv b/rtl/ssn_tile.sv
    );
  
    ssn_coef_load #(
-@@ -445,6 +452,8 @@
+@@ -448,6 +455,8 @@
      .bad_beat_event         (bad_beat_event),
      .sec_events             (sec_events),
      .ded_events             (ded_events),

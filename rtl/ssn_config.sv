@@ -10,6 +10,7 @@ module ssn_config #(
   input  logic [11:0]      request_data,
   output logic             acknowledge,
   output logic             core_ready,
+  input  logic             core_ready_echo,
   output logic [1:0]       response_status,
   output logic [31:0]      response_data,
   output logic             enable,
@@ -62,6 +63,7 @@ module ssn_config #(
   logic        request_seen;
   logic        ring_active;
   logic        armed;
+  logic        echo_seen;
   logic        abandoned;
   logic        access_write;
   logic [15:0] access_address;
@@ -113,11 +115,20 @@ module ssn_config #(
     .sync_out(ring_active)
   );
 
+  ssn_sync u_echo_sync (
+    .clk     (clk),
+    .async_in(core_ready_echo),
+    .sync_out(echo_seen)
+  );
+
   // a request raised before or during a core reset is never served
+  // Arming also waits for the node to have seen core_ready low, because the node
+  // answers core in reset on its own while it sees it low, and a short reset
+  // could otherwise end before that level reached the node.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (!request_seen) begin
+    end else if (!request_seen && !echo_seen) begin
       armed <= 1'b1;
     end
   end

@@ -164,7 +164,7 @@ module ssn_result_out (
   end
 
   assign res_data = head_data;
-  assign res_last = head_last;
+  assign res_last = head_last & rst_n;
   assign res_valid = head_valid & rst_n;
 
 endmodule

@@ -12,6 +12,7 @@ module ssn_ring_node (
   output logic [11:0] request_data,
   input  logic        acknowledge,
   input  logic        core_ready,
+  output logic        core_ready_echo,
   input  logic [1:0]  response_status,
   input  logic [31:0] response_data
 );
@@ -91,6 +92,9 @@ module ssn_ring_node (
     .async_in(core_ready),
     .sync_out(core_ready_seen)
   );
+
+  // the core re-arms only once this shows that the node has seen core_ready low
+  assign core_ready_echo = core_ready_seen;
 
   // forwarding stage
   assign hop = in_data[29:26];

@@ -257,13 +257,11 @@ module ssn_sequencer #(
   logic         issue_last;
   logic         group_ending;
   logic         waiting;
-  logic [127:0] scoreboard;
   logic [3:0]   state_value;
   logic [10:0]  group_offset;
   logic [10:0]  issue_address;
   logic [LANES-1:0] group_mask;
 
-  assign waiting = operand_entry[7] && scoreboard[operand_entry[6:0]];
   assign issue = operand_ready && (lookup_ready || lookup_done) && idle_count == 3'd0 && !waiting;
   assign issue_last = issue && group_remaining == 6'd1;
   // the list read is steered before the issue decision, which then only enables the load
@@ -313,23 +311,6 @@ module ssn_sequencer #(
     end
     if (issue) begin
       group_address <= issue_address + 11'd1;
-    end
-  end
-
-  // scoreboard of the store that the step writes
-  logic [255:0] set_span;
-  logic [127:0] set_vector;
-  logic [127:0] clear_vector;
-
-  assign set_span = 256'(group_mask) << group_dest;
-  assign set_vector = (issue && group_first) ? set_span[127:0] | set_span[255:128] : 128'd0;
-  assign clear_vector = writeback_valid ? 128'd1 << writeback_entry : 128'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      scoreboard <= 128'd0;
-    end else begin
-      scoreboard <= (scoreboard & ~clear_vector) | set_vector;
     end
   end
 
@@ -520,6 +501,34 @@ module ssn_sequencer #(
       writeback_remaining <= writeback_remaining - 3'd1;
     end
   end
+
+  // writes in flight to the store that the step writes
+  // One entry can have several producers in flight, so a next-store read waits
+  // until no stage from a group's first operand to its last write-back holds it.
+  logic group_open;
+  logic [6:0] read_entry;
+  logic [8:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      group_open <= 1'b0;
+    end else if (issue_last) begin
+      group_open <= 1'b0;
+    end else if (issue && group_first) begin
+      group_open <= 1'b1;
+    end
+  end
+
+  assign read_entry = operand_entry[6:0];
+  assign in_flight[0] = group_open && 7'(read_entry - group_dest) < 7'(group_lanes);
+  assign in_flight[1] = token0_valid && 7'(read_entry - token0_dest) < 7'(token0_lanes);
+  assign in_flight[2] = token1_valid && 7'(read_entry - token1_dest) < 7'(token1_lanes);
+  assign in_flight[3] = token_valid && 7'(read_entry - token2_dest) < 7'(token2_lanes);
+  for (genvar stage = 0; stage < 4; stage++) begin : gen_finish_check
+    assign in_flight[4+stage] = finish_valid[stage] && 7'(read_entry - finish_dest[stage]) < 7'(finish_lanes[stage]);
+  end
+  assign in_flight[8] = writeback_valid && 7'(read_entry - writeback_entry) <= 7'(writeback_remaining);
+  assign waiting = operand_entry[7] && in_flight != 9'd0;
 
   // ring reads of banks and stores
   logic [3:0]  ring_stage;

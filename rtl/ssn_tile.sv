@@ -73,6 +73,7 @@ module ssn_tile #(
   logic [11:0] ring_request_data;
   logic        ring_acknowledge;
   logic        core_ready;
+  logic        core_ready_echo;
   logic [1:0]  ring_response_status;
   logic [31:0] ring_response_data;
 
@@ -407,6 +408,7 @@ module ssn_tile #(
     .request_data    (ring_request_data),
     .acknowledge     (ring_acknowledge),
     .core_ready      (core_ready),
+    .core_ready_echo (core_ready_echo),
     .response_status (ring_response_status),
     .response_data   (ring_response_data)
   );
@@ -423,6 +425,7 @@ module ssn_tile #(
     .request_data           (ring_request_data),
     .acknowledge            (ring_acknowledge),
     .core_ready             (core_ready),
+    .core_ready_echo        (core_ready_echo),
     .response_status        (ring_response_status),
     .response_data          (ring_response_data),
     .enable                 (enable),
