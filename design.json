@@ -57,11 +57,11 @@
     ],
     "seconds": 21,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke+store_order",
       "+test=workload",
       "+test=virus",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset+reset_last",
+      "+test=ring_reset+ring_core_reset",
       "+test=backpressure",
       "+test=malformed",
       "+test=secded",

@@ -46,9 +46,10 @@ First review
        which reads x(k) from one store while x(k+1) is produced into the
        other.
      - serious
-     - The scoreboard covers only the next store. A bit is set when the
-       producing group starts issuing and cleared at its write-back, and
-       all bits clear at step start.
+     - The write wait covers only the next store. A next-store read waits
+       while any group in the pipeline still has that entry to write, from
+       the cycle after the group's first operand until that entry's lane is
+       written, and nothing is kept across steps.
      - ``+test=workload`` (step period 250 cycles with the full program),
        ``+test=smoke``
    * - 4
@@ -191,7 +192,7 @@ First review
        error.
      - minor
      - The specification states the window and the response inside it.
-     - ``+test=core_reset``
+     - ``+test=core_reset``; ``+test=ring_core_reset``
    * - 19
      - The ``cells`` ceiling of 104,000 allows 156,000 synthesized cells.
      - minor
@@ -593,3 +594,130 @@ the grade must not repeat. The figures are in ``runs/speed_grade_1100.rst``.
        rule stays in its final database.
      - the rule on both nets in the final database, and the extracted load
        of ``clk`` against the tile's 14.2 fF
+
+Store order and ring re-arm
+---------------------------
+
+Rows 53 to 55 are defects found by simulating the tile at its ports against
+the interface manual, with their fixes in the RTL and in release 1.1's
+patch. The first two changed the sequencer's write wait and the ring's
+re-arming after a core reset, and these were then reviewed against the
+requirements, the specification and the interface manual alone (rows 56 to
+65).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 53
+     - Two groups of one step write the same next-store entry and a later
+       group reads it. The first write-back released the read, so it took
+       the first value, and with a short second group it read the entry in
+       the cycle of its write.
+     - serious
+     - The write wait looks at every producer in flight, so a read waits
+       for the last write of its entry issued before it.
+     - ``+test=store_order``
+   * - 54
+     - A write to ``NODAL_BASE`` held across a 23-cycle core reset was
+       answered with status 2 (core in reset) and yet performed.
+     - serious
+     - The core raises ``core_ready`` after its reset only once the node's
+       echo of it, taken back through a synchronizer, reads low. The node
+       has then seen the reset, so status 2 means that the access has no
+       effect.
+     - ``+test=ring_core_reset``
+   * - 55
+     - A result message stalled on its fourth beat left ``res_last`` high
+       one edge into a core reset.
+     - minor
+     - ``res_last`` is masked by the core reset as ``res_valid`` is.
+     - ``+test=reset_last``
+   * - 56
+     - A group reads its own destination from the next store as its first
+       operand. The wait starts only after that operand, so the read takes
+       the old value and the step ends, where the manual said that it never
+       ends.
+     - minor
+     - The interface manual (Vector stores) gives both outcomes: the old
+       value for the first operand, no end for a later one.
+     - reading of the write wait's timing
+   * - 57
+     - A reader of lane 0 of a six-lane group: the specification held every
+       destination of the group until its last lane was written, which
+       would add 5 cycles to such a read.
+     - minor
+     - The specification and the Contention table state that each entry is
+       released as its own lane is written.
+     - ``+test=store_order``, ``+test=workload`` (250 cycles)
+   * - 58
+     - The end of the wait was given as the cycle after the write and as
+       the cycle of the write register, one cycle apart.
+     - minor
+     - The Contention table gives the first issue cycle once: E + 9 + l for
+       lane l of a group whose last operand issued in cycle E.
+     - ``+test=workload``
+   * - 59
+     - The manual said that a ring read of any table holds the node behind
+       a group that waits for itself, but lookup and diode-flag reads are
+       served at once.
+     - minor
+     - The manual names descriptor, operand-list, store and bank reads.
+     - reading of the interface manual
+   * - 60
+     - The manual's serve condition (a request seen to rise after the reset
+       ended) allows a request raised after a short reset, before the node
+       has seen it, to be served and then answered with status 2.
+     - serious
+     - The manual states the condition as built: the core serves only a
+       request that rises while it drives ``core_ready`` high, and its echo
+       synchronizer is not cleared by the reset.
+     - ``+test=ring_core_reset``
+   * - 61
+     - A core reset between the node's two acknowledge flops: the node
+       takes the response after the reset.
+     - minor
+     - The response registers are not cleared by a core reset, so the node
+       takes the core's response. The manual says so.
+     - reading of the RTL's response registers
+   * - 62
+     - A write performed just before a core reset is answered with status 2
+       when the reset lowers ``core_ready`` before the acknowledge reaches
+       the node.
+     - minor
+     - Every register that the ring can write is cleared by a core reset,
+       so the manual defines status 2 as an access with no effect.
+     - ``+test=ring_core_reset``
+   * - 63
+     - The re-arm window after ``rst_n`` rises, with the node's request
+       raised through a short reset, is longer than the 5 ``ring_clk``
+       cycles first given.
+     - minor
+     - The manual gives up to 6 ``ring_clk`` cycles with the request's
+       return in the derivation (at most 103 ns for a reset of 4 ``clk``
+       cycles).
+     - ``+test=ring_core_reset`` (served 8 ``ring_clk`` cycles after the
+       reset)
+   * - 64
+     - A ring reset asserted just before the second ``ring_clk`` edge after
+       a request's header: the node raises its request at the edge at which
+       its reset state changes, and the core can see the request one
+       ``clk`` edge before the ring reset, and perform an access that the
+       manual says is not performed.
+     - minor
+     - Not mended, because it is outside the three defects. The request
+       and the ring reset state cross by separate synchronizers.
+     - open; no test
+   * - 65
+     - A request that reaches the node while it holds an access and sees the
+       core in reset: one section gave a core-in-reset response, the
+       Contention table a busy one.
+     - minor
+     - The node answers busy while it holds an access. Register ring and
+       Ring access and core reset now say so.
+     - reading of the ring node's RTL

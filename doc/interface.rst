@@ -48,7 +48,11 @@ Port                      Dir   Width  Clock       Function
 Every data and valid input is registered before any logic, and every output
 comes from a register. A transfer on a valid/ready port happens on a rising
 edge of ``clk`` at which both valid and ready are high. Each valid/ready port
-takes or gives one beat every cycle while the other side keeps pace.
+takes or gives one beat every cycle while the other side keeps pace, except
+that the source port takes no beat at the ``clk`` edge after the fourth beat
+of a message. Only a message of more than four beats meets this gap, and such
+a message is discarded whole, so no value is lost and the next message is not
+delayed.
 
 Number formats
 --------------
@@ -121,10 +125,17 @@ states 0 to 47, node voltages 48 to 71, injections 72 to 95, sources 96 to
 111 and spare 112 to 127. The hardware does not enforce this map, except that
 sources are always written to entries 96 to 111.
 
-Operands from the next store are read only after the group that writes them
-has written them back (see the scoreboard under Contention). Operands from the
-current store are never held back, and the program must not read from it an
-entry that a source message writes during the step.
+An operand from the next store is read only after the last write of that
+entry issued before it has been written back (the write wait, see
+Contention). A group must not read, from the next store, an entry that it
+writes itself. Such a read as the group's first operand takes the entry's old
+value, and any later one waits for the group itself, so the step never ends.
+Clearing ``CONTROL.enable`` does not end that step, a ring read of a
+descriptor, operand-list, store or bank entry then holds the node, which
+answers every later access with a busy response, and only a core reset
+recovers. Operands from the current store are
+never held back, and the program must not read from it an entry that a source
+message writes during the step.
 
 Step start
 ~~~~~~~~~~
@@ -141,9 +152,9 @@ Step k starts at the first cycle at which all of these hold:
 
 At the start the tile increments ``STEP_COUNT``, applies a requested region
 swap when the coefficient port holds no accepted beat, consumes the pending
-gate sample, clears the scoreboard and runs the topology lookup. Steps never
-overlap. A step ends when its last row result has been written to the store.
-Clearing ``CONTROL.enable`` lets the running step finish, and no further step
+gate sample and runs the topology lookup. Steps never overlap. A step ends
+when its last row result has been written to the store. Clearing
+``CONTROL.enable`` lets the running step finish, and no further step
 starts. The solver is stopped when ``CONTROL.enable`` is 0 and no step runs.
 
 Topology lookup
@@ -167,9 +178,10 @@ number, a polarity and a 32-bit threshold in port format. Whenever a row
 result or a vector-entry beat writes that vector entry (in either store), the
 flag is updated to ``(p >= threshold) xor polarity``, where p is the written
 value in port format. A flag whose entry is not valid is 0 and is never
-updated. A core reset clears all flags. The lookup reads the flags as they
-stand at step start, so a flag that changes during a step takes effect at
-the next step.
+updated. A table write leaves the flag as it is, and a write that makes the
+entry invalid clears it. A core reset clears all flags. The lookup reads the
+flags as they stand at step start, so a flag that changes during a step takes
+effect at the next step.
 
 Descriptors and operand lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,14 +217,16 @@ Lane l reads the coefficient of operand i from its own bank at address
 all modulo 2048. A group of phase 2 (state update) starts each lane's
 accumulator at that lane's residual for converter ``conv mod 8`` instead of
 0, and when the lane's result is written, the residual of the written value
-is kept for that converter. Residuals are cleared when ``CONTROL.enable``
-changes from 0 to 1 and by a core reset. Other phases start from 0.
+is kept for that converter. A step program has at most one phase-2 group for
+each converter (``conv mod 8``). Residuals are cleared when
+``CONTROL.enable`` changes from 0 to 1 and by a core reset. Other phases
+start from 0.
 
 Groups issue one operand a cycle. The results of a group are written one
 lane a cycle, lane 0 first. When a group has fewer operands than the group
 before it has lanes, idle cycles are inserted ahead of it. The order of groups
 and of the entries in each operand list decides how many idle cycles the
-scoreboard adds (see Contention).
+write wait adds (see Contention).
 
 Gate samples
 ------------
@@ -235,15 +249,19 @@ accepted, and any other is discarded whole and increments
 ``MALFORMED_COUNT`` once.
 
 Message m after a core reset serves step m + P, where P is
-``CONTROL.start_steps`` (0 to 2, and 3 acts as 2). The port accepts the first
-beat of message m only once step m + P - 1 has started (or at once for
-m + P = 0), because the store that message writes is still read until then.
+``CONTROL.start_steps`` (0 to 2). The port accepts the first beat of
+message m only once step m + P - 1 has started (or at once for m + P = 0),
+because the store that message writes is still read until then.
 The message is held until all four beats are in, then its 16 values are
 written, one a cycle. Steps 0 to P - 1 take their sources from entries 96 to
 111 as the host has written them through the coefficient port: store 1 for
 step 0 and store 0 for step 1. P = 2 lets two tiles that feed each other's
 sources start together, because each tile's step 2 then takes the results of
 the other tile's step 0.
+
+After a core reset the host writes ``CONTROL.start_steps`` before any source
+beat reaches the port. While ``start_steps`` is still 0, message 0 is taken at
+once and written to store 1, entries 96 to 111.
 
 Result port
 -----------
@@ -252,10 +270,11 @@ Sixteen result slots, configured by ``RESULT_MAP0`` to ``RESULT_MAP15``, are
 sent after every step in the format of a source message: beat b carries slots
 4b to 4b+3 and ``res_last`` is high on beat 3. Slot j holds, in port format,
 the last row result that step wrote to vector entry ``RESULT_MAPj``, and 0
-if the step wrote none. The result buffer is double, so the results of
-step k leave while step k + 1 runs. ``res_ready`` is taken directly into the
-load enable of a two-entry output buffer, so the port sends one beat every
-cycle while ``res_ready`` stays high.
+if the step wrote none. Each slot capture uses ``RESULT_MAPj`` as it stands
+at that edge. The result buffer is double, so the results of step k leave
+while step k + 1 runs. ``res_ready`` is taken directly into the load enable
+of a two-entry output buffer, so the port sends one beat every cycle while
+``res_ready`` stays high.
 
 Coefficient port
 ----------------
@@ -274,20 +293,24 @@ Type    Target           Fields
 7       diode flag       [51:48] flag, [41] valid, [40] polarity, [38:32] vector entry, [31:0] threshold
 ======  ===============  ========================================================================
 
-A beat of any other type, or one naming a lane at or above LANES, a lookup
-entry above 11 or a descriptor index above 31, is discarded and sets
-``STATUS.bad_beat``. Beats take effect in the order in which they were
+Bits outside a type's fields are ignored. A beat of a type not in the table,
+or one naming a lane at or above LANES, a lookup entry above 11 or a
+descriptor index above 31, is a bad beat. A bad beat is discarded when it
+reaches the head of the port's buffer, also while ``CONTROL.enable`` is 1,
+and sets ``STATUS.bad_beat``. Beats take effect in the order in which they were
 accepted.
 
-While the solver is stopped, every beat is written. While
+While the solver is stopped, every beat that is not bad is written. While
 ``CONTROL.enable`` is 1, only coefficient and raw beats whose bank address
 lies in the inactive nodal region are written, in cycles in which the banks
 are not read by a step (idle issue cycles and the cycles between steps, about
-20 a step at full size). Any other beat waits at the head of the port's
-buffer, which fills, and ``coef_ready`` stays low until the solver stops. The
-inactive region is region ``1 - SWAP.active_region``, and region r holds the
-bank addresses ``NODAL_BASE + r * NODAL_SIZE`` to
-``NODAL_BASE + (r + 1) * NODAL_SIZE - 1``.
+20 a step at full size). Any other beat that is not bad waits at the head of
+the buffer, which fills, and ``coef_ready`` stays low until the solver
+stops. The inactive region is region ``1 - SWAP.active_region``, and region r
+holds the bank addresses ``NODAL_BASE + r * NODAL_SIZE`` to
+``NODAL_BASE + (r + 1) * NODAL_SIZE - 1``. ``NODAL_BASE`` + 2 x
+``NODAL_SIZE`` must not exceed 2048, because step reads wrap modulo 2048 but
+the test for an inactive-region beat does not wrap.
 
 Check bits
 ~~~~~~~~~~
@@ -341,14 +364,17 @@ A node forwards every word two ``ring_clk`` edges after it reaches the
 input pins, because the input and the output are registered. A response passes
 unchanged, and a request with a nonzero hop count passes with the count
 decremented. A request with hop count 0 is for this node. The node holds one
-access at a time. A request that arrives while it holds one is turned in
-place into a busy response, and one that arrives while the node sees the core
-in reset is turned into a core-in-reset response. Otherwise the request is
-taken off the ring and served, and its response is inserted later. The node
-starts a response only when its bypass buffer is empty and the incoming word
-is not the second word of a message. Words that arrive while the response
-leaves wait in the two-word bypass buffer and follow it, so no passing
-message is split or lost.
+access at a time, and it holds an access until the ``ring_clk`` edge that
+sends the data word of its response. A second request whose header is
+registered up to the edge that sends the response header is turned in place
+into a busy response, and one registered from the next edge on is served. A
+request that arrives while the node holds no access and sees the core in
+reset is turned into a core-in-reset response. Otherwise the request is taken off the ring and
+served, and its response is inserted later. The node starts a response only
+when its bypass buffer is empty and the incoming word is not the second word
+of a message. Words that arrive while the response leaves wait in the
+two-word bypass buffer and follow it, so no passing message is split or
+lost.
 
 Ring reads of registers are served at once. Ring reads of table addresses
 are served while no step runs, and hold back the next step start for a few
@@ -397,27 +423,30 @@ cycle of a write of 1 leaves the bit set, and a write of 0 leaves the bit as
 it is. The ring node passes bits 11 to 0 of a write's data word to the core,
 and bits 31 to 12 are ignored.
 
-=======  ===================  ======  ===========================================================================================================================================
+=======  ===================  ======  ========================================================================================================================================================
 Address  Name                 Access  Fields
-=======  ===================  ======  ===========================================================================================================================================
+=======  ===================  ======  ========================================================================================================================================================
 0x000    ID                   RO      [31:8] 0x53534e, [7:0] LANES
-0x001    CONTROL              RW      [0] enable, [2:1] start_steps
-0x002    SWAP                 RW      write [0] = 1 requests a swap; read [0] swap pending, [1] active_region
-0x003    STATUS               RO/W1C  [0] running, [1] stopped, [2] operand_saturated (1.1), [3] result_saturated (1.1), [8] reset_seen, [9] ded, [10] lookup_miss, [11] bad_beat
+0x001    CONTROL              RW      [0] enable, [2:1] start_steps (a write of 3 stores 2)
+0x002    SWAP                 RW      a read gives [0] swap pending and [1] active_region, a write of 1 to [0] requests a swap, and a write of 0 has no effect
+0x003    STATUS               RO/W1C  [0] running: a step runs, [1] stopped, [2] operand_saturated (1.1), [3] result_saturated (1.1), [8] reset_seen, [9] ded, [10] lookup_miss, [11] bad_beat
 0x004    STEP_COUNT           RO      steps started since the core reset, 32 bits, wraps
 0x005    OVERRUN_COUNT        RW      gate samples replaced before use
 0x006    MALFORMED_COUNT      RW      source messages discarded
 0x007    SEC_COUNT            RW      corrected bank reads
 0x008    DED_COUNT            RW      uncorrectable bank reads
 0x009    LOOKUP_MISS_COUNT    RW      steps with a converter that matched no lookup entry
-0x00a    STATE_STRIDE         RW      [10:0] bank words per switching state
-0x00b    NODAL_BASE           RW      [10:0] first bank address of nodal region 0
-0x00c    NODAL_SIZE           RW      [10:0] bank words of each nodal region
+0x00a    STATE_STRIDE         RW      [10:0] bank words per switching state, written only while the solver is stopped
+0x00b    NODAL_BASE           RW      [10:0] first bank address of nodal region 0, written only while the solver is stopped
+0x00c    NODAL_SIZE           RW      [10:0] bank words of each nodal region, written only while the solver is stopped
 0x00d    SWITCH_STATE         RO      state[c] in bits 4c+3 to 4c, as looked up at the last step start
 0x00e    DIODE_FLAGS          RO      [15:0] the diode flags
 0x00f    SAT_COUNT (1.1)      RW      steps with at least one saturated operand
 0x010+j  RESULT_MAPj          RW      [6:0] vector entry of result slot j, j from 0 to 15
-=======  ===================  ======  ===========================================================================================================================================
+=======  ===================  ======  ========================================================================================================================================================
+
+A step applies ``STATE_STRIDE``, ``NODAL_BASE`` and ``NODAL_SIZE`` at each
+group's first operand, so a write during a step could mix two values in it.
 
 Bits 7 to 2 of ``STATUS`` read 0 in revision 1.0, and bits 7 to 4 in
 revision 1.1.
@@ -510,6 +539,12 @@ is low, so no port transfers while the logic behind it is in reset, and
 transfer. Beats that were accepted before that edge and not yet written are
 dropped.
 
+At power-up, with both clocks running, ``rst_n`` stays low until
+``ring_rst_n`` has been low for at least 3 ``ring_clk`` edges. The ring
+node's flops keep their power-up values until the third ``ring_clk`` edge of
+the ring reset, and a node that powers up waiting on the core could otherwise
+have its random payload served.
+
 A core reset alone clears the step engine, the gate sample, the port buffers,
 the registers, the diode flags and the residuals, and keeps the lookup
 entries, descriptors, operand lists, diode-flag table and banks. The stores
@@ -529,16 +564,34 @@ when it is low there.
 Ring access and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The node holds an access until the core acknowledges it. The core serves an
-access only when it has seen the node's request rise after its own reset
-ended, so a request that was raised before or during a core reset is never
-served. While the core is in reset, and until it has seen the node's request
-low after the reset, the node sees the core in reset: a held access ends with
-a core-in-reset response, and a new request gets one at once. After
-``rst_n`` rises, the node can still see the core in reset for up to
-4 ``ring_clk`` cycles (2 ``clk`` edges of the reset synchronizer, 1 to arm,
-then 2 ``ring_clk`` edges of the synchronizer into the ring domain). A request
-that arrives later is served.
+The core serves a request only while it drives ``core_ready`` high, and only
+one that it sees rise after it raised ``core_ready``. A core reset lowers
+``core_ready``, and after the reset the core raises it again only once it
+sees both the node's request low and the node's echo of ``core_ready`` low.
+The node returns the ``core_ready`` that it has synchronized, and the core
+takes this echo through a two-flop synchronizer of its own that the core
+reset does not clear. Even a short reset therefore keeps the core out of
+service until the node has seen ``core_ready`` low, and a request that was
+raised before or during a core reset is never served.
+
+While the node sees ``core_ready`` low, it ends a held access with a
+core-in-reset response on its own and drops its request. A request that
+reaches the node while it holds no access and sees ``core_ready`` low gets a
+core-in-reset response at once. A core-in-reset response (status 2) means
+that the access has no effect: the core did not perform it, or the core
+reset cleared the register that it wrote. An access whose acknowledge
+reached the node before the reset keeps the core's response, because the
+response registers are not cleared by a core reset.
+
+After ``rst_n`` rises, the node can still see the core in reset for up to
+6 ``ring_clk`` cycles. The worst case is a reset of a few ``clk`` cycles while
+the node's request is raised. The node takes up to 2 ``ring_clk`` edges to
+see ``core_ready`` low and one more to drop its request, the request and the
+echo take 2 ``clk`` edges to reach the core, the core takes 1 to raise
+``core_ready``, and ``core_ready`` takes 2 ``ring_clk`` edges into the ring
+domain. After a reset longer than 4 ``ring_clk`` cycles the window is up to
+2 ``ring_clk`` cycles and 4 ``clk`` cycles. A request that arrives later is
+served.
 
 Contention
 ----------
@@ -549,16 +602,16 @@ Contention
 
    * - Case
      - Outcome
-   * - operand from the next store whose producer is issuing
-     - the issue waits until the entry is written (scoreboard); the bit is set when the producing group issues its first operand and cleared when that lane's result is written; all bits clear at step start
+   * - operand from the next store whose entry a group in flight still has to write
+     - a next-store read waits for the last write of that entry issued before it (the write wait). The issue is held while any group still has that entry to write, from the cycle after the group issues its first operand, and each entry is released as its own lane is written. A read of the entry of lane l of a group whose last operand issued in cycle E can issue in cycle E + 9 + l at the earliest. Nothing is kept across steps
    * - operand from the current store
      - never waits
    * - source writes and step reads of the stores
      - a message for step k + 1 writes the current store of step k, which step k reads only for states, so neither waits
    * - row results, source writes and vector-entry beats
      - row results go to the next store and sources to the current one, so they never meet; a vector-entry beat waits for a cycle without a row result and without a source write to its store
-   * - the same store entry read and written in one cycle
-     - never happens with a program that keeps to the entry map
+   * - a step read and a write of the same store entry in one cycle
+     - a read of an entry of the next store never meets a write of it, because of the write wait. Row results are written only to the next store, and the program does not read from the current store the entries that source messages write, so a current-store read never meets a write
    * - coefficient beat and step read of a bank
      - the step read goes first and the beat waits for a cycle without a read
    * - ring read of a table entry and a beat writing it

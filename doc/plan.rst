@@ -66,10 +66,15 @@ is 9 cycles for lane 0 and one more for each later lane:
 
 The coefficient path takes as long as the operand path, so banks are read
 in the issue cycle's shadow and add nothing to the loop. A consumer whose
-operand comes from the next store waits on the scoreboard until its
-producer's result is in the write register. Because every workload program
-orders its groups and operand lists so that each consumer reads the latest
-producer's entries last, the scoreboard adds no wait at full size.
+operand comes from the next store waits until the last producer of that
+entry issued before it has its result in the write register. The write wait
+compares the entry with the destinations of every group in the pipeline,
+from the cycle after the group's first operand issues until that entry's own
+lane is written, so one entry can have several producers in a step and no
+state is kept across steps. Because
+every workload program orders its groups and operand lists so that each
+consumer reads the latest producer's entries last, the write wait adds no
+cycle at full size.
 
 The exposed cycles are the lookup and first fetch at the step start and the
 write-back of the last group at the end. As built, 18 cycles are exposed
@@ -192,11 +197,14 @@ a timed path, and a reset pin that falls between edges cannot make some
 flops of a port load while others hold.
 
 Register accesses cross by a four-phase request and acknowledge. The request,
-the acknowledge, the core's ready indication and each domain's reset state
-pass through two-flop synchronizers. The address, data and response are held
-stable by their sender and copied by the receiver when its synchronized
-request or acknowledge rises, so they are qualified crossings. Each crossing
-is bounded by ``set_max_delay`` of one core period with
+the acknowledge, the core's ready indication, the node's echo of it and each
+domain's reset state pass through two-flop synchronizers. After a core reset
+the core raises its ready indication only once the echo shows that the node
+has seen it low, so the node's own core-in-reset answer never meets an access
+that the core serves. The address, data and response are held stable by
+their sender and copied by the receiver when its synchronized request or
+acknowledge rises, so they are qualified crossings. Each crossing is bounded
+by ``set_max_delay`` of one core period with
 ``set_false_path -hold``.
 
 Test

@@ -8,8 +8,8 @@
  
    // the ring period is 20.002 ns so that its phase drifts across the core clock
    localparam real RING_HALF_PERIOD_NS = 10.001;
-@@ -34,10 +35,13 @@
-   localparam logic [15:0] REG_LOOKUP_MISS_COUNT = 16'h0009;
+@@ -36,10 +37,13 @@
+   localparam logic [15:0] REG_NODAL_SIZE = 16'h000c;
    localparam logic [15:0] REG_SWITCH_STATE = 16'h000d;
    localparam logic [15:0] REG_DIODE_FLAGS = 16'h000e;
 +  localparam logic [15:0] REG_SAT_COUNT = 16'h000f;
@@ -22,7 +22,7 @@
    localparam int STATUS_RESET_SEEN = 8;
    localparam int STATUS_DED = 9;
    localparam int STATUS_LOOKUP_MISS = 10;
-@@ -217,6 +221,7 @@
+@@ -219,6 +223,7 @@
    bit restart_swap;
    logic [47:0] store_read [0:MAX_STORE_READS-1];
    int n_store_reads;
@@ -30,7 +30,7 @@
  
    // tables as loaded, for ring reads
    logic [41:0] shadow_descriptor [0:DESCRIPTORS-1];
-@@ -284,10 +289,16 @@
+@@ -286,10 +291,16 @@
      return data;
    endfunction
  
@@ -48,7 +48,7 @@
      for (int i = 0; i < 16; i++)
        meta[i] = 32'hffffffff;
      $readmemh({folder, "/meta.hex"}, meta);
-@@ -327,6 +338,14 @@
+@@ -329,6 +340,14 @@
          abort_run($sformatf("case %s: %0d store reads", name, n_store_reads));
        $readmemh({folder, "/reads.hex"}, store_read, 0, n_store_reads - 1);
      end
@@ -63,7 +63,7 @@
      n_reload = 0;
      if (name == "reconfig") begin
        n_reload = meta[13];
-@@ -609,6 +628,8 @@
+@@ -611,6 +630,8 @@
  
    int result_beats = 0;
    int result_messages = 0;
@@ -72,7 +72,7 @@
    bit result_presented = 0;
    bit result_previous_mid = 0;
    longint result_start_cycle [0:MAX_STEPS-1];
-@@ -619,6 +640,7 @@
+@@ -621,6 +642,7 @@
  
    int gate_hold_step = -1;
    bit gate_go = 0;
@@ -80,7 +80,7 @@
    int decoy_step = -1;
    logic [63:0] decoy_sample = '0;
  
-@@ -746,7 +768,7 @@
+@@ -748,7 +770,7 @@
    // sample k goes out once step k - 1 is known to have started
    task automatic gate_thread(input int generation);
      for (int k = 0; k < n_steps_run; k++) begin
@@ -89,7 +89,7 @@
          @(negedge clk);
          if (generation != run_generation)
            return;
-@@ -876,11 +898,13 @@
+@@ -878,11 +900,13 @@
            if (res_last !== (index % 4 == 3))
              check_fail($sformatf("step %0d beat %0d: res_last %b", index / 4, index % 4, res_last));
            for (int slot = 0; slot < 4; slot++)
@@ -105,7 +105,7 @@
          if (index % 4 == 0) begin
            if (index / 4 < MAX_STEPS)
              result_start_cycle[index / 4] = cycle;
-@@ -915,7 +939,9 @@
+@@ -917,7 +941,9 @@
      load_done = 0;
      gate_hold_step = -1;
      gate_go = 0;
@@ -115,7 +115,7 @@
    endtask
  
    task automatic power_on_reset();
-@@ -1876,7 +1902,9 @@
+@@ -1878,7 +1904,9 @@
      check_table_reads();
  
      // bad addresses, and a table write that must change nothing
@@ -126,7 +126,7 @@
      ring_expect_status(0, 16'h0180, RESPONSE_BAD_ADDRESS, "read past the descriptors");
      ring_expect_status(0, 16'h0600, RESPONSE_BAD_ADDRESS, "read of an unlisted block");
      ring_expect_status(0, 16'h0a00, RESPONSE_BAD_ADDRESS, "read past the stores");
-@@ -1993,16 +2021,400 @@
+@@ -2338,6 +2366,390 @@
      check_quiet_end();
    endtask
  
@@ -517,37 +517,46 @@
    // each run is its own process, which keeps every generated function small
    int run_index = -1;
  
+@@ -2346,10 +2758,10 @@
+   int run_queue [$];
+ 
    initial begin : main
--    string names [12];
--    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback"};
-+    string names [15];
-+    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback", "saturation", "resets", "sat_count_limit"};
+-    string names [15];
++    string names [18];
+     int first;
+     int index;
+-    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback", "store_order", "ring_core_reset", "reset_last"};
++    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback", "store_order", "ring_core_reset", "reset_last", "saturation", "resets", "sat_count_limit"};
      if (!$value$plusargs("test=%s", test_name))
        test_name = "smoke";
      verbose = $test$plusargs("verbose");
--    for (int i = 0; i < 12; i++)
-+    for (int i = 0; i < 15; i++)
-       if (names[i] == test_name)
-         run_index = i;
-     if (run_index < 0)
-@@ -2086,4 +2498,22 @@
+@@ -2357,7 +2769,7 @@
+     for (int c = 0; c <= test_name.len(); c++)
+       if (c == test_name.len() || test_name.substr(c, c) == "+") begin
+         index = -1;
+-        for (int i = 0; i < 15; i++)
++        for (int i = 0; i < 18; i++)
+           if (names[i] == test_name.substr(first, c - 1))
+             index = i;
+         if (index < 0)
+@@ -2471,4 +2883,22 @@
      run_end();
    end
  
 +  initial begin : run_saturation
-+    wait (run_index == 12);
++    wait (run_index == 15);
 +    test_saturation();
 +    run_end();
 +  end
 +
 +  initial begin : run_resets
-+    wait (run_index == 13);
++    wait (run_index == 16);
 +    test_resets();
 +    run_end();
 +  end
 +
 +  initial begin : run_sat_count_limit
-+    wait (run_index == 14);
++    wait (run_index == 17);
 +    test_sat_count_limit();
 +    run_end();
 +  end
@@ -556,12 +565,12 @@
 --- a/design.json
 +++ b/design.json
 @@ -60,15 +60,15 @@
-       "+test=smoke",
+       "+test=smoke+store_order",
        "+test=workload",
        "+test=virus",
--      "+test=core_reset",
--      "+test=ring_reset",
-+      "+test=resets",
+-      "+test=core_reset+reset_last",
+-      "+test=ring_reset+ring_core_reset",
++      "+test=resets+reset_last+ring_core_reset",
        "+test=backpressure",
        "+test=malformed",
        "+test=secded",

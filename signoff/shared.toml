@@ -44,8 +44,8 @@ reason = "each reset pin reaches only the first stage of its own two-flop reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request_reg", "ring_acknowledge_reg", "core_ready_reg", "ring_reset_n_reg"]
-reason = "request, acknowledge, core ready and the ring domain's reset each cross through a two-flop synchronizer"
+from = ["ring_request_reg", "ring_acknowledge_reg", "core_ready_reg", "core_ready_echo_reg", "ring_reset_n_reg"]
+reason = "request, acknowledge, core ready, the node's echo of core ready and the ring domain's reset each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -32,6 +32,8 @@ module ssn_tile_tb;
   localparam logic [15:0] REG_SEC_COUNT = 16'h0007;
   localparam logic [15:0] REG_DED_COUNT = 16'h0008;
   localparam logic [15:0] REG_LOOKUP_MISS_COUNT = 16'h0009;
+  localparam logic [15:0] REG_NODAL_BASE = 16'h000b;
+  localparam logic [15:0] REG_NODAL_SIZE = 16'h000c;
   localparam logic [15:0] REG_SWITCH_STATE = 16'h000d;
   localparam logic [15:0] REG_DIODE_FLAGS = 16'h000e;
   localparam logic [15:0] REG_RESULT_MAP = 16'h0010;
@@ -1993,25 +1995,390 @@ module ssn_tile_tb;
     check_quiet_end();
   endtask
 
+  // a small program on lane 0 whose values are exact in every format
+  localparam logic [31:0] COEFFICIENT_ONE = 32'h10000000;
+  localparam logic [31:0] COEFFICIENT_TWO = 32'h20000000;
+  localparam logic [31:0] FIRST_VALUE = 32'hfff00000;
+  localparam logic [31:0] STEP_VALUE = 32'h00020000;
+  localparam logic [31:0] OFFSET_VALUE = 32'h00040000;
+  localparam logic [31:0] STALE_VALUE = 32'h00700000;
+  localparam int SHARED_ENTRY = 40;
+  localparam int READER_ENTRY = 90;
+
+  function automatic logic [63:0] coefficient_beat(input int lane, input int address, input logic [31:0] value);
+    return {4'd1, 1'b0, 3'(lane), 5'd0, 11'(address), 8'd0, value};
+  endfunction
+
+  function automatic logic [63:0] descriptor_beat(input int index, input int dest, input int operand_start,
+                                                  input int operand_count, input int coefficient_base, input bit last);
+    return {4'd5, 12'd0, 6'(index), last, 2'd0, 4'd8, 11'(coefficient_base), 6'(operand_count), 8'(operand_start),
+            3'd1, 7'(dest)};
+  endfunction
+
+  function automatic logic [63:0] operand_beat(input int index, input logic [7:0] entry);
+    return {4'd6, 12'd0, 8'(index), 32'd0, entry};
+  endfunction
+
+  task automatic load_now(input logic [63:0] beat);
+    bit taken;
+    coef_put(beat, run_generation, taken);
+  endtask
+
+  // fresh bench state for a run that drives the ports itself
+  task automatic own_ports();
+    monitor_armed = 0;
+    res_ready_drive = 1'b0;
+    coef_idle_percent = 0;
+    src_idle_percent = 0;
+    src_rate_check = 0;
+    load_vectors_only = 0;
+    start_steps = 2;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    while (core_in_reset)
+      @(negedge clk);
+    ring_idle(8);
+    last_progress = cycle;
+  endtask
+
+  // beats of the next result message, taken at full rate, after which res_ready stays low
+  logic [127:0] taken_beat [0:3];
+
+  task automatic take_result_beats(input int beats);
+    int count;
+    int waited;
+    count = 0;
+    waited = 0;
+    align_core();
+    res_ready_drive = 1'b1;
+    forever begin
+      if (res_valid === 1'b1) begin
+        taken_beat[count] = res_data;
+        if (res_last !== (count == 3))
+          check_fail($sformatf("result beat %0d: res_last %b", count, res_last));
+        count++;
+        last_progress = cycle;
+      end
+      @(negedge clk);
+      if (count == beats)
+        break;
+      waited++;
+      if (waited > 4000)
+        abort_run($sformatf("only %0d result beats in 4000 cycles", count));
+    end
+    res_ready_drive = 1'b0;
+  endtask
+
+  function automatic logic [31:0] result_slot(input int slot);
+    return taken_beat[slot / 4][32 * (slot % 4) +: 32];
+  endfunction
+
+  // groups A and B (descriptors 0 and 1) both write entry 40 of the next store, and C reads it from there
+  task automatic load_store_order(input int second_count);
+    load_now(coefficient_beat(0, 0, COEFFICIENT_ONE));
+    for (int i = 0; i < 20; i++)
+      load_now(coefficient_beat(0, 16 + i, COEFFICIENT_ONE));
+    load_now(coefficient_beat(0, 64, COEFFICIENT_TWO));
+    load_now(coefficient_beat(0, 65, COEFFICIENT_ONE));
+
+    load_now(operand_beat(0, 8'd0));
+    for (int i = 8; i < 28; i++)
+      load_now(operand_beat(i, 8'd2));
+    load_now(operand_beat(32, 8'h80 | 8'(SHARED_ENTRY)));
+    load_now(operand_beat(33, 8'd3));
+
+    load_now(descriptor_beat(0, SHARED_ENTRY, 0, 1, 0, 0));
+    load_now(descriptor_beat(1, SHARED_ENTRY, 8, second_count, 16, 0));
+    load_now(descriptor_beat(2, READER_ENTRY, 32, 2, 64, 1));
+
+    for (int store = 0; store < 2; store++) begin
+      load_now(vector_entry_beat(store, 0, FIRST_VALUE));
+      load_now(vector_entry_beat(store, 2, STEP_VALUE));
+      load_now(vector_entry_beat(store, 3, OFFSET_VALUE));
+      load_now(vector_entry_beat(store, SHARED_ENTRY, STALE_VALUE));
+    end
+  endtask
+
+  task automatic store_order_registers();
+    for (int j = 0; j < 16; j++)
+      ring_write(REG_RESULT_MAP + 16'(j), j < 8 ? READER_ENTRY : SHARED_ENTRY);
+    ring_write(REG_NODAL_SIZE, 32'h0);
+    enable_solver();
+  endtask
+
+  // C's row is twice entry 40 plus 0.25, so its slots show which write of entry 40 it read
+  task automatic store_order_step(input int step, input int second_count);
+    int store;
+    logic [31:0] entry_value;
+    logic [31:0] row_value;
+    logic [31:0] from_first;
+    logic [31:0] from_stale;
+    string source;
+    store = (step + 1) % 2;
+    entry_value = STEP_VALUE * 32'(second_count);
+    row_value = 32'(2) * entry_value + OFFSET_VALUE;
+    from_first = 32'(2) * FIRST_VALUE + OFFSET_VALUE;
+    from_stale = 32'(2) * STALE_VALUE + OFFSET_VALUE;
+    send_gate(64'h0);
+    take_result_beats(4);
+
+    for (int slot = 8; slot < 16; slot++)
+      if (result_slot(slot) !== entry_value) begin
+        check_fail($sformatf("step %0d, group B of %0d operands: slot %0d (entry %0d) holds 0x%08h, expected 0x%08h",
+                             step, second_count, slot, SHARED_ENTRY, result_slot(slot), entry_value));
+        break;
+      end
+    for (int slot = 0; slot < 8; slot++)
+      if (result_slot(slot) !== row_value) begin
+        source = "";
+        if (result_slot(slot) === from_first)
+          source = ", the row of A's write of entry 40";
+        else if (result_slot(slot) === from_stale)
+          source = ", the row of entry 40 before the step";
+        check_fail($sformatf("step %0d, group B of %0d operands: slot %0d (entry %0d) holds 0x%08h%s, expected 0x%08h from B's write",
+                             step, second_count, slot, READER_ENTRY, result_slot(slot), source, row_value));
+        break;
+      end
+
+    ring_expect(16'h0801 + 16'(256 * store + 2 * SHARED_ENTRY), {{4{entry_value[31]}}, entry_value[31:4]},
+                32'hffffffff, $sformatf("store %0d entry %0d bits 63:32 after step %0d", store, SHARED_ENTRY, step));
+    ring_expect(16'h0801 + 16'(256 * store + 2 * READER_ENTRY), {{4{row_value[31]}}, row_value[31:4]},
+                32'hffffffff, $sformatf("store %0d entry %0d bits 63:32 after step %0d", store, READER_ENTRY, step));
+    note($sformatf("step %0d: group B of %0d operands, C read 0x%08h", step, second_count, result_slot(0)));
+  endtask
+
+  // B long enough that A's write lands before C's read, then short enough that B's own write meets it
+  task automatic test_store_order();
+    int counts [6];
+    counts = '{20, 8, 1, 4, 12, 2};
+    power_on_reset();
+    own_ports();
+    load_store_order(counts[0]);
+    for (int pair = 0; pair < 3; pair++) begin
+      if (pair > 0) begin
+        pulse_core_reset();
+        load_now(descriptor_beat(1, SHARED_ENTRY, 8, counts[2 * pair], 16, 0));
+        for (int store = 0; store < 2; store++)
+          load_now(vector_entry_beat(store, SHARED_ENTRY, STALE_VALUE));
+      end
+      store_order_registers();
+      store_order_step(0, counts[2 * pair]);
+
+      // step 1 reads store 1 and writes store 0, which still holds the stale entry
+      stop_solver();
+      load_now(descriptor_beat(1, SHARED_ENTRY, 8, counts[2 * pair + 1], 16, 0));
+      enable_solver();
+      store_order_step(1, counts[2 * pair + 1]);
+      stop_solver();
+    end
+    check_quiet_end();
+  endtask
+
+  // ring writes of NODAL_BASE and short core resets, where the response must tell whether the write was done
+  localparam logic [31:0] NODAL_BASE_VALUE = 32'h454;
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_PERIOD_NS;
+
+  int core_reset_answers = 0;
+  int done_answers = 0;
+
+  // rst_n is kept off the rising clk edges, so that the bench's view of the reset agrees with the tile's
+  task automatic clear_of_clk_edges();
+    real phase;
+    phase = $realtime - (negedge_due - clk_period_ns / 2.0);
+    phase = phase - $floor(phase / clk_period_ns) * clk_period_ns;
+    if (phase < 0.05 || phase > clk_period_ns - 0.05)
+      #0.1;
+  endtask
+
+  task automatic short_core_reset(input int length, output realtime released);
+    clear_of_clk_edges();
+    rst_n = 1'b0;
+    #(length * clk_period_ns);
+    rst_n = 1'b1;
+    released = $realtime;
+  endtask
+
+  // every ring-writable register is cleared by the reset, so the read-back waits until after it
+  task automatic check_write_outcome(input logic [2:0] status, input realtime released, input string what);
+    logic [31:0] data;
+    while ($realtime < released + 8.0 * RING_PERIOD_NS)
+      @(negedge ring_clk);
+    ring_read(REG_NODAL_BASE, data);
+    if (verbose)
+      note($sformatf("%s: %s, NODAL_BASE 0x%03h", what, status_name(status), data));
+    if (status == RESPONSE_CORE_IN_RESET) begin
+      core_reset_answers++;
+      if (data !== 32'h0)
+        check_fail($sformatf("%s: answered core in reset, yet NODAL_BASE reads 0x%03h", what, data));
+    end else if (status == RESPONSE_DONE) begin
+      done_answers++;
+      if (data !== NODAL_BASE_VALUE)
+        check_fail($sformatf("%s: answered done, yet NODAL_BASE reads 0x%03h", what, data));
+    end else begin
+      check_fail($sformatf("%s: %s response", what, status_name(status)));
+    end
+  endtask
+
+  // the reset falls just after the ring_clk edge that registers the header (0) or the data word (1)
+  task automatic write_across_reset(input int length, input int word);
+    logic [63:0] message;
+    logic [2:0] status;
+    logic [31:0] data;
+    realtime released;
+    @(negedge ring_clk);
+    #1;
+    ring_send(request_header(1, 4'd0, REG_NODAL_BASE), NODAL_BASE_VALUE);
+    @(negedge ring_clk);
+    @(posedge ring_clk);
+    repeat (word) @(posedge ring_clk);
+    #0.2;
+    short_core_reset(length, released);
+    ring_wait_message("write held across a core reset", message);
+    ring_check_response(message, 1, REG_NODAL_BASE, status, data);
+    check_write_outcome(status, released, $sformatf("write held across a core reset of %0d cycles from word %0d",
+                                                    length, word));
+  endtask
+
+  // the header leaves at the ring_clk falling edge that follows the given number of them after rst_n rises
+  task automatic write_after_reset(input int length, input int edges);
+    logic [63:0] message;
+    logic [2:0] status;
+    logic [31:0] data;
+    realtime released;
+    @(negedge ring_clk);
+    #5;
+    short_core_reset(length, released);
+    repeat (edges) @(negedge ring_clk);
+    #1;
+    ring_send(request_header(1, 4'd0, REG_NODAL_BASE), NODAL_BASE_VALUE);
+    ring_wait_message("write after a short core reset", message);
+    ring_check_response(message, 1, REG_NODAL_BASE, status, data);
+    if (edges >= 8 && status != RESPONSE_DONE)
+      check_fail($sformatf("write %0d ring_clk edges after a core reset of %0d cycles got a %s response", edges,
+                           length, status_name(status)));
+    check_write_outcome(status, released, $sformatf("write %0d ring_clk edges after a core reset of %0d cycles",
+                                                    edges, length));
+  endtask
+
+  task automatic test_ring_core_reset();
+    power_on_reset();
+    own_ports();
+    ring_expect(REG_NODAL_BASE, 32'h0, 32'hffffffff, "NODAL_BASE after the power-on reset");
+    for (int length = 4; length <= 40; length++)
+      write_across_reset(length, 1);
+    for (int length = 4; length <= 40; length += 4)
+      write_across_reset(length, 0);
+    for (int edges = 0; edges <= 8; edges++) begin
+      write_after_reset(4, edges);
+      write_after_reset(23, edges);
+    end
+    note($sformatf("%0d writes answered done, %0d core in reset", done_answers, core_reset_answers));
+    check_quiet_end();
+  endtask
+
+  // the message of step 0, stopped on its fourth beat, when rst_n falls a set time after clk edge E0
+  task automatic reset_on_last_beat(input real offset_ns);
+    int edges;
+    int checked;
+    int released;
+    store_order_registers();
+    send_gate(64'h0);
+    take_result_beats(3);
+    if (result_slot(8) !== FIRST_VALUE)
+      check_fail($sformatf("slot 8 holds 0x%08h before the reset, expected 0x%08h", result_slot(8), FIRST_VALUE));
+    repeat (4) @(negedge clk);
+    if (res_valid !== 1'b1 || res_last !== 1'b1)
+      check_fail($sformatf("result message not held on its fourth beat: res_valid %b res_last %b", res_valid,
+                           res_last));
+
+    // E1 and E2 are the first and second edges after the fall
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    edges = 2;
+    checked = 0;
+    released = -1;
+    while (released < 0 || edges < released + 2) begin
+      @(negedge clk);
+      checked++;
+      if (res_last !== 1'b0 || res_valid !== 1'b0 || src_ready !== 1'b0 || coef_ready !== 1'b0)
+        check_fail($sformatf("clk edge E%0d of a core reset asserted %0.2f ns after E0: res_last %b res_valid %b src_ready %b coef_ready %b",
+                             edges, offset_ns, res_last, res_valid, src_ready, coef_ready));
+      if (edges == 8) begin
+        #(clk_period_ns / 4.0);
+        rst_n = 1'b1;
+        released = edges;
+      end
+      @(posedge clk);
+      edges++;
+    end
+    note($sformatf("core reset %0.2f ns after E0 on the fourth result beat, %0d cycles checked", offset_ns,
+                   checked));
+    while (core_in_reset)
+      @(negedge clk);
+    ring_idle(8);
+  endtask
+
+  task automatic test_reset_last();
+    power_on_reset();
+    own_ports();
+    load_store_order(20);
+    load_now(descriptor_beat(0, SHARED_ENTRY, 0, 1, 0, 1));
+    reset_on_last_beat(0.05);
+    reset_on_last_beat(0.5);
+    reset_on_last_beat(0.95);
+    check_quiet_end();
+  endtask
+
   // each run is its own process, which keeps every generated function small
   int run_index = -1;
 
+  // tests joined by + share one run, each after the first from a power-on reset, because sign-off takes at most
+  // twelve runs
+  int run_queue [$];
+
   initial begin : main
-    string names [12];
-    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback"};
+    string names [15];
+    int first;
+    int index;
+    names = '{"smoke", "workload", "virus", "core_reset", "ring_reset", "backpressure", "malformed", "secded", "ring", "reconfig", "diode_overrun", "loopback", "store_order", "ring_core_reset", "reset_last"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
     verbose = $test$plusargs("verbose");
-    for (int i = 0; i < 12; i++)
-      if (names[i] == test_name)
-        run_index = i;
-    if (run_index < 0)
-      abort_run($sformatf("unknown run %s", test_name));
+    first = 0;
+    for (int c = 0; c <= test_name.len(); c++)
+      if (c == test_name.len() || test_name.substr(c, c) == "+") begin
+        index = -1;
+        for (int i = 0; i < 15; i++)
+          if (names[i] == test_name.substr(first, c - 1))
+            index = i;
+        if (index < 0)
+          abort_run($sformatf("unknown run %s", test_name.substr(first, c - 1)));
+        run_queue.push_back(index);
+        first = c + 1;
+      end
+    run_index = run_queue.pop_front();
   end
 
   task automatic run_end();
     repeat (20) @(negedge clk);
-    finish_run();
+    if (run_queue.size() == 0) begin
+      finish_run();
+    end else begin
+      monitor_armed = 0;
+      clear_traffic();
+      loopback = 1'b0;
+      res_ready_pattern = 0;
+      run_index = run_queue.pop_front();
+    end
   endtask
 
   initial begin : run_smoke
@@ -2083,6 +2450,24 @@ module ssn_tile_tb;
   initial begin : run_loopback
     wait (run_index == 11);
     test_loopback();
+    run_end();
+  end
+
+  initial begin : run_store_order
+    wait (run_index == 12);
+    test_store_order();
+    run_end();
+  end
+
+  initial begin : run_ring_core_reset
+    wait (run_index == 13);
+    test_ring_core_reset();
+    run_end();
+  end
+
+  initial begin : run_reset_last
+    wait (run_index == 14);
+    test_reset_last();
     run_end();
   end
 
