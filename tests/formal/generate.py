@@ -36,7 +36,7 @@ def declaration(name):
 
 # mutant 22: lookup_ready stuck at 1 in the issue condition
 if arguments.mutant == 22:
-    number = 267
+    number = 265
     original = "  assign issue = operand_ready && (lookup_ready || lookup_done) && idle_count == 3'd0 && !waiting;"
     expect(number, original)
     term = "(lookup_ready || lookup_done)"
@@ -49,7 +49,7 @@ if arguments.mutant == 22:
 
 # mutant 103: ring_read_request inverted as the load condition of ring_lane
 if arguments.mutant == 103:
-    number = 542
+    number = 551
     expect(number, "    if (ring_read_request) begin")
     expect(number - 1, "  always_ff @(posedge clk) begin", unique=False)
     block_end = number + 1

@@ -3,6 +3,7 @@ module top (
   input logic         rst_n,
   input logic         ring_reset_n,
   input logic         request,
+  input logic         core_ready_echo,
   input logic         request_write,
   input logic [15:0]  request_address,
   input logic [11:0]  request_data,
