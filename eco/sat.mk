@@ -1,4 +1,4 @@
-# saturation status, release 1.1: a functional ECO on the routed layout of release 1.0.1
+# saturation status, revision 1.1: a functional ECO on the routed layout of the tile (revision 1.0)
 SAT_BUILD ?= build/ssn_tile_sat
 SAT_SOURCE = $(SAT_BUILD)/src
 # applied in this order to a copy of the sources

@@ -1,4 +1,4 @@
-# the 1.0 GHz modes and port budgets, shared by release 1.0.1 (ssn_tile) and release 1.1 (ssn_tile-sat)
+# the 1.0 GHz modes and port budgets, shared by revision 1.0 (ssn_tile) and revision 1.1 (ssn_tile-sat)
 
 [[mode]]
 name = "func"
