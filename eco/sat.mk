@@ -46,7 +46,7 @@ sat-model-test: $(SAT_SOURCE)/.patched
 # ECO keeps
 SAT_RTL = $(addprefix $(SAT_SOURCE)/,$(RTL_FILES))
 SAT_MAKE = $(MAKE) --no-print-directory BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL)" \
-  SAT_START=$(TILE_BUILD)/final.odb SAT_START_NETLIST=$(TILE_BUILD)/synth.v SAT_START_SIGNOFF=$(TILE_SIGNOFF_OUT) ROUTED=sat_6_route \
+  SAT_START=$(TILE_BUILD)/final.odb SAT_START_NETLIST=$(TILE_BUILD)/synth.v SAT_START_SIGNOFF=$(TILE_SIGNOFF_OUT) ROUTED=sat_10_route \
   SIGNOFF_CONFIG=signoff/ssn_tile_sat.toml SIGNOFF_OUT=build/signoff-sat \
   HANDOFF=build/handoff-sat VIEW_EXTRACTION=build/signoff-extract-sat VIEWS=views/sat \
   CHECKS="scan-shift four-state ir check-layout check-clock sat-timing" SCAN_REPORT_STAGES="sat_2_route final" \
@@ -159,6 +159,45 @@ $(BUILD)/sat_5_clean.odb: $(BUILD)/sat_4_route.odb $(call stamp,eco/sat_clean.py
 $(BUILD)/sat_6_route.odb: $(BUILD)/sat_5_clean.odb $(call stamp,eco/sat_route.tcl) \
   $(call settings,sat_6_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
 	$(call sat_route,sat_clean_route,11_7_sat_clean_route)
+	test -s $@
+
+# second round: the same repair on sign-off's extraction of the last route,
+# and the same routes. The repair route gives new wires to the neighbours of
+# every changed net as well, and in run A of release 1.0.2 that took a path
+# the ECO had not touched from the repair's +2.1 ps to -37.2 ps at SS. The
+# round works in its own folder, so that its reports stand beside the first's.
+SAT_SECOND = $(BUILD)/second
+SAT_SECOND_EXTRACTION = $(BUILD)/sat_extraction_2
+$(SAT_SECOND_EXTRACTION)/parasitics/SS.spef: $(BUILD)/sat_6_route.odb
+	rm -rf $(SAT_SECOND_EXTRACTION) $(BUILD)/sat_database_2 && mkdir -p $(BUILD)/sat_database_2
+	ln -s ../sat_6_route.odb $(BUILD)/sat_database_2/final.odb
+	$(call logged,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/sat_database_2 --out $(SAT_SECOND_EXTRACTION),11_9_sat_second_extract)
+	test -s $@ && test -s $(SAT_SECOND_EXTRACTION)/parasitics/FF.spef
+
+# the last route's markers, where it left any, are routed again with the repair
+$(SAT_SECOND)/sat_7_repair.odb: $(BUILD)/sat_6_route.odb $(SAT_SECOND_EXTRACTION)/parasitics/SS.spef \
+  $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/stage_report.tcl eco/sat_repair.py eco/layout.py) \
+  $(call settings,sat_7_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+	mkdir -p $(SAT_SECOND)/reports
+	cp $(BUILD)/reports/sat_cells.tsv $(SAT_SECOND)/reports/
+	markers=$(BUILD)/reports/sat_clean_route_drc.rpt; test -s $$markers || markers=; \
+	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_repair.py $< $(SAT_SECOND_EXTRACTION)/parasitics $@ \
+	  $${markers:+--markers $$markers},11_10_sat_second_repair)
+	test -s $@
+
+$(SAT_SECOND)/sat_8_route.odb: $(SAT_SECOND)/sat_7_repair.odb $(call stamp,eco/sat_route.tcl) \
+  $(call settings,sat_8_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
+	$(call sat_route,sat_second_route,11_11_sat_second_route)
+	test -s $@
+
+$(SAT_SECOND)/sat_9_clean.odb: $(SAT_SECOND)/sat_8_route.odb $(call stamp,eco/sat_clean.py eco/layout.py) \
+  $(call settings,sat_9_clean,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_clean.py $< $(SAT_SECOND)/reports/sat_second_route_drc.rpt $@,11_12_sat_second_clean)
+	test -s $@
+
+$(BUILD)/sat_10_route.odb: $(SAT_SECOND)/sat_9_clean.odb $(call stamp,eco/sat_route.tcl) \
+  $(call settings,sat_10_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_ROUTE_END_ITER)
+	$(call sat_route,sat_second_clean_route,11_13_sat_second_clean_route)
 	test -s $@
 
 .PHONY: sat-image
