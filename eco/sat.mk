@@ -174,14 +174,19 @@ $(SAT_SECOND_EXTRACTION)/parasitics/SS.spef: $(BUILD)/sat_6_route.odb
 	$(call logged,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D build=$(BUILD)/sat_database_2 --out $(SAT_SECOND_EXTRACTION),11_9_sat_second_extract)
 	test -s $@ && test -s $(SAT_SECOND_EXTRACTION)/parasitics/FF.spef
 
+# The round repairs setup to SAT_SECOND_SETUP_MARGIN (ps), since its route
+# takes back part of the repair: on run A's layout of release 1.0.2 a repair
+# to +0.5 ps at SS that rerouted 250 nets signed off at -9.7 ps.
+SAT_SECOND_SETUP_MARGIN ?= 15
+
 # the last route's markers, where it left any, are routed again with the repair
 $(SAT_SECOND)/sat_7_repair.odb: $(BUILD)/sat_6_route.odb $(SAT_SECOND_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/stage_report.tcl eco/sat_repair.py eco/layout.py) \
-  $(call settings,sat_7_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,sat_7_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SAT_SECOND_SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	mkdir -p $(SAT_SECOND)/reports
 	cp $(BUILD)/reports/sat_cells.tsv $(SAT_SECOND)/reports/
 	markers=$(BUILD)/reports/sat_clean_route_drc.rpt; test -s $$markers || markers=; \
-	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_repair.py $< $(SAT_SECOND_EXTRACTION)/parasitics $@ \
+	$(call logged,SETUP_MARGIN=$(SAT_SECOND_SETUP_MARGIN) THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_repair.py $< $(SAT_SECOND_EXTRACTION)/parasitics $@ \
 	  $${markers:+--markers $$markers},11_10_sat_second_repair)
 	test -s $@
 
