@@ -7,8 +7,8 @@ seen at its ports and registers. Cycle numbers count rising edges of ``clk``
 unless a port of the register ring is named, whose cycles are edges of
 ``ring_clk``. Values in hexadecimal carry the prefix ``0x``.
 
-The manual covers two revisions of the tile. Revision 1.0 is release 1.0.1.
-Revision 1.1 is release 1.1, the design ``ssn_tile-sat``, which adds the
+The manual covers two revisions of the tile. Revision 1.0 is release 1.0.2.
+Revision 1.1 is release 1.1.1, the design ``ssn_tile-sat``, which adds the
 saturation status (see Saturation status) and keeps every port and every other
 register as it is. Fields, table rows and sections marked (1.1) exist in
 revision 1.1 only, and the section Revisions lists every difference.
@@ -640,11 +640,13 @@ Contention
 Revisions
 ---------
 
-Revision 1.0 is the interface of release 1.0.1 (design ``ssn_tile``), which
-stays as it is and is still built. Revision 1.1 is that of release 1.1
-(design ``ssn_tile-sat``), built as a functional change on the routed layout
-of release 1.0.1. Revision 1.1 differs from revision 1.0 only in these
-registers:
+Revision 1.0 is the interface of release 1.0.2 (design ``ssn_tile``).
+Revision 1.1 is that of release 1.1.1 (design ``ssn_tile-sat``), built as a
+functional change on the routed layout of release 1.0.2. This manual
+describes both releases. Releases 1.0.1 and 1.1 differ from them in the
+write wait, the re-arm after a core reset and ``res_last`` in reset, where
+they do not meet this manual. Revision 1.1 differs from revision 1.0 only in
+these registers:
 
 =================  ======================================  =====================================================
 Item               Revision 1.0                            Revision 1.1

@@ -11,12 +11,14 @@ one flat block in ASAP7, clocked at 1.0 GHz, with about 52,000 instances and
 eight SRAM macros. What is seen at its ports and registers is given in the
 interface manual, which this document does not repeat.
 
-Three designs are built. Revision 1.0 is release 1.0.1. Revision 1.1 is
-release 1.1, the design ``ssn_tile-sat``, which adds the saturation status to
-the routed layout of release 1.0.1 as a functional ECO (see Saturation
+Three designs are built. Revision 1.0 is release 1.0.2. Revision 1.1 is
+release 1.1.1, the design ``ssn_tile-sat``, which adds the saturation status
+to the routed layout of release 1.0.2 as a functional ECO (see Saturation
 status). Release 1.2 is the design ``ssn_tile_1100``, revision 1.1's function
 at 1.1 GHz as a layout of its own that the chip can place in the tile's
-stead (see Speed grade 1.2). Sections and text marked (1.1) hold for
+stead (see Speed grade 1.2). Its committed layout predates the write wait,
+the re-arm through the echo and the masking of ``res_last``, and it is
+deferred. Sections and text marked (1.1) hold for
 revision 1.1 and the speed grade, and the rest for all three except where
 the speed grade's section says otherwise.
 
@@ -415,16 +417,17 @@ to 0 of a write's data to the core, so a bit above 11 could never be cleared
 by writing 1. Bits 2 to 7 are free in revision 1.0. The ring node, its word
 format and the crossing into the core stay as they are.
 
-Revision 1.1 is built as an ECO on the routed database of release 1.0.1. Its
+Revision 1.1 is built as an ECO on the routed database of release 1.0.2. Its
 placement, clock tree, ports, pins, outline and the M8 and M9 supply grid
-are frozen, and the RTL of release 1.0.1 stays as it is, the change being a
+are frozen, and the RTL of release 1.0.2 stays as it is, the change being a
 patch applied to a copy of it. The new cells go into free sites beside their
 loads with every existing cell locked. Every new flop is clocked by ``clk``
 without a clock gate, so each joins a free-flop buffer of the tree near it
 and the chain on ``clk`` of its strip, in that chain's clock-subtree order.
 Chain 16 on ``ring_clk`` is unchanged. Hold and slew are repaired with
 buffers, and an existing cell is resized only where the new size fits in its
-place. The design ``ssn_tile-sat`` is signed off with the limits of the
+place, in two rounds, each on sign-off's extraction of the route before it.
+The design ``ssn_tile-sat`` is signed off with the limits of the
 tile.
 
 Speed grade 1.2 (1100)
@@ -433,7 +436,7 @@ Speed grade 1.2 (1100)
 Release 1.2 adds a 1.1 GHz speed grade, the design ``ssn_tile_1100``. Its
 function is revision 1.1's, from the same patched sources, and the chip must
 be able to place it instead of the 1.0 GHz tile with no change at the top.
-Its outline, ports, pin shapes and pin order equal release 1.0.1's, the
+Its outline, ports, pin shapes and pin order equal release 1.0.2's, the
 keep-out lies at the same coordinates, and the bumps are the tile's. It is
 implemented from the sources as a layout of its own, and macro placement,
 the grid below M8 and the clock tree may differ from the tile's where its

@@ -99,7 +99,7 @@ sign-off IR, VDD / VSS             1.72% / 2.21%         1.87% / 2.16%
 wire length                        579,332 um            552,918 um
 cell area                          12,150.6 um2          12,006.7 um2
 SLVT share                         0.6%                  0.3%
-scan_en slew at SS                 97.0 ps               121.4 ps
+scan_en slew at SS                 97.0 ps               123.3 ps
 keep-out to hottest 50 um window   24.0 um               31.9 um (limit 25)
 =================================  ====================  ====================
 
@@ -131,3 +131,110 @@ stores' halo. No attempt to move the peak was made on this layout, and the
 miss stands in ``signoff/pending``.
 
 .. image:: ../doc/images/power_map_1_0_2.png
+
+Run B
+-----
+
+``make signoff ROUTE_THREADS=14 NUM_THREADS=8`` of a clean checkout of
+f7bf01e (run A's tile views and row, the new bench runs and the echo's
+crossing entry) with an empty build folder, from 00:53 on 2026-12-25, its
+routes sharing run A's route lock. Its databases equal run A's byte for
+byte through the ECO stage's repair (``5_eco_repair.odb``,
+``f265bad4...``; ``5_route.odb``, ``68a1f205...``). Its ECO route was then
+killed by the kernel for want of memory at 02:09::
+
+    Out of memory: Killed process 28864 (openroad.bin) total-vm:22197832kB, anon-rss:20402256kB
+
+The route lock keeps two routes apart, but not a route from a sign-off and
+an extraction of another make, which were running beside it. Run B was not
+started again.
+
+The ECO's second repair round
+-----------------------------
+
+Sign-off of run A's ECO (``ssn_tile-sat``) failed ``slack``, besides
+``crossings``, ``frozen`` (that commit's table named release 1.0.1's swept
+gates) and ``rebuilt``::
+
+    fail setup/func/SS: -0.0372 ns (at least 0), lookup_debug_address[4]_reg/QN to lookup_debug_data[24]_reg/D; 8 of 31121 endpoints miss, by 0.1195 ns in all
+
+The path runs from the configuration's debug address through the lookup's
+read multiplexer, and the ECO changed none of its cells. The ECO's repair
+had brought setup at SS from -178.3 to +2.1 ps on sign-off's extraction of
+its first route, and the repair route then gave new wires to the 180
+changed nets and to 1,560 kept nets beside them, which took this path back
+by 39 ps. The ECO now repairs a second time on sign-off's extraction of its
+last route, with the same script and margins, and routes again
+(``eco/sat.mk``, stages ``11_9`` to ``11_13``, in
+``build/ssn_tile_sat/second``). On run A's layout the second repair gave::
+
+    ss: setup WNS -37.2 ps, TNS -119.5 ps; hold worst 10.7 ps, TNS 0.0 ps
+    ss: setup WNS 0.5 ps, TNS 0.0 ps; hold worst 10.7 ps, TNS 0.0 ps
+    repair: 5 buffers added, 6 cells resized in place; 23 fillers taken out
+    route: 27 changed nets and 223 kept nets beside them lose their wires
+
+The second round's route gave new wires to those 250 nets, and sign-off
+(on a clean checkout of 7742dfa, reusing run A's build folder, whose other
+stages its content stamps kept) read::
+
+    fail setup/func/SS: -0.009685 ns (at least 0), lookup_debug_address[4]_reg/QN to lookup_debug_data[18]_reg/D; 3 of 31121 endpoints miss, by 0.01613 ns in all
+
+with ``crossings`` and ``frozen`` (11 of 11) passing. The second round now
+repairs setup to 15 ps (``SAT_SECOND_SETUP_MARGIN``), the loss that its
+route took back here with a third to spare. The tile's sign-off in the same
+make, on the same layout, gave **SIGNOFF PASS** with 29 checks, ``rebuilt``
+4 of 4 and ``crossings`` among them, and ``record`` wrote the tile's row
+equal to the committed one.
+
+With the margin, on run A's folder from a clean checkout of dd62a6b
+(``make sat-signoff SIGNOFF_FLAGS=--record``), the second repair gave::
+
+    ss: setup WNS 18.9 ps, TNS 0.0 ps; hold worst 10.7 ps, TNS 0.0 ps
+    repair: place10873 kept at BUFx3_ASAP7_75t_L, since BUFx6f_ASAP7_75t_SL does not fit in place
+    repair: 5 buffers added, 12 cells resized in place; 23 fillers taken out
+    route: 41 changed nets and 353 kept nets beside them lose their wires
+
+and sign-off, after the route of those 394 nets::
+
+    fail setup/func/SS: -0.004942 ns (at least 0), lookup_debug_address[4]_reg/QN to lookup_debug_data[24]_reg/D; 3 of 31121 endpoints miss, by 0.007932 ns in all
+
+=====================================  =========  ================  ==========
+Repair                                 Nets       Repair's figure   Sign-off
+                                       routed     at SS             at SS
+=====================================  =========  ================  ==========
+first round, no margin (run A)         1,740      +2.1 ps           -37.2 ps
+second round, no margin (7742dfa)      250        +0.5 ps           -9.7 ps
+second round, 15 ps margin (dd62a6b)   394        +18.9 ps          -4.9 ps
+=====================================  =========  ================  ==========
+
+Each route took back 10 to 39 ps from the repair's own figure on the same
+family of paths, the ring's read of the lookup table (``lookup_debug_address``
+through the lookup's read multiplexer to ``lookup_debug_data``), whose cells
+the ECO did not change. The repair had sized three of the path's buffers to
+SLVT, and the buffer that drives 23 of the multiplexer's inputs
+(``place10873``) could not grow in place. Why the route loses that much on
+these nets was not found: the nets of the path that were routed again, and
+the repair's estimate of their wires against the routed ones, were not
+compared. Release 1.1.1 therefore misses setup at SS by 4.9 ps on 3
+endpoints, and ``signoff/pending`` lists it.
+
+That sign-off passed 28 checks, ``frozen`` (11 of 11), ``goals`` (0 cells
+moved, 1,022 added, 4,608 nets rerouted), ``crossings`` and ``bench`` among
+them, and failed ``slack`` and ``rebuilt`` (that commit held release 1.1's
+views). Hold kept +15.9, +9.3 and +3.9 ps at SS, TT and FF, the worst slew
+was 179.0 ps at SS, power 81.44 mW, and sign-off's IR VDD 1.86% and VSS
+2.17%. The project checks ``scan-shift``, ``four-state``, ``check-layout``,
+``check-clock`` and ``sat-timing`` passed, and ``make ir`` passed its drop
+limits (1.25 times: VDD 1.73%, VSS 2.10%) and failed the keep-out criterion
+at 31.9 um, as on the tile. The ECO's views (``views/sat/``) and its row of
+``runs/signoff.csv`` come from this layout.
+
+Not run or not judged
+---------------------
+
+- No whole ``make signoff`` of a clean checkout with an empty build folder
+  reached sign-off: run B was killed in the tile's ECO route.
+- The tile's sign-off with ``record`` judged, and the ECO's sign-off with
+  ``rebuilt`` and ``record`` judged on the views and row committed from the
+  last layout, were not run.
+- The speed grade was not laid out from the mended RTL.

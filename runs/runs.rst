@@ -93,6 +93,11 @@ ECO trial 4        (ab)     final layout (j)    +11.9 ps    0           +0.4 ps 
 1.2 run A          a5cb7cd  final layout (al)   +12.3 ps    0           +4.9 ps             0 (k)        12,268 (c)   speed_grade_1100.rst
 tile, 1.2 run B    31c2852  final layout (am)   +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   speed_grade_1100.rst
 release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps             0 (k)        12,151 (c)   release_1_0_1.rst
+1.0.2 run A        c5d311a  final layout (an)   +24.9 ps    0           +3.7 ps             0 (k)        12,007 (c)   release_1_0_2.rst
+1.1.1 run A        c5d311a  final layout (ao)   -37.2 ps    -119.5 ps   +2.9 ps             0 (k)                     release_1_0_2.rst
+1.0.2 run B        f7bf01e  ECO repair (ap)                                       0                                   release_1_0_2.rst
+1.1.1 round 2      7742dfa  final layout (aq)   -9.7 ps     -16.1 ps                                                  release_1_0_2.rst
+1.1.1 margin       dd62a6b  final layout (ar)   -4.9 ps     -7.9 ps     +3.9 ps             0 (k)        12,077 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -193,3 +198,25 @@ folder, ``make signoff ROUTE_THREADS=14 NUM_THREADS=8``, from 06:11 on
 its final database equals release 1.1's run B (``ee32a5ca...``), SIGNOFF
 PASS with 30 checks and every project check; the grade's final database
 equals run A's (``0388a3af...``), its sign-off had not ended.
+(an) Run A of release 1.0.2: a clean checkout of c5d311a (the mended RTL)
+with an empty build folder, ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record``; setup and hold from sign-off (hold at FF), which
+failed only ``crossings`` (the echo, unlisted in that commit) and
+``rebuilt``; ``make ir`` failed the keep-out criterion (31.9 um). A clean
+checkout of 7742dfa on the same build folder then gave SIGNOFF PASS, 29
+checks.
+(ao) Run A's ECO of release 1.1.1 (first repair round only); setup at SS
+and hold at FF from its sign-off, which failed ``slack``, ``crossings``,
+``frozen`` and ``rebuilt``.
+(ap) Run B of release 1.0.2: a clean checkout of f7bf01e with an empty
+build folder; equal to run A byte for byte through ``5_eco_repair.odb``;
+its ECO route was killed for want of memory, beside another make's
+sign-off and extraction.
+(aq) The ECO's second repair round with no setup margin, on run A's folder
+from a clean checkout of 7742dfa; sign-off's setup at SS; the make was
+stopped during that sign-off.
+(ar) The second round repairing setup to 15 ps, on run A's folder from a
+clean checkout of dd62a6b (``make sat-signoff SIGNOFF_FLAGS=--record``);
+setup at SS and hold at FF from its sign-off, which failed ``slack``
+and ``rebuilt`` (release 1.1's views in that commit) and passed 28 checks;
+its views and row are committed.

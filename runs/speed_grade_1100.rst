@@ -534,7 +534,7 @@ signed off and checked after 4 h 13 min, the grade's layout ended after
 5 h 9 min, and the ECO's repair route took the lock after 5 h 7 min. From its
 stage times, the ECO's repair route, finish, hand-off, sign-off and checks
 (about 1 h 45 min there) and then the make's own sign-off and checks of the
-grade (about 1 h 10 min) would end it after about 8 hours: the issue's
+grade (about 1 h 10 min) would end it after about 8 hours: the target of
 four and a half hours is not met on that machine, and in run A's, on which
 stages were 1.3 to 2 times faster, the make would have ended after about
 4 h 30 min to 5 h by the same reckoning. Six detailed routes take the lock
@@ -600,7 +600,7 @@ Open
   not run all of the ECO's project checks.
 - The wall time of ``make signoff`` for the three designs is not measured;
   on run B's machine it would take about 8 hours (section Make and CI),
-  against the issue's four and a half. Not tried: signing the grade off as
+  against the target of four and a half. Not tried: signing the grade off as
   soon as its layout ends, inside the make, and routing only the changed
   regions in the ECO rounds (the grade's second round routed 56 nets in 34
   minutes on run B's machine).
@@ -615,3 +615,13 @@ Open
   own figure (+4.4 ps), on one layout only.
 - The grade's bench, mutants and coverage run in its sign-off (step 5 and
   run A passed them), but are not in CI.
+
+Deferred
+--------
+
+The RTL that the grade shares with releases 1.0.1 and 1.1 has since had
+three mends (*Releases 1.0.2 and 1.1.1*). The grade's sources follow release
+1.1's patched sources, so ``make grade`` now lays out the mended RTL, but
+the committed views (``views/1100/``) and recorded row come from run A of
+release 1.2 and predate the mends. The grade is deferred, and ``make
+signoff`` no longer builds it.
