@@ -89,7 +89,8 @@ hold, SS / TT / FF                 +14.2 / +9.9 /        +6.1 / +5.5 /
                                    +3.3 ps               +3.7 ps
 worst slew                         191.1 ps, SS          195.7 ps, SS, on an
                                                          ICG enable pin
-port-register skew, SS / TT / FF   37.9 / 28.7 / 26.1 ps 39.3 / 27.0 / 20.4 ps
+port-register skew, SS / TT / FF   37.9 / 28.7 / 26.1    39.3 / 27.0 / 20.4 ps
+                                   ps
 clock-pin slew at TT               41.1 ps               46.0 ps
 ``clk`` insertion at SS            369.3 to 436.7 ps     367.4 to 435.0 ps
 flop spread at SS                  67.4 ps               67.6 ps
