@@ -230,12 +230,29 @@ limits (1.25 times: VDD 1.73%, VSS 2.10%) and failed the keep-out criterion
 at 31.9 um, as on the tile. The ECO's views (``views/sat/``) and its row of
 ``runs/signoff.csv`` come from this layout.
 
-Not run or not judged
----------------------
+Judging run
+-----------
+
+On fca2a7a, which holds both designs' views and rows, ``signoff run`` of
+each design on run A's build folder (``-j 7`` each, side by side, from
+03:58) gave::
+
+    SIGNOFF FAIL ssn_tile (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL ssn_tile-sat (not signed off): 28 passed; failed: rebuilt, record; open: slack; not applicable: antenna, levels, faults
+
+and each failure was one item of the form::
+
+    fail pending/*: nothing fails under the pending row ssn_tile:record: remove the row
+
+so every recorded figure lay within its tolerance and the committed views
+equalled the rebuilt ones on both designs. The pending rows for
+``rebuilt`` and ``record`` were removed after this run, and the tile's
+sign-off was not run again on the commit without them. ``slack`` of the ECO
+stays open under its row.
+
+Not run
+-------
 
 - No whole ``make signoff`` of a clean checkout with an empty build folder
   reached sign-off: run B was killed in the tile's ECO route.
-- The tile's sign-off with ``record`` judged, and the ECO's sign-off with
-  ``rebuilt`` and ``record`` judged on the views and row committed from the
-  last layout, were not run.
 - The speed grade was not laid out from the mended RTL.

@@ -50,7 +50,7 @@ first layout of the mended RTL. A clean checkout of 7742dfa then ran `make signo
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.45 mW): VDD 1.70%, VSS 2.10%; at 1.0x: VDD 1.36%, VSS 1.68% (pass) | run A, c5d311a |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; **31.9 um from the peak window (miss, `signoff/pending`)** | run A, c5d311a |
 | Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; `rebuilt` 4 of 4 on 7742dfa's sign-off | run A, c5d311a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, `rebuilt` and `crossings` included, on a clean checkout of 7742dfa with run A's build folder; `record` wrote the row there (equal to the committed one), so it was not judged. Run A's own sign-off failed `crossings` and `rebuilt`, before the echo's entry and these views were committed. The project check `make ir` fails on the keep-out | 7742dfa on run A's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, `rebuilt` and `crossings` included, on a clean checkout of 7742dfa with run A's build folder (`record` written there); on fca2a7a with the same folder every check passed, `record` 18 of 19 items, its one failure being the pending row for `record`, which is removed since. Run A's own sign-off failed `crossings` and `rebuilt`, before the echo's entry and these views were committed. The project check `make ir` fails on the keep-out | 7742dfa on run A's folder |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -73,8 +73,8 @@ Limits are the tile's, with the ECO's own goals.
 | Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | dd62a6b on run A's folder |
 | Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 39.2 ps (SS), 27.0 ps (TT), 20.4 ps (FF) (pass) | dd62a6b on run A's folder |
 | Power and IR | 2.4% at virus power; 3% at 1.25x | 81.44 mW at SS; sign-off VDD 1.86%, VSS 2.17% (pass) | dd62a6b on run A's folder |
-| Views | committed equal rebuilt | `views/sat/` committed from this layout after its sign-off; not yet compared (`signoff/pending`) | dd62a6b on run A's folder |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, `slack` fails, `rebuilt` failed against release 1.1's views, `record` written, not judged | dd62a6b on run A's folder |
+| Views | committed equal rebuilt | `views/sat/` committed from this layout after its sign-off; `rebuilt` 4 of 4 on fca2a7a with the same folder (pass) | dd62a6b on run A's folder |
+| Sign-off | SIGNOFF PASS | **not signed off**: on fca2a7a with the same folder, `slack` stays open (`signoff/pending`) and every other check passes, `rebuilt` and `record` with only their pending rows failing, which are removed since; dd62a6b's own sign-off had failed `rebuilt` against release 1.1's views | dd62a6b on run A's folder |
 
 ## Status
 
@@ -91,8 +91,7 @@ before it (`store_order`, `ring_core_reset`, `reset_last`).
 
 **Neither release is signed off.** Release 1.0.2 gives SIGNOFF PASS (29
 checks, a clean checkout of 7742dfa on run A's build folder), but no whole
-run from an empty build folder reached its sign-off, and the tile's
-`record` has not been judged. Release 1.1.1 misses setup at SS by 4.9 ps
+run from an empty build folder reached its sign-off. Release 1.1.1 misses setup at SS by 4.9 ps
 on 3 endpoints after two repair rounds of its ECO, each of whose routes took
 back 10 to 39 ps of the repair's own figure. For both, `make ir` fails the
 keep-out criterion on the new layout: the monitor keep-out's centre lies 31.9 um from the hottest
@@ -166,8 +165,7 @@ Open items and weaknesses (`signoff/pending` holds `keepout_window`):
   on the ring's read of the lookup table, which the ECO did not change; why
   its routes lose 10 to 39 ps on these nets against the repair's estimate
   is not found, and the buffer that drives 23 of the multiplexer's inputs
-  cannot grow in place. `views/sat/` and the ECO's recorded row come from
-  that layout and have not been judged by a sign-off. The cone copy builds
+  cannot grow in place. The cone copy builds
   the register read and the observe stage's rounding a second time, and
   `make doc/images/sat_route.png` marks only the first repair round's cells.
 - A ring reset asserted just before the second `ring_clk` edge after a
