@@ -105,6 +105,11 @@ $(BUILD)/sat_registers.txt: $(SAT_START_NETLIST) $(BUILD)/synth.v $(call stamp,e
 	$(call logged,$(PYTHON) eco/changed_registers.py --threads $(NUM_THREADS) --work $(BUILD)/sat_registers $(SAT_START_NETLIST) $(BUILD)/synth.v $@,11_0_sat_registers)
 	test -s $@
 
+# a start net that gains this many loads of the copied cones gives them a
+# buffer of its own beside its driver (eco/sat_cells.py)
+ECO_ISOLATE_LOADS ?= 2
+ECO_ISOLATE_CELL ?= BUFx3_ASAP7_75t_L
+export ECO_ISOLATE_LOADS ECO_ISOLATE_CELL
 # a new flop may share a clock leaf with another new flop only where that
 # leaf is nearer by more than this many um than any leaf without one
 CLOCK_LEAF_SLACK ?= 10
@@ -114,7 +119,7 @@ export CLOCK_LEAF_SLACK
 # and globally routed with their neighbours
 $(BUILD)/sat_1_cells.odb: $(SAT_START) $(BUILD)/synth.v $(BUILD)/sat_registers.txt \
   $(call stamp,eco/sat_cells.py eco/layout.py eco/netlist.py) \
-  $(call settings,sat_1_cells,CHAINS ECO_CLEARANCE CLOCK_GROUP_SINKS CLOCK_LEAF_SLACK SCAN_ENABLE_LEAF_SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,sat_1_cells,CHAINS ECO_CLEARANCE ECO_ISOLATE_LOADS ECO_ISOLATE_CELL CLOCK_GROUP_SINKS CLOCK_LEAF_SLACK SCAN_ENABLE_LEAF_SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_cells.py \
 	  $(SAT_START) $(BUILD)/synth.v $(BUILD)/sat_registers.txt $@,11_1_sat_cells)
 	test -s $@
@@ -137,10 +142,12 @@ $(SAT_EXTRACTION)/parasitics/SS.spef: $(BUILD)/sat_2_route.odb
 # own cells are sized up from 150 ps (eco/sat_repair.py).
 ECO_SLEW_MARGIN ?= 10
 ECO_CELL_SLEW ?= 150
-export ECO_SLEW_MARGIN ECO_CELL_SLEW
+# the constraints' set_max_transition, ps, from which the margin counts
+ECO_SLEW_LIMIT ?= 200
+export ECO_SLEW_MARGIN ECO_CELL_SLEW ECO_SLEW_LIMIT
 $(BUILD)/sat_3_repair.odb: $(BUILD)/sat_2_route.odb $(SAT_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/stage_report.tcl eco/sat_repair.py eco/layout.py) \
-  $(call settings,sat_3_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,sat_3_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_CELL_SLEW SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	$(call logged,THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -python -exit eco/sat_repair.py $< $(SAT_EXTRACTION)/parasitics $@ \
 	  --markers $(BUILD)/reports/sat_route_drc.rpt,11_4_sat_repair)
 	test -s $@
@@ -182,7 +189,7 @@ SAT_SECOND_SETUP_MARGIN ?= 15
 # the last route's markers, where it left any, are routed again with the repair
 $(SAT_SECOND)/sat_7_repair.odb: $(BUILD)/sat_6_route.odb $(SAT_SECOND_EXTRACTION)/parasitics/SS.spef \
   $(call stamp,$(FLOW_SDC_FILES) flow/corners.tcl flow/stage_report.tcl eco/sat_repair.py eco/layout.py) \
-  $(call settings,sat_7_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_SLEW SAT_SECOND_SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
+  $(call settings,sat_7_repair,FLOW_SDC ECO_HOLD_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_CELL_SLEW SAT_SECOND_SETUP_MARGIN ECO_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS)
 	mkdir -p $(SAT_SECOND)/reports
 	cp $(BUILD)/reports/sat_cells.tsv $(SAT_SECOND)/reports/
 	markers=$(BUILD)/reports/sat_clean_route_drc.rpt; test -s $$markers || markers=; \

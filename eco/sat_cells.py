@@ -318,6 +318,43 @@ while swept_nets:
         odb.dbNet_destroy(net)
 note(f"swept: {sum(removed.values())} cells " + ", ".join(f"{count} {name}" for name, count in removed.most_common()))
 
+# The copied cones read start registers, macros and input buffers at their
+# output nets, ahead of the buffer trees that the start layout's repairs
+# built there. A start net that gains ECO_ISOLATE_LOADS or more loads of the
+# cones gives them a buffer of their own beside its driver, so that the start
+# paths through it keep their load: on run A of release 1.0.2 the cones put
+# 10 loads on lookup_debug_address[4]_reg's output, whose start path then
+# lost 41 ps at sign-off (runs/release_1_0_2.rst).
+isolate_loads = int(os.environ.get("ECO_ISOLATE_LOADS", "2"))
+isolate_master = db.findMaster(os.environ.get("ECO_ISOLATE_CELL", "BUFx3_ASAP7_75t_L"))
+if isolate_master is None:
+    fail(f"no master {os.environ.get('ECO_ISOLATE_CELL', 'BUFx3_ASAP7_75t_L')}")
+cone_ids = {inst.getId() for inst in new_cells.values()} | {inst.getId() for inst in new_flops.values()}
+isolators = {}
+isolated_loads = 0
+for net_name in sorted(database_net):
+    net = database_net[net_name]
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0].getInst().getId() in cone_ids:
+        continue
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() in cone_ids]
+    if len(loads) < isolate_loads:
+        continue
+    index = len(isolators)
+    inst = odb.dbInst_create(block, isolate_master, f"{prefix}isolate_{index}")
+    output = odb.dbNet_create(block, f"{prefix}isolate_net_{index}")
+    if inst is None or output is None:
+        fail(f"could not create the isolating buffer of {net.getName()}")
+    connect(inst.findITerm("A"), net)
+    inst.findITerm("Y").connect(output)
+    touched.add(output.getName())
+    for iterm in loads:
+        connect(iterm, output)
+    isolators[inst.getName()] = (inst, drivers[0])
+    isolated_loads += len(loads)
+note(f"isolated: {len(isolators)} start nets with {isolate_loads} or more loads of the cones, {isolated_loads} loads behind"
+     f" {isolate_master.getName()}")
+
 sites = Sites(block)
 
 
@@ -337,7 +374,7 @@ def neighbours(inst):
 
 
 # new cells beside their loads and drivers; every start cell stays where it is
-added = list(new_flops.values()) + list(new_cells.values())
+added = list(new_flops.values()) + list(new_cells.values()) + [inst for inst, _ in isolators.values()]
 added_ids = {inst.getId() for inst in added}
 targets_at = {}
 for _ in range(30):
@@ -367,6 +404,16 @@ def placed_share(inst):
 
 
 displacement = []
+# isolating buffers beside their drivers' pins
+for inst, source in isolators.values():
+    found, x, y = source.getAvgXY()
+    if not found:
+        x, y = center(source.getInst())
+    distance = sites.place(inst, x, y)
+    if distance is None:
+        fail(f"no free site for {inst.getName()} near ({x / dbu:.1f}, {y / dbu:.1f}) um")
+    placed_ids.add(inst.getId())
+    displacement.append(distance)
 queue = list(new_flops.values())
 rest = list(new_cells.values())
 while queue or rest:

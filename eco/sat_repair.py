@@ -48,6 +48,12 @@ tcl("set ::clock_tree_built 1")
 tcl(f"read_sdc {os.environ['FLOW_SDC']}")
 tcl("source $platform/setRC.tcl")
 tcl("set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}")
+# Placement estimates first, then the extraction over them: every net keeps
+# sign-off's parasitics, and a net that the repair changes gets a placement
+# estimate in place of the wire load model (EST-0027), which left new nets
+# with no wire and took back 10 to 39 ps of the repair in the routes of run A
+# of release 1.0.2.
+tcl("estimate_parasitics -placement")
 for corner in ("ss", "ff"):
     spef = os.path.join(arguments.extraction, f"{corner.upper()}.spef")
     if not os.path.exists(spef):
@@ -70,7 +76,42 @@ sites = Sites(block)
 slew_margin = os.environ.get("ECO_SLEW_MARGIN", "10")
 hold_margin = os.environ.get("ECO_HOLD_MARGIN", "4")
 setup_margin = os.environ.get("SETUP_MARGIN", "0")
+# repair_design judges a net by its own estimate of the wires, and on run A
+# of release 1.0.2 it buffered start nets that sign-off's extraction puts at
+# 147 ps (a wire buffer that cost a start path 31 ps). Start nets whose every
+# pin is below the margin's slew on the extraction are dont_touch for it.
+tcl("""proc eco_slew_free {limit added} {
+  set free 0
+  set held 0
+  foreach net [get_nets *] {
+    set pins [get_pins -quiet -of_objects $net]
+    if {![llength $pins]} continue
+    set worst 0
+    set ours 0
+    foreach pin $pins {
+      if {[dict exists $added [get_full_name [get_cells -of_objects $pin]]]} { set ours 1 }
+      foreach edge {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $edge]
+        if {$value ne "" && $value > $worst} { set worst $value }
+      }
+    }
+    if {$ours || $worst >= $limit} {
+      incr free
+    } else {
+      set_dont_touch $net
+      lappend ::eco_held $net
+      incr held
+    }
+  }
+  return "$free $held"
+}""")
+tcl("set ::eco_held {}")
+slew_limit = float(os.environ.get("ECO_SLEW_LIMIT", "200")) * (1 - float(slew_margin) / 100)
+added_dict = " ".join("{" + name + "} 1" for name in sorted(added))
+free, held = design.evalTclString(f"eco_slew_free {slew_limit} [dict create {added_dict}]").split()
+note(f"repair: {held} start nets below {slew_limit:.0f} ps held from repair_design, {free} nets free")
 tcl(f"repair_design -slew_margin {slew_margin} -match_cell_footprint")
+tcl("foreach net $::eco_held { unset_dont_touch $net }")
 
 # The ECO's own cells drive nets that later routes may lengthen: the trial's
 # repair left a 75 um net at 174 ps, which the routes after it took to 207 ps
