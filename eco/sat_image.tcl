@@ -13,10 +13,12 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# added cells in one group, the nets routed again in another
+# added cells in one group, the nets routed again in another, from both
+# repair rounds (the second's reports are in $BUILD/second)
+set second $::env(BUILD)/second/reports
 set cells {}
-foreach table {sat_cells.tsv sat_repair.tsv} {
-  foreach line [split [exec cat $reports/$table] "\n"] {
+foreach table [list $reports/sat_cells.tsv $reports/sat_repair.tsv $second/sat_repair.tsv] {
+  foreach line [split [exec cat $table] "\n"] {
     lassign [split $line "\t"] kind name
     if {$kind in {added repair}} { lappend cells $name }
   }
@@ -35,8 +37,8 @@ foreach name $cells {
   set x1 [expr {max($x1, [$box xMax])}]
   set y1 [expr {max($y1, [$box yMax])}]
 }
-foreach listing {sat_nets.txt sat_repair_nets.txt} {
-  foreach line [split [exec cat $reports/$listing] "\n"] {
+foreach listing [list $reports/sat_nets.txt $reports/sat_repair_nets.txt $second/sat_repair_nets.txt] {
+  foreach line [split [exec cat $listing] "\n"] {
     if {$line ne "" && [$block findNet $line] ne "NULL"} { gui::highlight_net $line 1 }
   }
 }
