@@ -210,14 +210,12 @@ second round, 15 ps margin (dd62a6b)   394        +18.9 ps          -4.9 ps
 
 Each route took back 10 to 39 ps from the repair's own figure on the same
 family of paths, the ring's read of the lookup table (``lookup_debug_address``
-through the lookup's read multiplexer to ``lookup_debug_data``), whose cells
-the ECO did not change. The repair had sized three of the path's buffers to
-SLVT, and the buffer that drives 23 of the multiplexer's inputs
-(``place10873``) could not grow in place. Why the route loses that much on
-these nets was not found: the nets of the path that were routed again, and
-the repair's estimate of their wires against the routed ones, were not
-compared. Release 1.1.1 therefore misses setup at SS by 4.9 ps on 3
-endpoints, and ``signoff/pending`` lists it.
+through the lookup's read multiplexer to ``lookup_debug_data``). The repair
+had sized three of the path's buffers to SLVT, and the buffer that drives 23
+of the multiplexer's inputs (``place10873``) could not grow in place.
+Release 1.1.1 therefore missed setup at SS by 4.9 ps on 3 endpoints on this
+layout. The cause, found afterwards, is in *Cause of the ECO's setup miss*
+below.
 
 That sign-off passed 28 checks, ``frozen`` (11 of 11), ``goals`` (0 cells
 moved, 1,022 added, 4,608 nets rerouted), ``crossings`` and ``bench`` among
@@ -250,9 +248,171 @@ equalled the rebuilt ones on both designs. The pending rows for
 sign-off was not run again on the commit without them. ``slack`` of the ECO
 stays open under its row.
 
+Cause of the ECO's setup miss
+-----------------------------
+
+The path ``lookup_debug_address[4]_reg`` to ``lookup_debug_data[24]_reg``
+was timed in OpenSTA on sign-off's layout and SS extraction of both designs
+(run A's tile, dd62a6b's ECO) and on the ECO's first route
+(``sat_2_route``) with its extraction. The tile gives it +48.4 ps at SS.
+The ECO had changed the path in two places that the repair's figures did not
+show, and its repair counted no wire on the nets that it changed:
+
+- The copied cones read ``lookup_debug_address[4]_reg`` at its output net,
+  ahead of the buffer tree that the tile's repair had built there
+  (``place11401`` on). The flop's output went from one load of 2.2 fF in
+  the tile to 11 loads and 15.7 fF after the cone copy (7 loads and 10.7 fF
+  at sign-off), and its clock-to-output at SS from 71.7 to 112.9 ps (98.7
+  ps at sign-off). The repair could not rebuffer it (``RSZ-0075
+  makeBufferedNet failed for driver lookup_debug_address\[4\]_reg/QN``,
+  8 times), since start cells are neither rewired nor cloned.
+- ``repair_design`` put a wire buffer (``wire14419``, BUFx6f) on the start
+  net ``net10884``, which sign-off's extraction put at 146.7 ps, below the
+  margin's 180 ps. A probe with ``-max_wire_length 1000`` inserted the same
+  buffer, so it came from the tool's own estimate of the net's wires. It
+  cost the path 31 ps (place10884 to place10875: 72.8 ps in the tile, 104.2
+  ps in the ECO).
+- The repair read sign-off's extraction for every net that it kept, and the
+  nets that it changed had no parasitics (``EST-0027 no estimated
+  parasitics. Using wire load models.``; the kit has none), so their wires
+  counted as nothing until each route took them back.
+
+The mends (f60e374):
+
+- ``eco/sat_cells.py``: a start net that gains ``ECO_ISOLATE_LOADS`` (2) or
+  more loads of the copied cones gives them a buffer of their own
+  (``ECO_ISOLATE_CELL``, BUFx3) on a free site beside its driver's pin. On
+  run A's layout that is 143 start nets with 645 loads.
+- ``eco/sat_repair.py``: start nets whose every pin is below the margin's
+  slew on the extraction (180 ps, ``ECO_SLEW_LIMIT`` less
+  ``ECO_SLEW_MARGIN``) are dont_touch for ``repair_design`` and released
+  after it; nets with a pin of an ECO cell stay free. And
+  ``estimate_parasitics -placement`` runs ahead of ``read_spef``, so every
+  kept net keeps the extraction and a net that the repair changes gets a
+  placement estimate in place of none. The figure before the repair is
+  unchanged by it: -178.3 ps at SS on run A's first route either way, in a
+  probe of ``sat_2_route`` with its extraction.
+
+ECO trial on run A's layout
+---------------------------
+
+A checkout of af5851d with ``eco/sat_cells.py`` and ``eco/sat_repair.py``
+of f60e374 (its ``eco/sat.mk`` without the new settings, whose defaults the
+scripts hold), in a build folder that linked run A's tile folder and
+reused its ECO synthesis, ran the ECO from ``sat_1_cells`` to
+``sat_9_clean`` with ``ROUTE_THREADS=8 NUM_THREADS=8``, from 05:23 on
+2026-12-25. Its repair logs read::
+
+    ss: setup WNS -53.5 ps, TNS -53.5 ps; hold worst 2.6 ps, TNS 0.0 ps
+    repair: 69362 start nets below 180 ps held from repair_design, 1650 nets free
+    [INFO RSZ-0038] Inserted 35 buffers in 21 nets.
+    ss: setup WNS 5.8 ps, TNS 0.0 ps; hold worst 11.0 ps, TNS 0.0 ps
+    route: 133 changed nets and 1345 kept nets beside them lose their wires
+
+and, in the second round on sign-off's extraction of the first route::
+
+    ss: setup WNS -3.2 ps, TNS -3.2 ps; hold worst 8.0 ps, TNS 0.0 ps
+    ss: setup WNS 19.7 ps, TNS 0.0 ps; hold worst 8.5 ps, TNS 0.0 ps
+    route: 27 changed nets and 173 kept nets beside them lose their wires
+
+``signoff run signoff/ssn_tile_sat.toml --only parasitics,slack`` on the
+second route (``second/sat_8_route.odb``; the clean stage found no marker)
+gave::
+
+    FAIL  slack        36 of 37 items passed, 289 s
+            fail pending/*: nothing fails under the pending row ssn_tile-sat:slack: remove the row
+    figures: period_ns=1 setup_slack_ns=0.012191 hold_slack_ns=0.003884
+
+The worst path at SS is still ``lookup_debug_address[4]_reg`` to
+``lookup_debug_data[24]_reg``, at +12.2 ps.
+
+=====================================  =========  ================  ==========
+Repair                                 Nets       Repair's figure   Sign-off
+                                       routed     at SS             at SS
+=====================================  =========  ================  ==========
+run A, first round                     1,740      +2.1 ps           -37.2 ps
+run A, second round, 15 ps margin      394        +18.9 ps          -4.9 ps
+trial, first round                     1,478      +5.8 ps           -3.2 ps
+trial, second round, 15 ps margin      200        +19.7 ps          +12.2 ps
+=====================================  =========  ================  ==========
+
+The routes now take back 7.5 to 9.0 ps of the repair's figure, against 10
+to 39 ps before.
+
+Run C
+-----
+
+``make signoff ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of a
+clean checkout of f60e374 with an empty build folder, from 05:32 to 08:44
+on 2026-12-25. The ECO trial above ran beside it until 07:45, and the two
+shared one route lock, so stage times include waits for the other's routes.
+
+The tile: its databases equal run A's through the clock tree
+(``4_cts.odb``); from the global route on they differ from run A's in 24
+bytes (``5_grt.odb``) and 16 bytes (``5_route.odb``, ``5_eco_repair.odb``),
+while the logs of the global route, detailed route and ECO stage equal run
+A's line for line but for times. Its hand-off views equal the committed ones
+byte for byte, its sign-off figures equal run A's to the last digit, and
+sign-off gave::
+
+    SIGNOFF PASS ssn_tile: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``record`` wrote a row equal to the committed one. ``make ir`` gave the same
+figures as in run A and failed the keep-out criterion at 31.9 um in the same
+way; the other project checks passed.
+
+The ECO (release 1.1.1): every repair and route figure equals the trial's
+(``-53.5`` to ``+5.8`` ps in the first round, ``-3.2`` to ``+19.7`` ps in
+the second), although its routes ran on 14 threads against the trial's 8.
+Sign-off gave::
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+    FAIL  slack        36 of 37 items passed, 349 s
+            fail pending/*: nothing fails under the pending row ssn_tile-sat:slack: remove the row
+    SIGNOFF FAIL ssn_tile-sat (not signed off): 28 passed; failed: slack, rebuilt; not applicable: antenna, levels, faults, record
+
+``rebuilt`` compared the committed views of dd62a6b's layout, so 180 to 210
+Liberty entries a corner differed (the LEF was equal). The pending row and
+those views were the only failures, and both are replaced since.
+
+=====================================  ====================  ====================
+Figure, release 1.1.1                  dd62a6b on run A      run C (f60e374)
+=====================================  ====================  ====================
+setup, ``func``, SS / TT / FF          -4.9 / +243.8 /       +12.2 / +251.6 /
+                                       +281.6 ps             +290.0 ps
+worst setup path at SS                 lookup_debug_address  the same, +12.2 ps
+                                       [4] to lookup_debug_
+                                       data[24], -4.9 ps
+hold, SS / TT / FF                     +15.9 / +9.3 /        +10.2 / +8.7 /
+                                       +3.9 ps               +3.9 ps
+worst slew                             179.0 ps, SS          178.7 ps, SS, on an
+                                                             ICG enable pin
+output setup at SS, ``src_ready``      +151.6 ps             +134.2 ps
+cells added / nets rerouted            1,022 / 4,608         1,138 / 4,745
+``clk`` port-register skew, SS         39.2 ps               40.1 ps
+power over the virus steps, SS         81.44 mW              81.43 mW
+sign-off IR, VDD / VSS                 1.86% / 2.17%         1.86% / 2.17%
+``make ir`` at 1.25x, VDD / VSS        1.73% / 2.10%         1.70% / 2.10%
+wire length                            566,512 um            563,691 um
+=====================================  ====================  ====================
+
+``frozen`` passed 11 of 11 with the committed exception table, which
+``eco/frozen_except.py`` writes again unchanged from run C's cell table
+(395 swept cells, 21 new flops). The project checks ``scan-shift`` (17
+chains), ``four-state``, ``check-layout``, ``check-clock`` and
+``sat-timing`` passed; ``make ir`` passed its drop limits and failed the
+keep-out criterion at 31.9 um, as on the tile. The ECO's input arcs move
+back towards release 1.0.2's: ``coef_valid``'s setup at SS is 234.9 ps, against
+233.8 ps in release 1.0.2 and 210.2 ps on dd62a6b's layout, within the
+coefficient ports' 500 ps budget, which sign-off's ``constrained`` checks,
+and the output setup at ``src_ready`` is +134.2 ps against release 1.0.2's
++139.9 ps.
+
 Not run
 -------
 
-- No whole ``make signoff`` of a clean checkout with an empty build folder
-  reached sign-off: run B was killed in the tile's ECO route.
+- No whole ``make signoff`` of the final commit with an empty build folder:
+  run C was of f60e374, and the views, row and pending rows that its
+  sign-off asked for were committed after it (see the judging run).
 - The speed grade was not laid out from the mended RTL.
+- No layout change to move the power peak towards the keep-out was tried.
