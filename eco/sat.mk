@@ -169,9 +169,9 @@ $(BUILD)/sat_6_route.odb: $(BUILD)/sat_5_clean.odb $(call stamp,eco/sat_route.tc
 	test -s $@
 
 # second round: the same repair on sign-off's extraction of the last route,
-# and the same routes. The repair route gives new wires to the neighbours of
-# every changed net as well, and in run A of release 1.0.2 that took a path
-# the ECO had not touched from the repair's +2.1 ps to -37.2 ps at SS. The
+# and the same routes. Each repair route gives new wires to the changed nets
+# and their neighbours and takes back part of the repair: in run C of
+# release 1.1.1 the first round's +5.8 ps at SS signed off at -3.2 ps. The
 # round works in its own folder, so that its reports stand beside the first's.
 SAT_SECOND = $(BUILD)/second
 SAT_SECOND_EXTRACTION = $(BUILD)/sat_extraction_2
@@ -182,8 +182,8 @@ $(SAT_SECOND_EXTRACTION)/parasitics/SS.spef: $(BUILD)/sat_6_route.odb
 	test -s $@ && test -s $(SAT_SECOND_EXTRACTION)/parasitics/FF.spef
 
 # The round repairs setup to SAT_SECOND_SETUP_MARGIN (ps), since its route
-# takes back part of the repair: on run A's layout of release 1.0.2 a repair
-# to +0.5 ps at SS that rerouted 250 nets signed off at -9.7 ps.
+# takes back part of the repair as well: in run C of release 1.1.1 its
+# +19.7 ps at SS signed off at +12.2 ps.
 SAT_SECOND_SETUP_MARGIN ?= 15
 
 # the last route's markers, where it left any, are routed again with the repair

@@ -228,8 +228,8 @@ limits (1.25 times: VDD 1.73%, VSS 2.10%) and failed the keep-out criterion
 at 31.9 um, as on the tile. The ECO's views (``views/sat/``) and its row of
 ``runs/signoff.csv`` come from this layout.
 
-Judging run
------------
+Judging run of fca2a7a
+----------------------
 
 On fca2a7a, which holds both designs' views and rows, ``signoff run`` of
 each design on run A's build folder (``-j 7`` each, side by side, from
@@ -408,11 +408,26 @@ coefficient ports' 500 ps budget, which sign-off's ``constrained`` checks,
 and the output setup at ``src_ready`` is +134.2 ps against release 1.0.2's
 +139.9 ps.
 
+Judging run of cfac396
+----------------------
+
+On a clean checkout of cfac396, which holds run C's ECO views and row and
+no pending row for the ECO's slack, ``signoff run`` of each design on run
+C's build folder (``-j 7`` each, side by side, from 08:45) gave::
+
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
+
+``record`` and ``rebuilt`` passed on both, and ``frozen`` 11 of 11 on the
+ECO. The figures are run C's. Neither release is declared, since ``make
+ir`` fails the keep-out criterion on both layouts.
+
 Not run
 -------
 
 - No whole ``make signoff`` of the final commit with an empty build folder:
-  run C was of f60e374, and the views, row and pending rows that its
-  sign-off asked for were committed after it (see the judging run).
+  run C was of f60e374, and the ECO's views and row and the pending row
+  that its sign-off asked for were committed after it (judging run of
+  cfac396).
 - The speed grade was not laid out from the mended RTL.
 - No layout change to move the power peak towards the keep-out was tried.

@@ -98,6 +98,9 @@ release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps 
 1.0.2 run B        f7bf01e  ECO repair (ap)                                       0                                   release_1_0_2.rst
 1.1.1 round 2      7742dfa  final layout (aq)   -9.7 ps     -16.1 ps                                                  release_1_0_2.rst
 1.1.1 margin       dd62a6b  final layout (ar)   -4.9 ps     -7.9 ps     +3.9 ps             0 (k)        12,077 (c)   release_1_0_2.rst
+1.1.1 ECO trial    f60e374  ECO route (as)      +12.2 ps    0           +3.9 ps             0                         release_1_0_2.rst
+1.0.2 run C        f60e374  final layout (at)   +24.9 ps    0           +3.7 ps             0 (k)        12,007 (c)   release_1_0_2.rst
+1.1.1 run C        f60e374  final layout (au)   +12.2 ps    0           +3.9 ps             0 (k)        12,088 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -220,3 +223,16 @@ clean checkout of dd62a6b (``make sat-signoff SIGNOFF_FLAGS=--record``);
 setup at SS and hold at FF from its sign-off, which failed ``slack``
 and ``rebuilt`` (release 1.1's views in that commit) and passed 28 checks;
 its views and row are committed.
+(as) The mended ECO (isolating buffers for the cones' loads, start nets
+held from ``repair_design``, placement estimates for changed nets) from
+``sat_1_cells`` to the second round's route, on run A's tile in a build
+folder of its own, ``ROUTE_THREADS=8 NUM_THREADS=8``; setup and hold from
+``signoff run --only parasitics,slack`` on ``second/sat_8_route.odb``, whose
+only failure was the pending row that nothing failed under.
+(at) Run C: a clean checkout of f60e374 with an empty build folder, ``make
+signoff ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record``, beside the
+trial (as); the tile gave SIGNOFF PASS with 29 checks, views and figures
+equal to run A's; ``make ir`` failed the keep-out criterion (31.9 um).
+(au) Run C's ECO; sign-off failed only ``rebuilt`` (dd62a6b's views) and
+the pending row for its slack, both renewed after it (the judging run of
+the record).

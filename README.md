@@ -23,7 +23,12 @@ channel, crossed only on M6 and above.
 Every figure below is from run A of release 1.0.2 (`make signoff
 ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout
 of c5d311a with an empty build folder, `runs/release_1_0_2.rst`), the
-first layout of the mended RTL. A clean checkout of 7742dfa then ran `make signoff SIGNOFF_FLAGS=--record` on run A's build folder, whose content stamps kept every layout stage, and its sign-off of the same layout gave the figures below again. Run B, from an empty build folder, equalled run A byte for byte through the ECO stage's repair and was then killed for want of memory.
+first layout of the mended RTL. Run C, the same command on a clean
+checkout of f60e374 with an empty build folder, built the tile again with
+hand-off views equal to the committed ones byte for byte and sign-off
+figures equal to run A's, and gave **SIGNOFF PASS** (29 checks) by `make
+signoff` alone; its databases differ from run A's in 16 to 24 bytes from the
+global route on, while the stage logs are equal.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,31 +55,33 @@ first layout of the mended RTL. A clean checkout of 7742dfa then ran `make signo
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.45 mW): VDD 1.70%, VSS 2.10%; at 1.0x: VDD 1.36%, VSS 1.68% (pass) | run A, c5d311a |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; **31.9 um from the peak window (miss, `signoff/pending`)** | run A, c5d311a |
 | Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; `rebuilt` 4 of 4 on 7742dfa's sign-off | run A, c5d311a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, `rebuilt` and `crossings` included, on a clean checkout of 7742dfa with run A's build folder (`record` written there); on fca2a7a with the same folder every check passed, `record` 18 of 19 items, its one failure being the pending row for `record`, which is removed since. Run A's own sign-off failed `crossings` and `rebuilt`, before the echo's entry and these views were committed. The project check `make ir` fails on the keep-out | 7742dfa on run A's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, by `make signoff` of a clean checkout of f60e374 with an empty build folder (run C), `rebuilt` and `crossings` included; on a clean checkout of cfac396 with run C's build folder, SIGNOFF PASS with 30 checks, `record` included. The project check `make ir` fails on the keep-out | run C, f60e374 |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
 
 ### Release 1.1.1 (`ssn_tile-sat`)
 
-Figures from the ECO's layout after its second repair round with a 15 ps
-setup margin, on run A's build folder from a clean checkout of dd62a6b
-(`make sat-signoff SIGNOFF_FLAGS=--record`, `runs/release_1_0_2.rst`).
-Limits are the tile's, with the ECO's own goals.
+Figures from run C (`make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record` of a clean checkout of f60e374 with an empty build
+folder, `runs/release_1_0_2.rst`), whose ECO isolates the copied cones' loads
+from the start nets and gives the nets that its repair changes placement
+estimates in place of no wire (see Status). Limits
+are the tile's, with the ECO's own goals.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | no negative slack | `func`: **-4.9 ps at SS** on 3 of 31,121 endpoints (`lookup_debug_address[4]_reg` to `lookup_debug_data[24]_reg`, a path the ECO did not change), +243.8 ps at TT, +281.6 ps at FF; `shift`: +704.7, +786.1, +834.5 ps (**miss**, `signoff/pending`) | dd62a6b on run A's folder |
-| Hold, both modes, every corner | no negative slack | +15.9 ps at SS, +9.3 ps at TT, +3.9 ps at FF (pass) | dd62a6b on run A's folder |
-| Slew and load | 200 ps | worst slew 179.0 ps at SS on an ICG enable pin, 153.5 ps at TT, 154.7 ps at FF (pass) | dd62a6b on run A's folder |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11, 0 changes each; `except` allows the 395 swept cells and the 21 new clock sinks, none unmatched (pass) | dd62a6b on run A's folder |
-| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,022 added; 4,608 nets rerouted (pass) | dd62a6b on run A's folder |
-| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim`, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | dd62a6b on run A's folder |
-| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | dd62a6b on run A's folder |
-| Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 39.2 ps (SS), 27.0 ps (TT), 20.4 ps (FF) (pass) | dd62a6b on run A's folder |
-| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.44 mW at SS; sign-off VDD 1.86%, VSS 2.17% (pass) | dd62a6b on run A's folder |
-| Views | committed equal rebuilt | `views/sat/` committed from this layout after its sign-off; `rebuilt` 4 of 4 on fca2a7a with the same folder (pass) | dd62a6b on run A's folder |
-| Sign-off | SIGNOFF PASS | **not signed off**: on fca2a7a with the same folder, `slack` stays open (`signoff/pending`) and every other check passes, `rebuilt` and `record` with only their pending rows failing, which are removed since; dd62a6b's own sign-off had failed `rebuilt` against release 1.1's views | dd62a6b on run A's folder |
+| Setup, both modes, every corner | no negative slack | `func`: +12.2 ps at SS (`lookup_debug_address[4]_reg` to `lookup_debug_data[24]_reg`), +251.6 ps at TT, +290.0 ps at FF; `shift`: +702.3, +795.7, +848.6 ps; output setup +134.2 ps at SS (`src_ready`) (pass) | run C, f60e374 |
+| Hold, both modes, every corner | no negative slack | +10.2 ps at SS, +8.7 ps at TT, +3.9 ps at FF (pass) | run C, f60e374 |
+| Slew and load | 200 ps | worst slew 178.7 ps at SS on an ICG enable pin, 153.4 ps at TT, 154.7 ps at FF; worst load 12.01 fF (pass) | run C, f60e374 |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11, 0 changes each; `except` allows the 395 swept cells and the 21 new clock sinks (pass) | run C, f60e374 |
+| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,138 added (143 of them buffers that isolate the cones' loads); 4,745 nets rerouted (pass) | run C, f60e374 |
+| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | run C, f60e374 |
+| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run C, f60e374 |
+| Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 40.1 ps (SS), 27.6 ps (TT), 20.7 ps (FF) (pass) | run C, f60e374 |
+| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.43 mW at SS; sign-off VDD 1.86%, VSS 2.17%; `make ir` at 1.25x VDD 1.70%, VSS 2.10% (pass); keep-out criterion 31.9 um (**miss**, as on the tile) | run C, f60e374 |
+| Views | committed equal rebuilt | `views/sat/` committed from run C; `rebuilt` 4 of 4 on cfac396 (pass) | cfac396 on run C's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on a clean checkout of cfac396 with run C's build folder; run C's own sign-off failed only `rebuilt` and the pending row for the ECO's slack, which cfac396 renews. The project check `make ir` fails on the keep-out | cfac396 on run C's folder |
 
 ## Status
 
@@ -89,16 +96,16 @@ the flow unchanged, and release 1.1.1 is the saturation-status ECO of
 `eco/` on that layout. Each mend has a bench run that fails on the RTL
 before it (`store_order`, `ring_core_reset`, `reset_last`).
 
-**Neither release is signed off.** Release 1.0.2 gives SIGNOFF PASS (29
-checks, a clean checkout of 7742dfa on run A's build folder), but no whole
-run from an empty build folder reached its sign-off. Release 1.1.1 misses setup at SS by 4.9 ps
-on 3 endpoints after two repair rounds of its ECO, each of whose routes took
-back 10 to 39 ps of the repair's own figure. For both, `make ir` fails the
-keep-out criterion on the new layout: the monitor keep-out's centre lies 31.9 um from the hottest
-50 um power window, against 25 um (`signoff/pending`). The hottest windows
-form a plateau over the two vector stores, the window 23.8 um from the
-keep-out holds 98.9% of the peak's power, and release 1.0.1's layout passed
-at 24.0 um. No layout change to move the peak has been tried.
+**Release 1.0.2 signs off**: run C, `make signoff` of a clean checkout of
+f60e374 with an empty build folder, gave SIGNOFF PASS with 29 checks.
+**Release 1.1.1 signs off**: on a clean checkout of cfac396 with run C's
+build folder, sign-off gave SIGNOFF PASS with 31 checks (and the tile's
+with 30). Its ECO gives the copied cones' loads on a
+start net a buffer of their own beside the driver, holds start nets within
+the slew margin from `repair_design`, and repairs with placement estimates
+for the nets that it changes (`runs/release_1_0_2.rst`). Both releases
+fail one project check, the keep-out criterion of `make ir` (open items
+below), so neither is declared a release.
 
 No ECO script or patch became unneeded with the new layout: release 1.1.1
 is built by the same ECO stages and patches, which now start from release
@@ -151,23 +158,28 @@ Closed:
 
 Open items and weaknesses (`signoff/pending` holds `keepout_window`):
 
-- **Keep-out criterion** (`keepout_window`): on release 1.0.2's layout the
-  monitor keep-out's centre lies 31.9 um from the hottest 50 um power
-  window, against 25 um, so `make ir` fails; the windows over the two
-  vector stores form a plateau on which the peak's place turns on about
-  0.06 mW of cells (`runs/release_1_0_2.rst`). No change to move the peak
-  has been tried.
+- **Keep-out criterion** (`keepout_window`): on the layouts of releases
+  1.0.2 and 1.1.1 the monitor keep-out's centre lies 31.9 um from the
+  hottest 50 um power window, against 25 um, so `make ir` fails. The
+  hottest windows form a plateau over the two vector stores, whose
+  specification power fills every window that holds both; such a window
+  lies within 25 um of the keep-out only when centred at y = 207.6 to 209.2
+  um, the plateau's southern edge, so which window is the peak turns on
+  about 0.06 mW of cells, a few of the BUFx24 tap buffers north of the
+  stores (`runs/release_1_0_2.rst`). Release 1.0.1's layout passed at 24.0
+  um. No layout change to move the peak has been tried.
 - Release 1.0.2: the worst slew of the layout, 195.7 ps at SS (2.2%
   margin), is on an ICG enable pin in the lookup; hold at FF keeps 3.7 ps,
   and the ECO's target allows for gaps of up to 2 ps between its figure and
   sign-off's, measured on four earlier layouts.
-- Release 1.1.1 (`runs/release_1_0_2.rst`): setup at SS misses by 4.9 ps
-  on the ring's read of the lookup table, which the ECO did not change; why
-  its routes lose 10 to 39 ps on these nets against the repair's estimate
-  is not found, and the buffer that drives 23 of the multiplexer's inputs
-  cannot grow in place. The cone copy builds
-  the register read and the observe stage's rounding a second time, and
-  `make doc/images/sat_route.png` marks only the first repair round's cells.
+- Release 1.1.1 (`runs/release_1_0_2.rst`): setup at SS keeps 12.2 ps on
+  the ring's read of the lookup table, 36 ps less than release 1.0.2 gives
+  the same path, and the buffer that drives 23 of the multiplexer's inputs
+  (`place10873`) cannot grow in place. The isolating buffers add a stage to
+  the cones' paths from start registers and ports; sign-off's port budgets
+  pass. The ECO's figures rest on one layout (run C and the trial on run
+  A's tile gave the same). The cone copy builds the register read and the
+  observe stage's rounding a second time.
 - A ring reset asserted just before the second `ring_clk` edge after a
   request's header can let the core perform an access that the interface
   manual says is not performed, because the request and the ring reset
@@ -201,9 +213,8 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147), and the three mends of releases 1.0.2 and 1.1.1 changed
 the sequencer, the configuration block, the ring node and the result port
 (c5d311a). The README's figures of the tile come from run A of release
-1.0.2 (c5d311a) and its sign-off again on 7742dfa, those of release 1.1.1
-from dd62a6b on run A's build folder, and the speed grade's from run A of
-release 1.2 (a5cb7cd).
+1.0.2 (c5d311a), which run C (f60e374) equalled, those of release 1.1.1
+from run C, and the speed grade's from run A of release 1.2 (a5cb7cd).
 
 ## Releases
 
@@ -212,7 +223,7 @@ release 1.2 (a5cb7cd).
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone; 1.0.1 and 1.1 lack the three mends of 1.0.2 and 1.1.1 |
-| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared | not signed off: `ssn_tile` SIGNOFF PASS (29 checks) on a clean checkout of 7742dfa with run A's build folder; `ssn_tile-sat` fails `slack` (-4.9 ps at SS); `make ir` fails the keep-out criterion on both | run A (c5d311a, empty build folder) laid out both designs; run B (f7bf01e) equalled it through the tile's ECO repair and was killed for want of memory |
+| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since `make ir` fails the keep-out criterion on both | `ssn_tile` SIGNOFF PASS (29 checks) by `make signoff` of a clean checkout of f60e374 (run C); both designs SIGNOFF PASS (30 and 31 checks) on a clean checkout of cfac396 with run C's build folder | `ssn_tile` signs off: run C, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone; its ECO's sign-off there failed only on the views and pending row that it renewed |
 | 1.2 (`runs/speed_grade_1100.rst`) | deferred | not signed off: run A of release 1.2 (a5cb7cd) passed 29 checks and every project check for `ssn_tile_1100`, whose views and row are committed; they predate the three mends | run B of release 1.2 (31c2852) rebuilt the grade's layout byte for byte and its hand-started sign-off printed SIGNOFF PASS; not declared, and now deferred |
 
 ## Tools
@@ -258,7 +269,7 @@ and bump map, and its early run. Other targets:
 | `make checks` | the project's checks on the final layout: `scan-shift`, `four-state`, `ir` (static drop at 1.0 and 1.25 times virus power, drop and power maps), `check-layout` (SLVT share, utilization, keep-out), `check-clock` (skew and insertion at every corner), `check-floorplan` |
 | `make sat-source` | the patched copy of the sources for release 1.1.1 in `build/ssn_tile_sat/src` (`eco/sat_*.patch` applied to `rtl/`, `tb/`, `model/`, `tests/`, `design.json`), and its design description for sign-off |
 | `make sat-bench`, `sat-bench-limit`, `sat-model-test`, `sat-cases` | the patched bench (its twelve runs), the run of `SAT_COUNT` up to its stop at 0xffff (65,538 steps, outside the twelve), the model tests and the case generator, on the patched copy |
-| `make sat` | the ECO of release 1.1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of the tile's final database with clock leaves, scan_en and chains (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold and slew (`eco/sat_repair.py`), routing again, the nets of any marker left routed once more (`eco/sat_clean.py`), fill and GDS |
+| `make sat` | the ECO of release 1.1.1 in `build/ssn_tile_sat`: synthesis of the patched RTL, the changed registers (`eco/changed_registers.py`), the cones copied onto free sites of the tile's final database with clock leaves, scan_en and chains, their loads on start nets behind buffers of their own (`eco/sat_cells.py`), routing of the changed nets (`eco/sat_route.tcl`), sign-off's extraction, buffer repair of hold, slew and setup (`eco/sat_repair.py`), routing again, the nets of any marker left routed once more (`eco/sat_clean.py`), a second repair round on sign-off's extraction of that route with a 15 ps setup margin, fill and GDS |
 | `make sat-signoff`, `sat-views` | hand-off into `build/handoff-sat`, `signoff run signoff/ssn_tile_sat.toml` into `build/signoff-sat`, the checks `scan-shift`, `four-state`, `ir`, `check-layout`, `check-clock`, `sat-timing` and `scan-report` on the variant; the views renewed in `views/sat/` |
 | `make doc/images/sat_route.png` | the routed variant with the ECO's cells and rerouted nets marked (`eco/sat_image.tcl`) |
 | `make grade-source`, `grade-place`, `grade` | release 1.2, the 1.1 GHz speed grade `ssn_tile_1100` in `build/ssn_tile_1100`: its design description (release 1.1.1's patched copy at 908 ps), the flow through placement, and through GDS, with its constraints (`constraints/1100`), limits and settings (`GRADE_SETTINGS` in `grade/grade.mk`) |
