@@ -54,7 +54,7 @@ global route on, while the stage logs are equal.
 | Static IR drop, sign-off | 2.4% at virus power | VDD 1.87% at the tap buffer `clkbuf_3_1__f_clknet_tap_5`, VSS 2.16% at `clkbuf_3_4__f_clknet_tap_6` (pass) | run A, c5d311a |
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.45 mW): VDD 1.70%, VSS 2.10%; at 1.0x: VDD 1.36%, VSS 1.68% (pass) | run A, c5d311a |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; **31.9 um from the peak window (miss, `signoff/pending`)** | run A, c5d311a |
-| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; `rebuilt` 4 of 4 on 7742dfa's sign-off | run A, c5d311a |
+| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; run C wrote all four again byte for byte, and its sign-off's `rebuilt` passed 4 of 4 | run A, c5d311a; run C, f60e374 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, by `make signoff` of a clean checkout of f60e374 with an empty build folder (run C), `rebuilt` and `crossings` included; on a clean checkout of cfac396 with run C's build folder, SIGNOFF PASS with 30 checks, `record` included. The project check `make ir` fails on the keep-out | run C, f60e374 |
 
 Flat timing across a hierarchy does not apply, because the tile is one
