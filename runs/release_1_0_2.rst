@@ -380,9 +380,8 @@ Figure, release 1.1.1                  dd62a6b on run A      run C (f60e374)
 =====================================  ====================  ====================
 setup, ``func``, SS / TT / FF          -4.9 / +243.8 /       +12.2 / +251.6 /
                                        +281.6 ps             +290.0 ps
-worst setup path at SS                 lookup_debug_address  the same, +12.2 ps
-                                       [4] to lookup_debug_
-                                       data[24], -4.9 ps
+worst setup path at SS                 the ring's lookup     the same path,
+                                       read, -4.9 ps         +12.2 ps
 hold, SS / TT / FF                     +15.9 / +9.3 /        +10.2 / +8.7 /
                                        +3.9 ps               +3.9 ps
 worst slew                             179.0 ps, SS          178.7 ps, SS, on an
