@@ -421,6 +421,28 @@ C's build folder (``-j 7`` each, side by side, from 08:45) gave::
 ECO. The figures are run C's. Neither release is declared, since ``make
 ir`` fails the keep-out criterion on both layouts.
 
+Keep-out: what the peak turns on
+--------------------------------
+
+``scripts/power_map_without.py`` bins run C's power-virus map of ``make
+ir`` as ``scripts/power_map.py`` does, with a set of cells left out. With
+the cells of 0 to 30 um in both axes left out (1,236 cells, 14.8 uW) it
+gives the same peak as ``make ir``, (122, 216) um and 4.998 mW. With the
+six BUFx24 buffers of the clock taps' third level that stand north of the
+stores left out (``clkbuf_3_*`` with centres in x 97 to 153 um and y from
+233 um, 134.2 uW in all), the peak moves to (126, 208) um with 4.962 mW,
+23.8 um from the keep-out's centre::
+
+    python3 scripts/power_map_without.py build/ssn_tile/ir/instances.tsv build/ssn_tile/ir/floorplan.txt \
+      --limits signoff/ssn_tile.limits.toml --without '^clkbuf_3_' --box 97 233 153 263
+
+Leaving out every cell north of y = 233 um in the same columns gives the
+same window. So those tap buffers alone decide the miss, and a clock tree
+that put them south of the stores, beside the keep-out, would likely pass,
+though only at the plateau's southern edge (a window there lies within 25
+um of the keep-out only when centred at y = 207.6 to 209.2 um). This is a
+what-if on the map, not a layout: no tree was built that way.
+
 Not run
 -------
 

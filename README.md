@@ -165,9 +165,12 @@ Open items and weaknesses (`signoff/pending` holds `keepout_window`):
   specification power fills every window that holds both; such a window
   lies within 25 um of the keep-out only when centred at y = 207.6 to 209.2
   um, the plateau's southern edge, so which window is the peak turns on
-  about 0.06 mW of cells, a few of the BUFx24 tap buffers north of the
-  stores (`runs/release_1_0_2.rst`). Release 1.0.1's layout passed at 24.0
-  um. No layout change to move the peak has been tried.
+  about 0.06 mW of cells. Left out of run C's map, the six BUFx24 tap
+  buffers north of the stores (134 uW) would put the peak 23.8 um from the
+  keep-out (`scripts/power_map_without.py`, `runs/release_1_0_2.rst`), so
+  a clock tree with them south of the stores is the likely mend; no layout
+  change to move the peak has been tried. Release 1.0.1's layout passed at
+  24.0 um.
 - Release 1.0.2: the worst slew of the layout, 195.7 ps at SS (2.2%
   margin), is on an ICG enable pin in the lookup; hold at FF keeps 3.7 ps,
   and the ECO's target allows for gaps of up to 2 ps between its figure and
