@@ -710,9 +710,17 @@ requirements, the specification and the interface manual alone (rows 56 to
        ``clk`` edge before the ring reset, and perform an access that the
        manual says is not performed.
      - minor
-     - Not mended, because it is outside the three defects. The request
-       and the ring reset state cross by separate synchronizers.
-     - open; no test
+     - The manual's Resets section now says: the access is completed when
+       ``ring_rst_n`` is high at the second ``ring_clk`` edge after the
+       edge that registers its header, and not at all when it is low at the
+       first; when it falls between these two edges, the access may be
+       completed or not. It is completed once or not at all either way, and
+       a ring controller cannot place its reset on one ``ring_clk`` edge
+       inside the tile.
+     - ``+test=ring_reset`` resets at both edges. A two-state simulation
+       resolves both synchronizers in one cycle, so with the reset between
+       the two edges it always shows the access not performed, and the
+       bench expects that outcome; the other one is not simulated.
    * - 65
      - A request that reaches the node while it holds an access and sees the
        core in reset: one section gave a core-in-reset response, the

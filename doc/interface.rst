@@ -557,9 +557,10 @@ A ring reset alone clears the ring node, and steps go on. An access that the
 node held is either completed once inside the core or not at all, and gets no
 response. The core sees the ring reset through a synchronizer of the same
 depth as the request and takes no request while it sees the ring in reset.
-The access is therefore completed when ``ring_rst_n`` is high at the second
+The access is completed when ``ring_rst_n`` is high at the second
 ``ring_clk`` edge after the edge that registers its header, and not at all
-when it is low there.
+when it is low at the first. When it falls between these two edges, the
+access may be completed or not.
 
 Ring access and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,11 +49,13 @@ during a stream of changing beats. The mutant fails with 0x1c2 read against
 
 Mutant 15 shortens the ring reset's path into the core by one stage. It
 shows only when the ring reset lands at the edge at which the node raises
-its request. The specification left the outcome free; it now says that the
-access completes when ``ring_rst_n`` is high at the second ``ring_clk`` edge
-after the header is registered, and not at all when it is low there (Resets
-section). ``ring_reset`` writes ``STATUS.reset_seen`` with the reset at that
-edge and one edge later. The mutant fails with 0x0 read against 0x100.
+its request, between the first and second ``ring_clk`` edges after the
+header is registered, where the Resets section of the interface manual
+leaves the outcome free. ``ring_reset`` writes ``STATUS.reset_seen`` with
+the reset at that edge, where it expects the outcome that a two-state
+simulation of the design gives (not done), and one edge later. The mutant
+fails with 0x0 read against 0x100, so it is killed by that expectation of
+the simulated outcome, not by a rule of the manual.
 
 The three that change nothing
 -----------------------------

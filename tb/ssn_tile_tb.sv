@@ -1689,8 +1689,10 @@ module ssn_tile_tb;
       check_fail("ring message after the ring reset for the access it cleared");
   endtask
 
-  // a write of STATUS.reset_seen met by the ring reset, which is done only when ring_rst_n is still high at
-  // the second ring_clk edge after its header is registered
+  // a write of STATUS.reset_seen met by the ring reset, which must be done when ring_rst_n is still high at
+  // the second ring_clk edge after its header is registered; with the reset falling between the first and
+  // the second edge the interface manual leaves the outcome free, and a two-state simulation, where the
+  // request and the ring reset state resolve in one clk cycle, gives not done, which served = 0 expects
   task automatic ring_reset_beside_request(input int edges, input bit served);
     ring_idle(1);
     #1;

@@ -183,11 +183,11 @@ Open items and weaknesses (`signoff/pending` holds `keepout_window`):
   pass. The ECO's figures rest on one layout (run C and the trial on run
   A's tile gave the same). The cone copy builds the register read and the
   observe stage's rounding a second time.
-- A ring reset asserted just before the second `ring_clk` edge after a
-  request's header can let the core perform an access that the interface
-  manual says is not performed, because the request and the ring reset
-  state cross by separate synchronizers (design review row 64); not
-  mended, no test.
+- With the ring reset falling between the first and second `ring_clk`
+  edges after a request's header, `ring_reset` expects the outcome that a
+  two-state simulation gives (not performed); the interface manual leaves
+  that outcome free, and the other one is not simulated (design review
+  row 64).
 - The new bench runs are narrow: `store_order` uses one-lane groups of
   converter 8 in phase 0 and checks values, not the issue cycle that the
   Contention table gives; `ring_core_reset` caught the old defect only
