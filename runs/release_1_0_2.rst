@@ -128,8 +128,8 @@ um from the keep-out's centre, holds 4.941 mW, 98.9% of the peak. Which of
 them is the peak turns on about 0.06 mW of cells to the north or the south
 of the stores, and in release 1.0.1's layout it fell at (128, 208) um, 24.0
 um away. The keep-out already sits at the highest rise that clears the
-stores' halo. No attempt to move the peak was made on this layout, and the
-miss stands in ``signoff/pending``.
+stores' halo. The miss stands in ``signoff/pending``; the trials that
+followed are in Keep-out: what the peak turns on.
 
 .. image:: ../doc/images/power_map_1_0_2.png
 
@@ -425,23 +425,65 @@ Keep-out: what the peak turns on
 --------------------------------
 
 ``scripts/power_map_without.py`` bins run C's power-virus map of ``make
-ir`` as ``scripts/power_map.py`` does, with a set of cells left out. With
-the cells of 0 to 30 um in both axes left out (1,236 cells, 14.8 uW) it
-gives the same peak as ``make ir``, (122, 216) um and 4.998 mW. With the
-six BUFx24 buffers of the clock taps' third level that stand north of the
-stores left out (``clkbuf_3_*`` with centres in x 97 to 153 um and y from
-233 um, 134.2 uW in all), the peak moves to (126, 208) um with 4.962 mW,
-23.8 um from the keep-out's centre::
+ir`` as ``scripts/power_map.py`` does, with a set of cells left out, and
+gives the hottest window overall, the hottest within 25 um of the
+keep-out, and the margin of the second over the hottest window beyond 25
+um. With the cells of 0 to 30 um in both axes left out (1,236 cells, 14.8
+uW) it gives the same peak as ``make ir``, (122, 216) um and 4.998 mW.
+Run on run C's map (``build/ssn_tile/ir``) with ``--limits
+signoff/ssn_tile.limits.toml``::
 
-    python3 scripts/power_map_without.py build/ssn_tile/ir/instances.tsv build/ssn_tile/ir/floorplan.txt \
-      --limits signoff/ssn_tile.limits.toml --without '^clkbuf_3_' --box 97 233 153 263
+    --without '^clkbuf_3_' --box 97 233 153 263   6 cells, 134.2 uW    peak (126, 208), 23.8 um; margin +31.1 uW over (126, 211)
+    --without '^clkbuf_3_[3-7]__f_clknet_tap_6'   5 cells              peak (127, 211), 26.9 um; margin -5.6 uW
+    --without '^clk'                              724 cells, 5,988.6 uW  peak (122, 215), 30.9 um; margin -44.3 uW
+    --without '^u_sequencer' --box 90 233 160 263 1,035 cells, 80.3 uW peak (122, 216), 31.9 um; margin -18.9 uW
+    --without . --box 90 233 160 237              5,222 cells, 194.4 uW  peak (126, 208), 23.8 um; margin +57.0 uW
 
-Leaving out every cell north of y = 233 um in the same columns gives the
-same window. So those tap buffers alone decide the miss, and a clock tree
-that put them south of the stores, beside the keep-out, would likely pass,
-though only at the plateau's southern edge (a window there lies within 25
-um of the keep-out only when centred at y = 207.6 to 209.2 um). This is a
-what-if on the map, not a layout: no tree was built that way.
+So the six BUFx24 buffers of the clock taps' third level north of the
+stores move the peak, but a map without any clock cell at all still has
+its peak at (122, 215) um, 44.3 uW ahead of the best window within 25 um:
+the logic alone decides the miss, and a clock tree that moved those
+buffers away would leave a margin of about 31 uW, 0.6% of the window's
+power.
+
+The cause is the floorplan's geometry. Only windows that hold both stores
+reach the plateau, and they are centred at y = 207.6 to 224.0 um; of
+these, only the ones centred at y = 207.6 to 209.2 um lie within 25 um of
+the keep-out's centre. Moving such a window north trades a strip along its
+south edge, half of which (25 of 50 um) is the empty keep-out, for a full
+strip north of the stores, where the sequencer's registers and the control
+logic fill every row up to the stores' halo (194.4 uW in the 4 um strip
+at y = 233 to 237 um). The window at the keep-out wins only while the
+keep-out's flanks draw about twice the power per area of the strip north
+of the stores, and the two differ by about 1% of the window's power. In
+release 1.0.1's layout, of the RTL before the mends, it won (24.0 um); the
+two layouts' maps were not compared cell by cell.
+
+Two trials of the clock tree were run on run C's placement
+(``3_place.odb``) with a scratch copy of ``flow/clock_gates.tcl``, not
+committed, that moves the origin of the clock taps' rows from the core's
+lower edge (taps in rows from y = 5.94 um, so that one row spans y = 205.94
+to 245.94 um across the stores) to a given edge; each built the tree stage
+(``4_1_tree.odb``, ``NUM_THREADS=4``) and the power map of that database
+with placement estimates and run C's virus activity. The same map of run
+C's own tree stage gives (122, 216) um, 4.985 mW, 31.9 um, as ``make ir``
+gives on the final layout, and of its placement (122, 215) um, 30.9 um::
+
+    rows from the stores' north edge (y = 232.56 um)   peak (126, 223) um, 4.960 mW, 38.8 um
+    rows from the stores' south edge (y = 198.96 um)   peak (122, 223) um, 4.997 mW, 38.9 um
+
+Both moved the peak further north: the first put the north taps' subtrees
+across the strip north of the stores, the second took tap 7's subtree
+away from the keep-out's flanks. Neither went further than the tree.
+
+No trial here found a change of the flow that moves the logic's lead:
+with the whole clock left out the criterion still fails, and with every
+clock buffer north of the stores left out it would hold by 0.6% of a
+window's power. Stores that flanked the keep-out, with their pins facing
+away from it, would put the windows that hold both around the keep-out;
+that was not tried, since the architecture places the stores in the north
+strip and a floorplan change is outside this issue, and the monitor's
+place is the chip's.
 
 Not run
 -------
@@ -451,4 +493,5 @@ Not run
   that its sign-off asked for were committed after it (judging run of
   cfac396).
 - The speed grade was not laid out from the mended RTL.
-- No layout change to move the power peak towards the keep-out was tried.
+- No layout to move the power peak went past the tree stage (the two trials
+  of Keep-out: what the peak turns on).

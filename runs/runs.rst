@@ -101,6 +101,8 @@ release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps 
 1.1.1 ECO trial    f60e374  ECO route (as)      +12.2 ps    0           +3.9 ps             0                         release_1_0_2.rst
 1.0.2 run C        f60e374  final layout (at)   +24.9 ps    0           +3.7 ps             0 (k)        12,007 (c)   release_1_0_2.rst
 1.1.1 run C        f60e374  final layout (au)   +12.2 ps    0           +3.9 ps             0 (k)        12,088 (c)   release_1_0_2.rst
+keep-out rows N    (av)     clock tree (av)                                                                           release_1_0_2.rst
+keep-out rows S    (av)     clock tree (av)                                                                           release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -236,3 +238,9 @@ equal to run A's; ``make ir`` failed the keep-out criterion (31.9 um).
 (au) Run C's ECO; sign-off failed only ``rebuilt`` (dd62a6b's views) and
 the pending row for its slack, both renewed after it (the judging run of
 the record).
+(av) Tree stage only, on run C's placement, with a scratch copy of
+``flow/clock_gates.tcl`` (not committed, on 0d5096a) that starts the clock
+taps' rows at the vector stores' north edge (N) or south edge (S); judged
+by the power map alone, with placement estimates: the peak window lay
+38.8 um (N) and 38.9 um (S) from the keep-out, against 31.9 um without the
+change. Timing was not measured.

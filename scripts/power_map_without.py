@@ -19,6 +19,7 @@ parser.add_argument("--without", required=True, help="regular expression of the 
 parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                     help="leave out only matching cells whose centre lies in this box, um")
 parser.add_argument("--window", type=float, default=50.0)
+parser.add_argument("--distance", type=float, default=25.0, help="largest distance of the keep-out's centre from the peak window's centre, um")
 arguments = parser.parse_args()
 
 die = None
@@ -72,3 +73,17 @@ print(f"power map without: {len(left_out)} cells left out, {sum(power for _, pow
       + ", ".join(name for name, _ in left_out[:8]) + (" and more" if len(left_out) > 8 else ""))
 print(f"power map without: hottest {arguments.window:g} um window centred at ({peak_x:.1f}, {peak_y:.1f}) um,"
       f" {sums.max() * 1e3:.3f} mW, {numpy.hypot(keepout_x - peak_x, keepout_y - peak_y):.1f} um from the keep-out's centre")
+# the hottest window that the keep-out criterion would accept, and how far it falls short of the peak
+centres_x = die[0] + numpy.arange(sums.shape[1]) + count / 2
+centres_y = die[1] + numpy.arange(sums.shape[0]) + count / 2
+near = numpy.hypot(centres_x[None, :] - keepout_x, centres_y[:, None] - keepout_y) <= arguments.distance
+if not near.any():
+    sys.exit(f"power map without: no {arguments.window:g} um window lies within {arguments.distance:g} um of the keep-out")
+near_sums = numpy.where(near, sums, -numpy.inf)
+far_sums = numpy.where(near, -numpy.inf, sums)
+row, column = numpy.unravel_index(near_sums.argmax(), near_sums.shape)
+far_row, far_column = numpy.unravel_index(far_sums.argmax(), far_sums.shape)
+print(f"power map without: hottest window within {arguments.distance:g} um of the keep-out centred at"
+      f" ({centres_x[column]:.1f}, {centres_y[row]:.1f}) um, {near_sums.max() * 1e3:.3f} mW;"
+      f" hottest beyond at ({centres_x[far_column]:.1f}, {centres_y[far_row]:.1f}) um, {far_sums.max() * 1e3:.3f} mW;"
+      f" margin {(near_sums.max() - far_sums.max()) * 1e6:+.1f} uW")

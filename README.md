@@ -164,13 +164,15 @@ Open items and weaknesses (`signoff/pending` holds `keepout_window`):
   hottest windows form a plateau over the two vector stores, whose
   specification power fills every window that holds both; such a window
   lies within 25 um of the keep-out only when centred at y = 207.6 to 209.2
-  um, the plateau's southern edge, so which window is the peak turns on
-  about 0.06 mW of cells. Left out of run C's map, the six BUFx24 tap
-  buffers north of the stores (134 uW) would put the peak 23.8 um from the
-  keep-out (`scripts/power_map_without.py`, `runs/release_1_0_2.rst`), so
-  a clock tree with them south of the stores is the likely mend; no layout
-  change to move the peak has been tried. Release 1.0.1's layout passed at
-  24.0 um.
+  um, the plateau's southern edge, where half of its southern strip is the
+  empty keep-out. With every clock cell left out of run C's map the peak
+  stays at (122, 215) um, 44.3 uW (0.9%) ahead of the best window within
+  25 um, so the logic north of the stores decides, and two trials of the
+  clock taps' rows at the tree stage moved the peak further, to 38.8 and
+  38.9 um (`scripts/power_map_without.py`, `runs/release_1_0_2.rst`).
+  No flow change that passes was found; stores flanking the keep-out would
+  change the architecture's floorplan, and the monitor's place is the
+  chip's. Release 1.0.1's layout passed at 24.0 um.
 - Release 1.0.2: the worst slew of the layout, 195.7 ps at SS (2.2%
   margin), is on an ICG enable pin in the lookup; hold at FF keeps 3.7 ps,
   and the ECO's target allows for gaps of up to 2 ps between its figure and
