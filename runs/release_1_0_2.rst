@@ -421,6 +421,27 @@ C's build folder (``-j 7`` each, side by side, from 08:45) gave::
 ECO. The figures are run C's. Neither release is declared, since ``make
 ir`` fails the keep-out criterion on both layouts.
 
+Judging run of 3101d52
+----------------------
+
+On a clean checkout of 3101d52, which changes from cfac396 only documents,
+a comment of the bench and ``scripts/power_map_without.py``, with run C's
+build folder: the tile's sign-off (``signoff run signoff/ssn_tile.toml -j
+8``, the command of ``make signoff``, 11:06 to 11:24) and then, after ``make
+sat-source`` had patched the sources again, the ECO's (``signoff run
+signoff/ssn_tile_sat.toml -j 6``, 11:45 to 12:08, beside a run of ``.ci/run``)
+gave::
+
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
+
+with run C's figures (setup +24.9 and +12.2 ps at SS, hold +3.7 and +3.9 ps
+at FF). The tile's sign-off was started by ``make -n signoff``, whose
+recipe runs its sign-off commands even under ``-n``; the ECO's sign-off
+started by that recipe ended without a verdict when the make ended, and is
+not counted. ``.ci/run`` on a clean clone of 3101d52 with an empty
+``HOME`` passed in 1,438 s.
+
 Keep-out: what the peak turns on
 --------------------------------
 

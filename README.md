@@ -55,7 +55,7 @@ global route on, while the stage logs are equal.
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.45 mW): VDD 1.70%, VSS 2.10%; at 1.0x: VDD 1.36%, VSS 1.68% (pass) | run A, c5d311a |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; **31.9 um from the peak window (miss, `signoff/pending`)** | run A, c5d311a |
 | Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; run C wrote all four again byte for byte, and its sign-off's `rebuilt` passed 4 of 4 | run A, c5d311a; run C, f60e374 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, by `make signoff` of a clean checkout of f60e374 with an empty build folder (run C), `rebuilt` and `crossings` included; on a clean checkout of cfac396 with run C's build folder, SIGNOFF PASS with 30 checks, `record` included. The project check `make ir` fails on the keep-out | run C, f60e374 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, by `make signoff` of a clean checkout of f60e374 with an empty build folder (run C), `rebuilt` and `crossings` included; on clean checkouts of cfac396 and of 3101d52 with run C's build folder, SIGNOFF PASS with 30 checks, `record` included. The project check `make ir` fails on the keep-out | run C, f60e374; 3101d52 on run C's folder |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -80,8 +80,8 @@ are the tile's, with the ECO's own goals.
 | Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run C, f60e374 |
 | Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 40.1 ps (SS), 27.6 ps (TT), 20.7 ps (FF) (pass) | run C, f60e374 |
 | Power and IR | 2.4% at virus power; 3% at 1.25x | 81.43 mW at SS; sign-off VDD 1.86%, VSS 2.17%; `make ir` at 1.25x VDD 1.70%, VSS 2.10% (pass); keep-out criterion 31.9 um (**miss**, as on the tile) | run C, f60e374 |
-| Views | committed equal rebuilt | `views/sat/` committed from run C; `rebuilt` 4 of 4 on cfac396 (pass) | cfac396 on run C's folder |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on a clean checkout of cfac396 with run C's build folder; run C's own sign-off failed only `rebuilt` and the pending row for the ECO's slack, which cfac396 renews. The project check `make ir` fails on the keep-out | cfac396 on run C's folder |
+| Views | committed equal rebuilt | `views/sat/` committed from run C; `rebuilt` 4 of 4 on cfac396 and on 3101d52 (pass) | 3101d52 on run C's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on clean checkouts of cfac396 and of 3101d52 with run C's build folder; run C's own sign-off failed only `rebuilt` and the pending row for the ECO's slack, which cfac396 renews. The project check `make ir` fails on the keep-out | 3101d52 on run C's folder |
 
 ## Status
 
@@ -98,9 +98,9 @@ before it (`store_order`, `ring_core_reset`, `reset_last`).
 
 **Release 1.0.2 signs off**: run C, `make signoff` of a clean checkout of
 f60e374 with an empty build folder, gave SIGNOFF PASS with 29 checks.
-**Release 1.1.1 signs off**: on a clean checkout of cfac396 with run C's
-build folder, sign-off gave SIGNOFF PASS with 31 checks (and the tile's
-with 30). Its ECO gives the copied cones' loads on a
+**Release 1.1.1 signs off**: on clean checkouts of cfac396 and of 3101d52
+with run C's build folder, sign-off gave SIGNOFF PASS with 31 checks (and
+the tile's with 30). Its ECO gives the copied cones' loads on a
 start net a buffer of their own beside the driver, holds start nets within
 the slew margin from `repair_design`, and repairs with placement estimates
 for the nets that it changes (`runs/release_1_0_2.rst`). Both releases
@@ -228,7 +228,7 @@ from run C, and the speed grade's from run A of release 1.2 (a5cb7cd).
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone; 1.0.1 and 1.1 lack the three mends of 1.0.2 and 1.1.1 |
-| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since `make ir` fails the keep-out criterion on both | `ssn_tile` SIGNOFF PASS (29 checks) by `make signoff` of a clean checkout of f60e374 (run C); both designs SIGNOFF PASS (30 and 31 checks) on a clean checkout of cfac396 with run C's build folder | `ssn_tile` signs off: run C, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone; its ECO's sign-off there failed only on the views and pending row that it renewed |
+| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since `make ir` fails the keep-out criterion on both | `ssn_tile` SIGNOFF PASS (29 checks) by `make signoff` of a clean checkout of f60e374 (run C); both designs SIGNOFF PASS (30 and 31 checks) on clean checkouts of cfac396 and of 3101d52 with run C's build folder | `ssn_tile` signs off: run C, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone; its ECO's sign-off there failed only on the views and pending row that it renewed |
 | 1.2 (`runs/speed_grade_1100.rst`) | deferred | not signed off: run A of release 1.2 (a5cb7cd) passed 29 checks and every project check for `ssn_tile_1100`, whose views and row are committed; they predate the three mends | run B of release 1.2 (31c2852) rebuilt the grade's layout byte for byte and its hand-started sign-off printed SIGNOFF PASS; not declared, and now deferred |
 
 ## Tools
