@@ -506,6 +506,50 @@ that was not tried, since the architecture places the stores in the north
 strip and a floorplan change is outside this issue, and the monitor's
 place is the chip's.
 
+Keep-out: the room north of the stores
+--------------------------------------
+
+The what-ifs above show that the miss turns on the logic within about 16 um
+north of the stores, against the keep-out's flanks, and that only a sliver
+of the plateau (windows centred at y = 207.6 to 209.2 um) lies within 25
+um. Global placement therefore fills the part north of the stores of the
+50 um windows that hold both stores (x = 93.4 to 156.6 um, y = 234.7 to
+249.0 um on this floorplan) to at most ``NORTH_ROOM_DENSITY`` percent,
+through a partial placement blockage that exists only during global
+placement, as the room between the stores' pin edges does
+(``flow/place_global.tcl``). The logic that sat there spreads north of
+y = 249 um and to the sides, beyond every window that holds both stores.
+
+Two trials ran on a clone of 75eb907 with the change, from run C's
+floorplan and grid (``3_pdn.odb`` and the stages before it copied from run
+C's folder, so that their content stamps kept them), through the global
+route at ``NUM_THREADS=4``, the room filled to a half and to a quarter.
+Each power map is ``scripts/power_map.tcl`` with placement estimates and
+run C's virus activity, read by ``scripts/power_map_without.py`` with the
+cells of 0 to 30 um in both axes left out::
+
+    half, placement      peak (131, 208) um, 4.598 mW, 24.5 um; margin +1.6 uW over (131, 209)
+    half, clock tree     peak (128, 208) um, 4.912 mW, 24.0 um; margin +14.9 uW over (128, 210)
+    half, after repair   peak (128, 208) um, 4.912 mW, 24.0 um; margin +14.9 uW over (128, 210)
+    quarter, placement   peak (123, 208) um, 4.660 mW, 23.9 um; margin +31.8 uW over (123, 210)
+    quarter, clock tree  peak (123, 208) um, 5.056 mW, 23.9 um; margin +44.9 uW over (123, 210)
+    quarter, after repair peak (123, 208) um, 5.059 mW, 23.9 um; margin +43.6 uW over (123, 210)
+
+against run C's (122, 215) um, 30.9 um at placement and (122, 216) um, 31.9
+um at the tree stage. Timing and routing of the three::
+
+                          placement (ideal clocks)   global route, SS         hold, FF   overflow  wire
+    run C                 -50.2 ps, -208.1 ps        -9.5 ps, -37.1 ps        -6.6 ps    0         694,885 um
+    half                  -46.4 ps, -343.4 ps        -13.4 ps, -116.3 ps      -0.9 ps    0         696,505 um
+    quarter               -53.1 ps, -761.5 ps        -9.6 ps, -55.5 ps        -3.0 ps    0         702,194 um
+
+The quarter's worst placement paths add the sequencer's operand entry
+(``u_sequencer.operand_entry[5]_reg``, -50.5 ps) to the lane products that
+lead in run C; after the clock tree's repair its setup at SS is +2.4 ps
+(run C +1.6 ps), with 1,136 hold buffers (run C 922). The quarter keeps
+three times the half's margin at the tree stage, 0.9% of the window's
+power against 0.3%, so the flow takes the quarter (c6f4818).
+
 Not run
 -------
 

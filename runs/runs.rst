@@ -103,6 +103,8 @@ release sign-off   637ee92  final layout (y)    +26.8 ps    0           +3.3 ps 
 1.1.1 run C        f60e374  final layout (au)   +12.2 ps    0           +3.9 ps             0 (k)        12,088 (c)   release_1_0_2.rst
 keep-out rows N    (av)     clock tree (av)                                                                           release_1_0_2.rst
 keep-out rows S    (av)     clock tree (av)                                                                           release_1_0_2.rst
+north room half    (aw)     global route (aw)   -13.4 ps    -116.3 ps   -0.9 ps   0                      11,966 (c)   release_1_0_2.rst
+north room 1/4     c6f4818  global route (aw)   -9.6 ps     -55.5 ps    -3.0 ps   0                      12,009 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -244,3 +246,13 @@ taps' rows at the vector stores' north edge (N) or south edge (S); judged
 by the power map alone, with placement estimates: the peak window lay
 38.8 um (N) and 38.9 um (S) from the keep-out, against 31.9 um without the
 change. Timing was not measured.
+
+(aw) From run C's floorplan and grid (its ``3_pdn.odb`` and earlier stages
+copied, kept by their content stamps) through the global route at
+``NUM_THREADS=4``, with global placement filling the part north of the
+vector stores of the windows that hold both stores to a half (a clone of
+75eb907 with the change, ``NORTH_ROOM_DENSITY=50``) or a quarter (the
+committed value). The tree stage's power map, with placement estimates and
+run C's virus activity, put the peak window 24.0 um (half) and 23.9 um
+(quarter) from the keep-out, 14.9 and 44.9 uW ahead of the best window
+beyond 25 um. Hold is at FF, after the global route's repair.
