@@ -46,9 +46,10 @@ CLOCK_TAP_STEP ?= 15
 MACRO_CLOCK_LEAD ?= 40
 # chains visit the flops by clock subtree (subtree) or by location alone (location)
 SCAN_ORDER ?= subtree
-# with a figure in ps, a chain end further than that from the chain's mean
-# clock arrival is swapped for a flop within it (flow/scan_order.tcl)
-SCAN_END_WINDOW ?=
+# a chain end further than this (ps) from the chain's mean clock arrival is
+# swapped for a flop within half of it, since both chain ends are port
+# registers (flow/scan_order.tcl); empty keeps the subtree order's ends
+SCAN_END_WINDOW ?= 15
 # scan_en tree: leaves of at most this many SE pins within this span (um),
 # first branches of at most this many inputs within a span (um), and
 # branches of two above them (flow/scan_enable_tree.tcl)
