@@ -497,14 +497,13 @@ Both moved the peak further north: the first put the north taps' subtrees
 across the strip north of the stores, the second took tap 7's subtree
 away from the keep-out's flanks. Neither went further than the tree.
 
-No trial here found a change of the flow that moves the logic's lead:
-with the whole clock left out the criterion still fails, and with every
-clock buffer north of the stores left out it would hold by 0.6% of a
-window's power. Stores that flanked the keep-out, with their pins facing
-away from it, would put the windows that hold both around the keep-out;
-that was not tried, since the architecture places the stores in the north
-strip and a floorplan change is outside this issue, and the monitor's
-place is the chip's.
+Neither trial of the clock tree moved the logic's lead: with the whole
+clock left out the criterion still fails, and with every clock buffer north
+of the stores left out it would hold by 0.6% of a window's power. The
+logic north of the stores was taken up next, at global placement (below).
+Stores that flanked the keep-out were not tried, since the architecture
+places the stores in the north strip and the monitor's place is the
+chip's.
 
 Keep-out: the room north of the stores
 --------------------------------------
