@@ -20,7 +20,7 @@ ECO_KEEP_RULE_NETS ?=
 # groups of flops whose earliest clock arrival lies more than this many ps
 # before the mean of clk at SS get delay cells in front of their leaf cell in
 # the ECO (flow/eco_clock.tcl); empty turns it off
-ECO_CLOCK_WINDOW ?= 40
+ECO_CLOCK_WINDOW ?= 30
 ECO_ROUTE_END_ITER ?= 16
 SETUP_MARGIN ?= 0
 ROUTE_THREADS ?= 14
