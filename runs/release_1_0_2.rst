@@ -549,6 +549,59 @@ lead in run C; after the clock tree's repair its setup at SS is +2.4 ps
 three times the half's margin at the tree stage, 0.9% of the window's
 power against 0.3%, so the flow takes the quarter (c6f4818).
 
+Run D
+-----
+
+``make signoff ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of a
+clean checkout of c6f4818 (the room north of the stores filled to a
+quarter) with an empty build folder, from 13:18 on 2026-12-25. Its
+databases equal the quarter trial's through the clock tree, and the tile
+reached GDS at 14:14 (detailed route 1,259 s, 7 passes, 13,644 markers
+after the first; ECO route 741 s). The release 1.1.1 ECO that followed was
+stopped in its repair route once the tile's failures were read.
+
+``make ir`` passed, the keep-out criterion included::
+
+    power map: hottest 50 um window centred at (123.0, 208.0) um, 5.019 mW, 2.008 uW/um2
+    power map: keep-out centre 23.9 um from the peak window's centre (dx +1.9, dy -23.8), at most 25 um  PASS
+    VDD 1.25 x: worst   9.35 mV  1.48%, ... at (147.58, 226.53) clkbuf_0_clknet_tap_3  PASS (limit 3%)
+    VSS 1.25 x: worst  10.52 mV  1.67%, ... at (103.52, 226.26) clkbuf_0_clknet_tap_7  PASS (limit 3%)
+
+and ``scripts/power_map_without.py`` puts the best window beyond 25 um at
+(123, 210) um, 19.1 uW behind. Setup at SS rose to +29.2 ps and hold at FF
+kept +4.2 ps, but sign-off failed ``clocks`` (and ``rebuilt``, against run
+C's views)::
+
+    fail port_skew/func/SS/clk: 0.077167 ns (at most 0.05), gen_lane[0].u_lane.local_address[8]_reg/CLK at 0.3125, mean 0.3897; 2 of 417 port registers over
+
+and ``make check-clock`` failed the spread::
+
+    FAIL clk spread at ss: 141.1 ps over 14345 flops, limit 100 ps
+    PASS clk hold skew at ff: +49.3 ps worst over 998 paths, bank_address[1]_reg/CLK to gen_lane[3].u_lane.local_address[1]_reg/CLK, limit +50 ps
+
+The arrivals of every flop of ``clk`` on sign-off's SS extraction (an
+OpenSTA probe, not committed) show two groups apart from the rest. The 12
+flops behind lane 0's command gate (``gen_lane[0].u_lane.u_command_gate.u_icg``)
+arrive at 333.9 to 335.0 ps, and one of them ends chain 1, the subtree
+order putting every chain's earliest flop last. The 52 flops behind lane
+2's three multiplier gates and lane 3's command gate, at x = 137 to 151 um
+and y = 16 to 49 um, arrive at 469.5 to 475.0 ps, against a mean of 418.4
+ps. The taps are balanced on placement estimates, and run C's flops spread
+over 367.4 to 435.0 ps. The speed grade met the same two failures and
+mended them with two settings that the tile had left off, which the tile
+now takes:
+
+- ``SCAN_END_WINDOW`` 15 ps, so that a chain end further than that from
+  its chain's mean arrival is swapped for a flop within half of it,
+- ``ECO_CLOCK_WINDOW`` 30 ps, so that the ECO puts delay cells in front of
+  each leaf group whose earliest flop lies more than that before the mean.
+  With the latest flops 56.6 ps after the mean, the grade's 40 ps would
+  leave the spread at about 97 ps by the ECO's estimate on run D's layout,
+  and 30 ps at about 87 ps (14 delay cells in front of 9 leaf cells).
+
+The late group is not moved by either, so the hold skew at FF, 0.7 ps
+inside its limit, is not mended by them.
+
 Not run
 -------
 

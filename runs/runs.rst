@@ -105,6 +105,7 @@ keep-out rows N    (av)     clock tree (av)                                     
 keep-out rows S    (av)     clock tree (av)                                                                           release_1_0_2.rst
 north room half    (aw)     global route (aw)   -13.4 ps    -116.3 ps   -0.9 ps   0                      11,966 (c)   release_1_0_2.rst
 north room 1/4     c6f4818  global route (aw)   -9.6 ps     -55.5 ps    -3.0 ps   0                      12,009 (c)   release_1_0_2.rst
+1.0.2 run D        c6f4818  final layout (ax)   +29.2 ps    0           +4.2 ps             0 (k)        12,013 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -256,3 +257,9 @@ committed value). The tree stage's power map, with placement estimates and
 run C's virus activity, put the peak window 24.0 um (half) and 23.9 um
 (quarter) from the keep-out, 14.9 and 44.9 uW ahead of the best window
 beyond 25 um. Hold is at FF, after the global route's repair.
+
+(ax) A clean checkout with an empty build folder. ``make ir`` passed, the
+keep-out criterion at 23.9 um; sign-off failed ``clocks`` (port skew 77.2
+ps at SS against 50 ps) and ``make check-clock`` the spread of ``clk``
+(141.1 ps against 100 ps). The ECO of release 1.1.1 was stopped in its
+repair route.
