@@ -49,7 +49,7 @@ SCAN_ORDER ?= subtree
 # a chain end further than this (ps) from the chain's mean clock arrival is
 # swapped for a flop within half of it, since both chain ends are port
 # registers (flow/scan_order.tcl); empty keeps the subtree order's ends
-SCAN_END_WINDOW ?= 15
+SCAN_END_WINDOW ?=
 # scan_en tree: leaves of at most this many SE pins within this span (um),
 # first branches of at most this many inputs within a span (um), and
 # branches of two above them (flow/scan_enable_tree.tcl)
