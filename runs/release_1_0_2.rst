@@ -602,6 +602,45 @@ now takes:
 The late group is not moved by either, so the hold skew at FF, 0.7 ps
 inside its limit, is not mended by them.
 
+Run E and probe F
+-----------------
+
+Run E is ``make signoff ROUTE_THREADS=14 NUM_THREADS=8
+SIGNOFF_FLAGS=--record`` of a clean checkout of a14821f (both settings)
+with a copy of run D's build folder, whose stages through placement its
+content stamps kept, from 14:57. The chain order swapped 17 chain ends, for
+example chain 1's ``gen_lane[0].u_lane.local_address[8]_reg`` (391.3 ps on
+placement estimates) for ``gen_lane[0].u_lane.local_write_data[37]_reg``
+(459.9 ps, chain mean 462.0 ps) 21.2 um away, and the ECO put 15 delay
+cells in front of 10 leaf cells. Sign-off passed ``clocks`` (port skew 22.6
+ps at SS over 420 port registers), ``make check-clock`` passed with a spread
+of 86.1 ps and a hold skew of +47.7 ps at FF, and ``make ir`` kept the
+keep-out 23.9 um from the hottest window. Setup at SS kept +23.5 ps and
+hold at FF +4.0 ps. Sign-off failed ``electrical``::
+
+    fail slew/func/SS: 29 pins over; worst _064926_/A2 0.2257 ns (at most 0.2), _064928_/A2 0.2256 ns (at most 0.2)
+    fail slew/func/FF: 33 pins over; worst _064926_/A2 0.2483 ns (at most 0.2), _064928_/A2 0.2483 ns (at most 0.2)
+
+The pins are loads of ``net8490``, which a BUFx24 from the placement's
+repair (``place8490``) drives to 67 AO21 inputs. The ECO's own report
+showed the same pins at 248.3 ps before and after its repair, and its
+``repair_design`` repaired two other nets. Run D's route of the same net
+had no pin over the limit. Why the repair left this net is not found. The
+release 1.1.1 ECO of run E was stopped in its repair.
+
+Probe F ran the ECO stage alone, with ``ECO_CLOCK_WINDOW`` at 30 ps and the
+chain ends left as they were, on a copy of run D's build folder, at
+``NUM_THREADS=4`` and ``ROUTE_THREADS=8``, then sign-off's extraction
+alone and ``make check-clock``::
+
+    clk: 14 delay cells in front of 9 leaf cells; earliest group at about 388.9 ps by 15 ps a cell, spread about 87.1 ps (estimate, before repair and routing)
+    PASS clk spread at ss: 85.7 ps over 14345 flops, limit 100 ps
+    PASS clk hold skew at ff: +48.5 ps worst over 1000 paths, bank_address[1]_reg/CLK to gen_lane[3].u_lane.local_address[1]_reg/CLK, limit +50 ps
+
+Its ECO reported no pin over the slew limit. Since the delay cells in front
+of lane 0's command gate also move chain 1's end, the chain-end swap was
+taken out again (d1fcaf6).
+
 Not run
 -------
 
