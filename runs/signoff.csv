@@ -2,19 +2,19 @@ name,figure,value
 ssn_tile,bench_step_cycles,250
 ssn_tile,bench_virus_from_ns,3820.5
 ssn_tile,bench_virus_to_ns,14530.5
-ssn_tile,cell_area_um2,12006.7
+ssn_tile,cell_area_um2,12015
 ssn_tile,core_area_um2,59705.6
 ssn_tile,die_area_um2,65654.4
 ssn_tile,excepted_endpoints,296
 ssn_tile,exceptions,7
-ssn_tile,hold_slack_ns,0.003721
+ssn_tile,hold_slack_ns,0.004159
 ssn_tile,max_delays_ns,1
 ssn_tile,period_ns,1
-ssn_tile,power_mw,81.3059
-ssn_tile,setup_slack_ns,0.024898
+ssn_tile,power_mw,81.4268
+ssn_tile,setup_slack_ns,0.029165
 ssn_tile,synth_cells,61168
-ssn_tile,timed_endpoints,62522
-ssn_tile,wire_length_um,552918
+ssn_tile,timed_endpoints,62408
+ssn_tile,wire_length_um,560277
 ssn_tile-sat,bench_step_cycles,250
 ssn_tile-sat,bench_virus_from_ns,3820.5
 ssn_tile-sat,bench_virus_to_ns,14530.5
