@@ -641,13 +641,67 @@ Its ECO reported no pin over the slew limit. Since the delay cells in front
 of lane 0's command gate also move chain 1's end, the chain-end swap was
 taken out again (d1fcaf6).
 
+Run G
+-----
+
+``make signoff ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of a
+clean checkout of d1fcaf6 with a copy of run D's build folder, from 16:42
+on 2026-12-25. Its content stamps kept run D's stages through the detailed
+route, so the layout is run D's with the ECO stage rebuilt: 14 delay cells
+in front of 9 leaf cells, as in probe F, then 57 hold and slew cells, and
+1,189 nets routed with no marker in 925 s. Sign-off of the tile gave::
+
+    SIGNOFF FAIL ssn_tile (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+``rebuilt`` compared run C's views, which that commit still held. Every
+project check passed, ``make ir`` with the keep-out 23.9 um from the
+hottest window (19.1 uW ahead of the best window beyond 25 um) and ``make
+check-clock`` with a spread of 85.7 ps at SS. The views, the row of
+``runs/signoff.csv`` and the pictures come from this run.
+
+=================================  ====================  ====================
+Figure                             run C (f60e374)       run G (d1fcaf6)
+=================================  ====================  ====================
+setup, ``func``, SS / TT / FF      +24.9 / +250.5 /      +29.2 / +245.2 /
+                                   +289.4 ps             +289.5 ps
+hold, SS / TT / FF                 +6.1 / +5.5 /         +15.8 / +8.3 /
+                                   +3.7 ps               +4.2 ps
+worst slew                         195.7 ps, SS          198.4 ps, SS, on an
+                                                         ICG enable pin
+port-register skew, SS / TT / FF   39.3 / 27.0 / 20.4    24.8 / 20.5 / 18.5
+                                   ps                    ps
+``clk`` insertion at SS            367.4 to 435.0 ps     389.1 to 474.9 ps
+flop spread at SS                  67.6 ps               85.7 ps
+hold skew at FF (limit +50 ps)     +27.4 ps              +48.5 ps
+power over the virus steps, SS     81.31 mW              81.43 mW
+sign-off IR, VDD / VSS             1.87% / 2.16%         1.72% / 2.03%
+``make ir`` at 1.25x, VDD / VSS    1.70% / 2.10%         1.48% / 1.67%
+keep-out to hottest 50 um window   31.9 um (limit 25)    23.9 um
+wire length                        552,918 um            560,277 um
+cell area                          12,006.7 um2          12,015.0 um2
+scan_en slew at SS                 123.3 ps              124.4 ps
+=================================  ====================  ====================
+
+The quarter-filled room lowers the drop as well as moving the peak, since
+the cells that it moves north were the densest beside the stores. The
+slew, hold-skew and keep-out figures keep small margins (0.8%, 1.5 ps and
+about 0.4% of the window's power).
+
+A sign-off with ``--release`` of a clean checkout of 77d0150, which holds
+run G's views, row and pictures and an empty ``signoff/pending``, on run
+G's build folder is in Judging run of 77d0150. Release 1.1.1's ECO of run G
+started from this layout at 16:58.
+
 Not run
 -------
 
-- No whole ``make signoff`` of the final commit with an empty build folder:
-  run C was of f60e374, and the ECO's views and row and the pending row
-  that its sign-off asked for were committed after it (judging run of
-  cfac396).
+- No whole ``make signoff`` of the final flow with an empty build folder:
+  run G rebuilt run D's layout from the ECO stage, and run D was a clean
+  checkout of c6f4818, whose stages through the detailed route the later
+  flow commits leave unchanged.
+- Release 1.1.1 was not signed off on release 1.0.2's new layout at the
+  time of this record; its committed views, row and figures are those of
+  run C's ECO on run C's tile.
 - The speed grade was not laid out from the mended RTL.
-- No layout to move the power peak went past the tree stage (the two trials
-  of Keep-out: what the peak turns on).
+- The cause of run E's slew miss on ``net8490``, which the ECO's
+  ``repair_design`` left, is not found.

@@ -107,6 +107,7 @@ north room half    (aw)     global route (aw)   -13.4 ps    -116.3 ps   -0.9 ps 
 north room 1/4     c6f4818  global route (aw)   -9.6 ps     -55.5 ps    -3.0 ps   0                      12,009 (c)   release_1_0_2.rst
 1.0.2 run D        c6f4818  final layout (ax)   +29.2 ps    0           +4.2 ps             0 (k)        12,013 (c)   release_1_0_2.rst
 1.0.2 run E        a14821f  final layout (ay)   +23.5 ps    0           +4.0 ps             0 (k)        12,014 (c)   release_1_0_2.rst
+1.0.2 run G        d1fcaf6  final layout (az)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -271,3 +272,9 @@ the ECO's early clock groups at 30 ps. ``clocks``, ``make check-clock`` and
 ``make ir`` passed; sign-off failed ``electrical`` (29 pins over the slew
 limit at SS, up to 225.7 ps, on one net). The ECO of release 1.1.1 was
 stopped in its repair.
+
+(az) A clean checkout with a copy of run D's build folder, rebuilt from
+the ECO stage with the early clock groups at 30 ps. Sign-off failed only
+``rebuilt`` (run C's views), and every project check passed, the keep-out
+criterion at 23.9 um and the spread at 85.7 ps included. Release 1.0.2's
+views, row and pictures come from it.
