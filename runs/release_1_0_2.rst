@@ -687,10 +687,20 @@ the cells that it moves north were the densest beside the stores. The
 slew, hold-skew and keep-out figures keep small margins (0.8%, 1.5 ps and
 about 0.4% of the window's power).
 
-A sign-off with ``--release`` of a clean checkout of 77d0150, which holds
-run G's views, row and pictures and an empty ``signoff/pending``, on run
-G's build folder is in Judging run of 77d0150. Release 1.1.1's ECO of run G
-started from this layout at 16:58.
+Release 1.1.1's ECO of run G started from this layout at 16:58.
+
+Judging run of 77d0150
+----------------------
+
+``signoff run signoff/ssn_tile.toml -j 7 --release -D build=<run G's build
+folder>`` of a clean checkout of 77d0150 (run G's views, row and pictures,
+and an empty ``signoff/pending``), from 17:31 on 2026-12-25, while run G's
+ECO of release 1.1.1 ran beside it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not run
 -------

@@ -11,63 +11,60 @@ review findings with their tests are in `doc/design_review.rst`.
 
 ![Routed tile](doc/images/routed.png)
 
-The picture is the routed tile of release 1.0.2, from run A, a clean
-checkout of commit c5d311a (`runs/release_1_0_2.rst`, `make
-doc/images/routed.png`): six banks along the south edge, the lanes' logic
+The picture is the routed tile of release 1.0.2, from run G
+(`runs/release_1_0_2.rst`, `make doc/images/routed.png`): six banks along the south edge, the lanes' logic
 in the channels between their pin edges and in the north strip with the two
 vector stores, and the monitor keep-out at the north end of the middle
 channel, crossed only on M6 and above.
 
 ## Targets
 
-Every figure below is from run A of release 1.0.2 (`make signoff
+Every figure below is from run G of release 1.0.2 (`make signoff
 ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout
-of c5d311a with an empty build folder, `runs/release_1_0_2.rst`), the
-first layout of the mended RTL. Run C, the same command on a clean
-checkout of f60e374 with an empty build folder, built the tile again with
-hand-off views equal to the committed ones byte for byte and sign-off
-figures equal to run A's, and gave **SIGNOFF PASS** (29 checks) by `make
-signoff` alone; its databases differ from run A's in 16 to 24 bytes from the
-global route on, while the stage logs are equal.
+of d1fcaf6 with a copy of run D's build folder, `runs/release_1_0_2.rst`).
+Run D was the same command on a clean checkout of c6f4818 with an empty
+build folder, and run G kept its stages through the detailed route and
+rebuilt the ECO stage, whose early clock groups were added after run D.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +24.9 ps at SS, +250.5 ps at TT, +289.4 ps at FF; `shift`: +709.0, +791.3, +840.4 ps; TNS 0 (pass) | run A, c5d311a |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty; the flow keeps 2 ps at sign-off (ECO target 4 ps) | +6.1 ps at SS, +5.5 ps at TT, +3.7 ps at FF, worst at FF a scan hop into `u_sequencer.descriptor_table[1101]_reg/SI` (pass) | run A, c5d311a |
-| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 195.7 ps at SS on an ICG enable pin in the lookup, 181.8 ps at FF; worst load 8.18 fF (pass) | run A, c5d311a |
-| scan_en tree | 200 ps slew | 123.3 ps at SS on sign-off's extraction (`make scan-report`) | run A, c5d311a |
-| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 46.0 ps; port-register skew 39.3 ps (SS), 27.0 ps (TT), 20.4 ps (FF) (pass) | run A, c5d311a |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 367.4 to 435.0 ps at SS, flop spread 67.6 ps at SS; SRAM pins -106.0 to -56.6 ps at SS; local skew -29.3 ps setup at SS, +27.4 ps hold at FF (`make check-clock`, pass) | run A, c5d311a |
-| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (8,559 after the first; 1,620 s on 14 threads); ECO route 0; sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | run A, c5d311a |
-| DRC and LVS | none | DRC: no marker in the judged rules of 258; LVS: 0 shorts, 0 opens (pass) | run A, c5d311a |
-| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (896 or 897 flops each on `clk`, 204 on `ring_clk`), ordered by clock subtree, pass `make scan-shift` on the final netlist | run A, c5d311a |
-| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | run A, c5d311a |
-| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | run A, c5d311a |
-| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 50.8% of the core at floorplan | run A, c5d311a |
-| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | run A, c5d311a |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | run A, c5d311a |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | run A, c5d311a |
-| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `structure`, `equiv`, `rtl`, `grid`, `placement`, `macros`, `design`, `size` pass; `crossings` failed on the echo synchronizer, listed since | run A, c5d311a |
-| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | run A, c5d311a |
-| Size | about 52,000 instances planned (ceiling 104,000) | 61,168 cells at synthesis (`size` passes); 922 hold buffers before routing and 27 cells added by the ECO stage | run A, c5d311a |
-| Power-virus power | (input to IR) | 81.31 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.36 mW with the specification's SRAM figure alone (`make ir`); estimates | run A, c5d311a |
-| Static IR drop, sign-off | 2.4% at virus power | VDD 1.87% at the tap buffer `clkbuf_3_1__f_clknet_tap_5`, VSS 2.16% at `clkbuf_3_4__f_clknet_tap_6` (pass) | run A, c5d311a |
-| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.45 mW): VDD 1.70%, VSS 2.10%; at 1.0x: VDD 1.36%, VSS 1.68% (pass) | run A, c5d311a |
-| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; **31.9 um from the peak window (miss, `signoff/pending`)** | run A, c5d311a |
-| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run A; the LEF equals release 1.0.1's byte for byte; run C wrote all four again byte for byte, and its sign-off's `rebuilt` passed 4 of 4 | run A, c5d311a; run C, f60e374 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, by `make signoff` of a clean checkout of f60e374 with an empty build folder (run C), `rebuilt` and `crossings` included; on clean checkouts of cfac396 and of 3101d52 with run C's build folder, SIGNOFF PASS with 30 checks, `record` included. The project check `make ir` fails on the keep-out | run C, f60e374; 3101d52 on run C's folder |
+| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +29.2 ps at SS, +245.2 ps at TT, +289.5 ps at FF; `shift`: +730.5, +810.3, +853.7 ps; TNS 0 (pass) | run G, d1fcaf6 |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty; the flow keeps 2 ps at sign-off (ECO target 4 ps) | +15.8 ps at SS, +8.3 ps at TT, +4.2 ps at FF, worst at FF a scan hop into `u_lookup.gen_converter[2].gen_entry[6].data[7]_reg/SI` (pass) | run G, d1fcaf6 |
+| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 198.4 ps at SS on an ICG enable pin in the lookup, 155.0 ps at FF; worst load 8.72 fF (pass) | run G, d1fcaf6 |
+| scan_en tree | 200 ps slew | 124.4 ps at SS on sign-off's extraction (`make scan-report`) | run G, d1fcaf6 |
+| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 43.4 ps; port-register skew 24.8 ps (SS), 20.5 ps (TT), 18.5 ps (FF) (pass) | run G, d1fcaf6 |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 389.1 to 474.9 ps at SS, flop spread 85.7 ps at SS after the ECO's 14 delay cells in front of 9 early leaf cells; SRAM pins -139.5 to -22.0 ps at SS; local skew -20.3 ps setup at SS, +48.5 ps hold at FF (`make check-clock`, pass) | run G, d1fcaf6 |
+| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (13,644 after the first; 1,259 s on 14 threads, run D); ECO route 0 (1,189 nets, 925 s); sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | run D, c6f4818; run G, d1fcaf6 |
+| DRC and LVS | none | DRC: no marker in the judged rules of 258; LVS: 0 shorts, 0 opens (pass) | run G, d1fcaf6 |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (896 or 897 flops each on `clk`, 204 on `ring_clk`), ordered by clock subtree, pass `make scan-shift` on the final netlist | run G, d1fcaf6 |
+| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | run G, d1fcaf6 |
+| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | run G, d1fcaf6 |
+| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 50.8% of the core at floorplan | run G, d1fcaf6 |
+| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | run G, d1fcaf6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | run G, d1fcaf6 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | run G, d1fcaf6 |
+| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `structure`, `equiv`, `rtl`, `crossings`, `grid`, `placement`, `macros`, `design`, `size` pass | run G, d1fcaf6 |
+| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | run G, d1fcaf6 |
+| Size | about 52,000 instances planned (ceiling 104,000) | 61,168 cells at synthesis (`size` passes); 1,136 hold buffers after the clock tree and 71 cells added by the ECO stage | run G, d1fcaf6 |
+| Power-virus power | (input to IR) | 81.43 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.49 mW with the specification's SRAM figure alone (`make ir`); estimates | run G, d1fcaf6 |
+| Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.03% at the store clock buffer `clkbuf_macro_1` (pass) | run G, d1fcaf6 |
+| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.61 mW): VDD 1.48%, VSS 1.67%; at 1.0x: VDD 1.19%, VSS 1.34% (pass) | run G, d1fcaf6 |
+| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 23.9 um from the peak window at (123, 208) um (pass) | run G, d1fcaf6 |
+| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run G; the LEF equals release 1.0.1's byte for byte | run G, d1fcaf6 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, by `signoff run --release` of a clean checkout of 77d0150 on run G's build folder, `rebuilt`, `record` and `lock` included; run G's own sign-off passed 27 and failed only `rebuilt`, against run C's views. Every project check passes | 77d0150 on run G's folder |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
 
 ### Release 1.1.1 (`ssn_tile-sat`)
 
-Figures from run C (`make signoff ROUTE_THREADS=14 NUM_THREADS=8
-SIGNOFF_FLAGS=--record` of a clean checkout of f60e374 with an empty build
-folder, `runs/release_1_0_2.rst`), whose ECO isolates the copied cones' loads
-from the start nets and gives the nets that its repair changes placement
-estimates in place of no wire (see Status). Limits
-are the tile's, with the ECO's own goals.
+The figures below are those of run C's ECO (`make signoff ROUTE_THREADS=14
+NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout of f60e374 with
+an empty build folder, `runs/release_1_0_2.rst`), on run C's layout of the
+tile. Release 1.0.2's layout is now run G's, so these figures, the views in
+`views/sat/` and the ECO's row of `runs/signoff.csv` belong to the earlier
+layout, and the ECO has not been signed off on run G's. Limits are the
+tile's, with the ECO's own goals.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -79,9 +76,9 @@ are the tile's, with the ECO's own goals.
 | Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | run C, f60e374 |
 | Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run C, f60e374 |
 | Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 40.1 ps (SS), 27.6 ps (TT), 20.7 ps (FF) (pass) | run C, f60e374 |
-| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.43 mW at SS; sign-off VDD 1.86%, VSS 2.17%; `make ir` at 1.25x VDD 1.70%, VSS 2.10% (pass); keep-out criterion 31.9 um (**miss**, as on the tile) | run C, f60e374 |
+| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.43 mW at SS; sign-off VDD 1.86%, VSS 2.17%; `make ir` at 1.25x VDD 1.70%, VSS 2.10% (pass); keep-out criterion 31.9 um (**miss**, as on run C's tile) | run C, f60e374 |
 | Views | committed equal rebuilt | `views/sat/` committed from run C; `rebuilt` 4 of 4 on cfac396 and on 3101d52 (pass) | 3101d52 on run C's folder |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on clean checkouts of cfac396 and of 3101d52 with run C's build folder; run C's own sign-off failed only `rebuilt` and the pending row for the ECO's slack, which cfac396 renews. The project check `make ir` fails on the keep-out | 3101d52 on run C's folder |
+| Sign-off | SIGNOFF PASS | on run C's layout of the tile, **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on clean checkouts of cfac396 and of 3101d52 with run C's build folder; **not signed off** on release 1.0.2's layout of run G | 3101d52 on run C's folder |
 
 ## Status
 
@@ -91,21 +88,35 @@ the last write of its entry issued before it (the sequencer's write wait
 replaces the scoreboard), the core re-arms after a reset only once the ring
 node has seen `core_ready` low, so a core-in-reset response always means an
 access with no effect, and `res_last` is low from the second edge of a core
-reset. Release 1.0.2 is a new layout of the tile from the mended RTL with
-the flow unchanged, and release 1.1.1 is the saturation-status ECO of
-`eco/` on that layout. Each mend has a bench run that fails on the RTL
-before it (`store_order`, `ring_core_reset`, `reset_last`).
+reset. Release 1.0.2 is a new layout of the tile from the mended RTL, and
+release 1.1.1 is the saturation-status ECO of `eco/` on that layout. Each
+mend has a bench run that fails on the RTL before it (`store_order`,
+`ring_core_reset`, `reset_last`).
 
-**Release 1.0.2 signs off**: run C, `make signoff` of a clean checkout of
-f60e374 with an empty build folder, gave SIGNOFF PASS with 29 checks.
-**Release 1.1.1 signs off**: on clean checkouts of cfac396 and of 3101d52
-with run C's build folder, sign-off gave SIGNOFF PASS with 31 checks (and
-the tile's with 30). Its ECO gives the copied cones' loads on a
-start net a buffer of their own beside the driver, holds start nets within
-the slew margin from `repair_design`, and repairs with placement estimates
-for the nets that it changes (`runs/release_1_0_2.rst`). Both releases
-fail one project check, the keep-out criterion of `make ir` (open items
-below), so neither is declared a release.
+Two settings of the flow changed for the new layout. Global placement
+fills the part north of the vector stores of the 50 um windows that hold
+both stores to a quarter (`NORTH_ROOM_DENSITY`), so that the hottest
+power window stays within 25 um of the monitor keep-out. The ECO stage
+puts delay cells in front of each leaf group of `clk` whose earliest flop
+arrives more than 30 ps before the mean at SS (`ECO_CLOCK_WINDOW`), since
+the new placement left lane 0's command gate 84 ps early on the routed
+wires.
+
+**Release 1.0.2** (`ssn_tile`) signs off on run G's layout: `signoff run
+--release` of a clean checkout of 77d0150 on run G's build folder gave
+SIGNOFF PASS with 30 checks, `rebuilt`, `record` and `lock` included, and
+run G's own sign-off failed only `rebuilt`, against the views that 77d0150
+replaced. Every project check passed on run G, the keep-out criterion of
+`make ir` included (23.9 um). No single `make signoff` from an empty build
+folder has built this layout (open items).
+**Release 1.1.1** (`ssn_tile-sat`) is **not signed off** on that layout:
+its ECO on run G's tile had not finished when these figures were
+committed. On run C's earlier layout of the tile it gave SIGNOFF PASS with
+31 checks (clean checkouts of cfac396 and of 3101d52 with run C's build
+folder). Its ECO gives the copied cones' loads on a start net a buffer of
+their own beside the driver, holds start nets within the slew margin from
+`repair_design`, and repairs with placement estimates for the nets that it
+changes (`runs/release_1_0_2.rst`).
 
 No ECO script or patch became unneeded with the new layout: release 1.1.1
 is built by the same ECO stages and patches, which now start from release
@@ -156,27 +167,26 @@ Closed:
 - **Make** rebuilds a stage when the content of its inputs changes
   (`runs/content_stamps.rst`).
 
-Open items and weaknesses (`signoff/pending` holds `keepout_window`):
+Open items and weaknesses (`signoff/pending` is empty):
 
-- **Keep-out criterion** (`keepout_window`): on the layouts of releases
-  1.0.2 and 1.1.1 the monitor keep-out's centre lies 31.9 um from the
-  hottest 50 um power window, against 25 um, so `make ir` fails. The
-  hottest windows form a plateau over the two vector stores, whose
-  specification power fills every window that holds both; such a window
-  lies within 25 um of the keep-out only when centred at y = 207.6 to 209.2
-  um, the plateau's southern edge, where half of its southern strip is the
-  empty keep-out. With every clock cell left out of run C's map the peak
-  stays at (122, 215) um, 44.3 uW (0.9%) ahead of the best window within
-  25 um, so the logic north of the stores decides, and two trials of the
-  clock taps' rows at the tree stage moved the peak further, to 38.8 and
-  38.9 um (`scripts/power_map_without.py`, `runs/release_1_0_2.rst`).
-  No flow change that passes was found; stores flanking the keep-out would
-  change the architecture's floorplan, and the monitor's place is the
-  chip's. Release 1.0.1's layout passed at 24.0 um.
-- Release 1.0.2: the worst slew of the layout, 195.7 ps at SS (2.2%
-  margin), is on an ICG enable pin in the lookup; hold at FF keeps 3.7 ps,
-  and the ECO's target allows for gaps of up to 2 ps between its figure and
-  sign-off's, measured on four earlier layouts.
+- **Release 1.1.1 on the new layout**: the ECO has not been signed off on
+  run G's tile, and its committed views, row and figures are those of run
+  C's layout.
+- **No empty-folder run of the final flow**: run G rebuilt run D's layout
+  from the ECO stage. The flow commits after run D's (c6f4818) change only
+  the ECO stage's settings, so its earlier stages are unchanged, but no
+  single `make signoff` from an empty build folder has built this layout.
+- Release 1.0.2 keeps small margins: the worst slew, 198.4 ps at SS on an
+  ICG enable pin in the lookup (0.8%); the hold skew of `make
+  check-clock`, +48.5 ps at FF against +50 ps, from lane 3's registers
+  behind lane 2's and 3's late taps (the ECO delays early groups only);
+  and the keep-out criterion, where the hottest window within 25 um leads
+  the best one beyond by 19.1 uW, 0.4% of its power. Hold at FF keeps 4.2
+  ps.
+- In run E (chain ends swapped toward their chain's mean), the detailed
+  route left 29 pins of one net (`net8490`, a BUFx24 to 67 loads) up to
+  225.7 ps at SS, and the ECO's `repair_design` did not repair them; the
+  cause is not found, and the chain-end swap was taken out again.
 - Release 1.1.1 (`runs/release_1_0_2.rst`): setup at SS keeps 12.2 ps on
   the ring's read of the lookup table, 36 ps less than release 1.0.2 gives
   the same path, and the buffer that drives 23 of the multiplexer's inputs
@@ -217,9 +227,10 @@ The RTL was frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147), and the three mends of releases 1.0.2 and 1.1.1 changed
 the sequencer, the configuration block, the ring node and the result port
-(c5d311a). The README's figures of the tile come from run A of release
-1.0.2 (c5d311a), which run C (f60e374) equalled, those of release 1.1.1
-from run C, and the speed grade's from run A of release 1.2 (a5cb7cd).
+(c5d311a). The README's figures of the tile come from run G of release
+1.0.2 (d1fcaf6, on run D's layout of c6f4818), those of release 1.1.1 from
+run C (f60e374, on the tile's earlier layout), and the speed grade's from
+run A of release 1.2 (a5cb7cd).
 
 ## Releases
 
@@ -228,7 +239,7 @@ from run C, and the speed grade's from run A of release 1.2 (a5cb7cd).
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone; 1.0.1 and 1.1 lack the three mends of 1.0.2 and 1.1.1 |
-| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since `make ir` fails the keep-out criterion on both | `ssn_tile` SIGNOFF PASS (29 checks) by `make signoff` of a clean checkout of f60e374 (run C); both designs SIGNOFF PASS (30 and 31 checks) on clean checkouts of cfac396 and of 3101d52 with run C's build folder | `ssn_tile` signs off: run C, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone; its ECO's sign-off there failed only on the views and pending row that it renewed |
+| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since release 1.1.1 is not signed off on release 1.0.2's layout of run G | `ssn_tile` SIGNOFF PASS (30 checks) with `--release` on a clean checkout of 77d0150 with run G's build folder; `ssn_tile-sat` SIGNOFF PASS (31 checks) only on run C's earlier layout of the tile (3101d52) | `ssn_tile`: run G is a clean checkout of d1fcaf6 on a copy of run D's build folder (run D: a clean checkout of c6f4818 with an empty build folder); no single empty-folder run built this layout |
 | 1.2 (`runs/speed_grade_1100.rst`) | deferred | not signed off: run A of release 1.2 (a5cb7cd) passed 29 checks and every project check for `ssn_tile_1100`, whose views and row are committed; they predate the three mends | run B of release 1.2 (31c2852) rebuilt the grade's layout byte for byte and its hand-started sign-off printed SIGNOFF PASS; not declared, and now deferred |
 
 ## Tools
