@@ -702,6 +702,9 @@ ECO of release 1.1.1 ran beside it::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
 
+``.ci/run`` on a clean clone of 1a57206, which adds only documents to
+77d0150, with an empty HOME passed in 1,066 s.
+
 Not run
 -------
 
