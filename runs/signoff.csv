@@ -18,19 +18,19 @@ ssn_tile,wire_length_um,560277
 ssn_tile-sat,bench_step_cycles,250
 ssn_tile-sat,bench_virus_from_ns,3820.5
 ssn_tile-sat,bench_virus_to_ns,14530.5
-ssn_tile-sat,cell_area_um2,12088.4
+ssn_tile-sat,cell_area_um2,12096.9
 ssn_tile-sat,core_area_um2,59705.6
 ssn_tile-sat,die_area_um2,65654.4
 ssn_tile-sat,excepted_endpoints,296
 ssn_tile-sat,exceptions,7
-ssn_tile-sat,hold_slack_ns,0.003884
+ssn_tile-sat,hold_slack_ns,0.004108
 ssn_tile-sat,max_delays_ns,1
 ssn_tile-sat,period_ns,1
-ssn_tile-sat,power_mw,81.435
-ssn_tile-sat,setup_slack_ns,0.012191
+ssn_tile-sat,power_mw,81.5744
+ssn_tile-sat,setup_slack_ns,0.01989
 ssn_tile-sat,synth_cells,61120
-ssn_tile-sat,timed_endpoints,62606
-ssn_tile-sat,wire_length_um,563691
+ssn_tile-sat,timed_endpoints,62492
+ssn_tile-sat,wire_length_um,572904
 ssn_tile_1100,bench_step_cycles,250
 ssn_tile_1100,bench_virus_from_ns,3819.5
 ssn_tile_1100,bench_virus_to_ns,13544.2
