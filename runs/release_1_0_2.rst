@@ -705,16 +705,125 @@ ECO of release 1.1.1 ran beside it::
 ``.ci/run`` on a clean clone of 1a57206, which adds only documents to
 77d0150, with an empty HOME passed in 1,066 s.
 
+Run H
+-----
+
+``make signoff ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of a
+clean checkout of 39cfeb7 with an empty build folder, from 15:41 on
+2026-12-26. From 16:58, run I shared its route lock, so stage times include
+waits for run I's routes.
+
+The tile: the global route took 635 s, the detailed route 1,602 s (13,644
+markers after the first pass, as in run D, and 0 after the seventh), and the
+ECO stage put the 14 delay cells of run G in front of the same 9 leaf cells
+and routed 1,189 nets with no marker in 1,028 s. Its hand-off views equal
+the committed ones (run G's) byte for byte, the row that ``record`` wrote
+equals the committed one, and sign-off gave::
+
+    SIGNOFF PASS ssn_tile: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every project check passed, with run G's figures: ``make ir`` put the
+keep-out 23.9 um from the hottest window and gave 1.48% on VDD and 1.67% on
+VSS at 1.25 times, and ``make check-clock`` a spread of 85.7 ps at SS and a
+hold skew of +48.5 ps at FF.
+
+Release 1.1.1's ECO on this layout swept 396 cells and added 1,133, with 21
+new flops and 4,830 nets rerouted; its second repair round found no marker
+to clean. Its sign-off, with the committed frozen exceptions and views of
+run C's layout, gave::
+
+    FAIL  rebuilt      1 of 4 items passed, 1 s
+            fail views/sat/ssn_tile_ff.lib: 1682 entries differ from build/ssn_tile_sat/../handoff-sat/ssn_tile_ff.lib: ssn_tile/clk/capacitance (17.2409 against 19.1995), ...
+    FAIL  frozen       9 of 11 items passed, 392 s
+            fail placement: 21 changes: place10983 (removed), place11001 (removed), place11002 (removed), place11554 (removed), place11555 (removed) and 16 more
+            fail listed: 20 frozen.except names that match no change: place10928, place10954, place10955, place10956, place11529 and 15 more
+    SIGNOFF FAIL ssn_tile-sat (not signed off): 28 passed; failed: frozen, rebuilt; not applicable: antenna, levels, faults, record
+
+The swept cells include repair buffers of the tile's placement, whose
+names follow the tile's layout: of the 396, 21 differ from run C's. The
+``frozen`` lines equal the ones reported from a clean ``make signoff`` of
+39cfeb7 on other machines, so the layout repeated there. ``eco/frozen_except.py``
+on run H's cell table gave the exceptions of 51ab8b8, and run H's views and
+row are committed in 5e42abc and 876d78e. Every other check passed, with
+setup +19.9 ps at SS on ``u_config.step_count`` and hold +4.1 ps at FF,
+and so did every project check of the ECO: ``make ir`` at 1.25 times gave
+1.49% on VDD and 1.67% on VSS with the keep-out 23.9 um from the hottest
+window, and ``make check-clock`` a spread of 85.8 ps at SS and a hold skew
+of +47.8 ps at FF. The make stopped with an error from the ECO's
+sign-off, at 20:41, after 13,339 s of stages.
+
+=================================  ====================  ====================
+Figure (release 1.1.1)             run C (f60e374)       run H (39cfeb7)
+=================================  ====================  ====================
+setup, ``func``, SS / TT / FF      +12.2 / +251.6 /      +19.9 / +245.7 /
+                                   +290.0 ps             +286.4 ps
+hold, SS / TT / FF                 +10.2 / +8.7 /        +14.8 / +7.4 /
+                                   +3.9 ps               +4.1 ps
+worst slew at SS                   178.7 ps              179.1 ps
+port-register skew, SS / TT / FF   40.1 / 27.6 / 20.7    25.7 / 19.8 / 18.0
+                                   ps                    ps
+cells added / swept                1,138 / 395           1,133 / 396
+nets rerouted                      4,745                 4,830
+power over the virus steps, SS     81.43 mW              81.57 mW
+sign-off IR, VDD / VSS             1.86% / 2.17%         1.73% / 2.03%
+wire length                        563,691 um            572,904 um
+=================================  ====================  ====================
+
+Run I
+-----
+
+``make signoff ROUTE_LOCK=<run H's route lock>`` (the default thread counts,
+14 and 8, and no ``--record``) of a clean checkout of 51ab8b8, which adds
+the regenerated exceptions to 39cfeb7, with an empty build folder, from
+16:58 on 2026-12-26. The shared lock kept the two runs' detailed routes
+apart, since each peaks near 25 GB. Its detailed route gave 13,644 markers
+after the first pass, as run H's, and the tile's sign-off gave::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run I was then stopped at 19:34, its ECO of release 1.1.1 having been
+stopped at 19:06 in its first route, which held the lock that run H's
+second repair route waited for. Its project checks and its ECO did not
+run to their end.
+
+Judging runs of 5e42abc and 876d78e
+-----------------------------------
+
+``signoff run signoff/ssn_tile_sat.toml -j 7 --release`` of a clean
+checkout of 5e42abc (the regenerated exceptions and run H's views of
+release 1.1.1, run C's row) with ``build`` linked to run H's build folder,
+from 19:48 on 2026-12-26, beside run H's own sign-off of the ECO::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
+
+On a clean checkout of 876d78e, which adds run H's row of release 1.1.1,
+``signoff run -j 7 --release`` of each design, side by side, from 20:15 on
+run H's build folder, gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       11 of 11 items passed, 484 s
+            note: placement: frozen.except allows 396 changes
+            note: clock_tree: frozen.except allows 21 changes
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
+
 Not run
 -------
 
-- No whole ``make signoff`` of the final flow with an empty build folder:
-  run G rebuilt run D's layout from the ECO stage, and run D was a clean
-  checkout of c6f4818, whose stages through the detailed route the later
-  flow commits leave unchanged.
-- Release 1.1.1 was not signed off on release 1.0.2's new layout at the
-  time of this record; its committed views, row and figures are those of
-  run C's ECO on run C's tile.
+- No whole ``make signoff`` of a commit with release 1.1.1's regenerated
+  exceptions has run to its end: run I was stopped after the tile's
+  sign-off. Release 1.1.1 passes sign-off with ``--release`` on run H's
+  build folder, which a clean checkout built.
 - The speed grade was not laid out from the mended RTL.
 - The cause of run E's slew miss on ``net8490``, which the ECO's
   ``repair_design`` left, is not found.

@@ -108,6 +108,9 @@ north room 1/4     c6f4818  global route (aw)   -9.6 ps     -55.5 ps    -3.0 ps 
 1.0.2 run D        c6f4818  final layout (ax)   +29.2 ps    0           +4.2 ps             0 (k)        12,013 (c)   release_1_0_2.rst
 1.0.2 run E        a14821f  final layout (ay)   +23.5 ps    0           +4.0 ps             0 (k)        12,014 (c)   release_1_0_2.rst
 1.0.2 run G        d1fcaf6  final layout (az)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
+1.0.2 run H        39cfeb7  final layout (ba)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
+1.1.1 run H        39cfeb7  final layout (bb)   +19.9 ps    0           +4.1 ps             0 (k)        12,097 (c)   release_1_0_2.rst
+1.0.2 run I        51ab8b8  final layout (bc)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -278,3 +281,14 @@ the ECO stage with the early clock groups at 30 ps. Sign-off failed only
 ``rebuilt`` (run C's views), and every project check passed, the keep-out
 criterion at 23.9 um and the spread at 85.7 ps included. Release 1.0.2's
 views, row and pictures come from it.
+
+(ba) A clean checkout with an empty build folder: the tile gave SIGNOFF
+PASS with 29 checks, with views and row equal to run G's, and every project
+check passed.
+(bb) Run H's ECO; sign-off failed only ``frozen`` and ``rebuilt``, against
+the exceptions and views of run C's layout, which its own replaced
+(51ab8b8, 5e42abc); with them, ``--release`` on its build folder gave
+SIGNOFF PASS with 31 checks.
+(bc) A clean checkout of the regenerated exceptions with an empty build
+folder; the tile gave SIGNOFF PASS with 30 checks, and the run was stopped
+in release 1.1.1's ECO.

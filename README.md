@@ -19,66 +19,64 @@ channel, crossed only on M6 and above.
 
 ## Targets
 
-Every figure below is from run G of release 1.0.2 (`make signoff
+Every figure below is from run H of release 1.0.2 (`make signoff
 ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout
-of d1fcaf6 with a copy of run D's build folder, `runs/release_1_0_2.rst`).
-Run D was the same command on a clean checkout of c6f4818 with an empty
-build folder, and run G kept its stages through the detailed route and
-rebuilt the ECO stage, whose early clock groups were added after run D.
+of 39cfeb7 with an empty build folder, `runs/release_1_0_2.rst`). Its
+hand-off views equal the committed ones byte for byte, and the row that it
+wrote to `runs/signoff.csv` equals the committed one.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +29.2 ps at SS, +245.2 ps at TT, +289.5 ps at FF; `shift`: +730.5, +810.3, +853.7 ps; TNS 0 (pass) | run G, d1fcaf6 |
-| Hold, both modes, every corner | no negative slack, 8 ps uncertainty; the flow keeps 2 ps at sign-off (ECO target 4 ps) | +15.8 ps at SS, +8.3 ps at TT, +4.2 ps at FF, worst at FF a scan hop into `u_lookup.gen_converter[2].gen_entry[6].data[7]_reg/SI` (pass) | run G, d1fcaf6 |
-| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 198.4 ps at SS on an ICG enable pin in the lookup, 155.0 ps at FF; worst load 8.72 fF (pass) | run G, d1fcaf6 |
-| scan_en tree | 200 ps slew | 124.4 ps at SS on sign-off's extraction (`make scan-report`) | run G, d1fcaf6 |
-| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 43.4 ps; port-register skew 24.8 ps (SS), 20.5 ps (TT), 18.5 ps (FF) (pass) | run G, d1fcaf6 |
-| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 389.1 to 474.9 ps at SS, flop spread 85.7 ps at SS after the ECO's 14 delay cells in front of 9 early leaf cells; SRAM pins -139.5 to -22.0 ps at SS; local skew -20.3 ps setup at SS, +48.5 ps hold at FF (`make check-clock`, pass) | run G, d1fcaf6 |
-| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (13,644 after the first; 1,259 s on 14 threads, run D); ECO route 0 (1,189 nets, 925 s); sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | run D, c6f4818; run G, d1fcaf6 |
-| DRC and LVS | none | DRC: no marker in the judged rules of 258; LVS: 0 shorts, 0 opens (pass) | run G, d1fcaf6 |
-| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (896 or 897 flops each on `clk`, 204 on `ring_clk`), ordered by clock subtree, pass `make scan-shift` on the final netlist | run G, d1fcaf6 |
-| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | run G, d1fcaf6 |
-| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | run G, d1fcaf6 |
-| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 50.8% of the core at floorplan | run G, d1fcaf6 |
-| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | run G, d1fcaf6 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | run G, d1fcaf6 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | run G, d1fcaf6 |
-| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `structure`, `equiv`, `rtl`, `crossings`, `grid`, `placement`, `macros`, `design`, `size` pass | run G, d1fcaf6 |
-| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | run G, d1fcaf6 |
-| Size | about 52,000 instances planned (ceiling 104,000) | 61,168 cells at synthesis (`size` passes); 1,136 hold buffers after the clock tree and 71 cells added by the ECO stage | run G, d1fcaf6 |
-| Power-virus power | (input to IR) | 81.43 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.49 mW with the specification's SRAM figure alone (`make ir`); estimates | run G, d1fcaf6 |
-| Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.03% at the store clock buffer `clkbuf_macro_1` (pass) | run G, d1fcaf6 |
-| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.61 mW): VDD 1.48%, VSS 1.67%; at 1.0x: VDD 1.19%, VSS 1.34% (pass) | run G, d1fcaf6 |
-| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 23.9 um from the peak window at (123, 208) um (pass) | run G, d1fcaf6 |
-| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed from run G; the LEF equals release 1.0.1's byte for byte | run G, d1fcaf6 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, by `signoff run --release` of a clean checkout of 77d0150 on run G's build folder, `rebuilt`, `record` and `lock` included; run G's own sign-off passed 27 and failed only `rebuilt`, against run C's views. Every project check passes | 77d0150 on run G's folder |
+| Core clock, setup, both modes, every corner | 1.0 GHz, 30 ps uncertainty, 5% OCV; no negative slack | `func`: +29.2 ps at SS, +245.2 ps at TT, +289.5 ps at FF; `shift`: +730.5, +810.3, +853.7 ps; TNS 0 (pass) | run H, 39cfeb7 |
+| Hold, both modes, every corner | no negative slack, 8 ps uncertainty; the flow keeps 2 ps at sign-off (ECO target 4 ps) | +15.8 ps at SS, +8.3 ps at TT, +4.2 ps at FF, worst at FF a scan hop into `u_lookup.gen_converter[2].gen_entry[6].data[7]_reg/SI` (pass) | run H, 39cfeb7 |
+| Slew and load | Liberty and SDC limits, 200 ps | no pin over; worst slew 198.4 ps at SS on an ICG enable pin in the lookup, 155.0 ps at FF; worst load 8.72 fF (pass) | run H, 39cfeb7 |
+| scan_en tree | 200 ps slew | 124.4 ps at SS on sign-off's extraction (`make scan-report`) | run H, 39cfeb7 |
+| Clock tree, sign-off | clock-pin slew 60 ps at TT, port registers within 50 ps of their mean | clock-pin slew 43.4 ps; port-register skew 24.8 ps (SS), 20.5 ps (TT), 18.5 ps (FF) (pass) | run H, 39cfeb7 |
+| Clock tree, project limits | insertion 550 ps, flop spread 100 ps at SS, SRAM pins -150 to 0 ps of the flops' mean, local skew 50 ps | insertion 389.1 to 474.9 ps at SS, flop spread 85.7 ps at SS after the ECO's 14 delay cells in front of 9 early leaf cells; SRAM pins -139.5 to -22.0 ps at SS; local skew -20.3 ps setup at SS, +48.5 ps hold at FF (`make check-clock`, pass) | run H, 39cfeb7 |
+| Routing | no overflow, no violations | global route 0 overflow; detailed route 0 violations after 7 passes (13,644 after the first; 1,602 s on 14 threads); ECO route 0 (1,189 nets, 1,028 s); sign-off `routing`: 0 opens, 0 shorts, 0 rule violations (pass) | run H, 39cfeb7 |
+| DRC and LVS | none | DRC: no marker in the judged rules of 258; LVS: 0 shorts, 0 opens (pass) | run H, 39cfeb7 |
+| Scan | 16 chains on `clk`, one on `ring_clk`, flushed at `scan_out` | 17 chains (896 or 897 flops each on `clk`, 204 on `ring_clk`), ordered by clock subtree, pass `make scan-shift` on the final netlist | run H, 39cfeb7 |
+| Control outputs after reset | none unknown | `make four-state` passes on the final netlist | run H, 39cfeb7 |
+| Step period, full size | at most 256 cycles | 250 cycles (sign-off `goals`) | run H, 39cfeb7 |
+| Outline | 65,650 to 65,660 um2, fixed at RTL freeze | 65,654.4 um2 (sign-off `goals`); 50.8% of the core at floorplan | run H, 39cfeb7 |
+| Testbench | every run passes | `bench` 16 of 16; `gatesim` 24 of 24 on the final netlist | run H, 39cfeb7 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivors 22 and 103 proved to change no port (`make formal-mutants`), 104 argued | run H, 39cfeb7 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches; CI runs it | run H, 39cfeb7 |
+| Netlist checks of sign-off | every crossing listed with its scheme; netlist equal to the synthesized one and the RTL | `structure`, `equiv`, `rtl`, `crossings`, `grid`, `placement`, `macros`, `design`, `size` pass | run H, 39cfeb7 |
+| Constraints | port budgets: gate 400, coefficient 500, sources 550, results 450 ps; ring 10 ns | `sdc`, `constrained`, `exceptions` and `corners` pass | run H, 39cfeb7 |
+| Size | about 52,000 instances planned (ceiling 104,000) | 61,168 cells at synthesis (`size` passes); 1,136 hold buffers after the clock tree and 71 cells added by the ECO stage | run H, 39cfeb7 |
+| Power-virus power | (input to IR) | 81.43 mW at SS over the virus steps (sign-off `power`, SRAMs at their Liberty power plus the specification's 28 mW); 52.49 mW with the specification's SRAM figure alone (`make ir`); estimates | run H, 39cfeb7 |
+| Static IR drop, sign-off | 2.4% at virus power | VDD 1.72% at vector store 0, VSS 2.03% at the store clock buffer `clkbuf_macro_1` (pass) | run H, 39cfeb7 |
+| Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.61 mW): VDD 1.48%, VSS 1.67%; at 1.0x: VDD 1.19%, VSS 1.34% (pass) | run H, 39cfeb7 |
+| Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 23.9 um from the peak window at (123, 208) um (pass) | run H, 39cfeb7 |
+| Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed; run H's equal them byte for byte (`rebuilt` 4 of 4), and the LEF equals release 1.0.1's byte for byte | run H, 39cfeb7 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** by `make signoff` of run H, 29 checks, `rebuilt` and `lock` included (`record` wrote the row); **SIGNOFF PASS**, 30 checks, `record` included, by `make signoff` of run I (a clean checkout of 51ab8b8 with an empty build folder), and by `signoff run --release` of a clean checkout of 876d78e on run H's build folder. Every project check passes | run H, 39cfeb7; run I, 51ab8b8; 876d78e on run H's folder |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
 
 ### Release 1.1.1 (`ssn_tile-sat`)
 
-The figures below are those of run C's ECO (`make signoff ROUTE_THREADS=14
-NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout of f60e374 with
-an empty build folder, `runs/release_1_0_2.rst`), on run C's layout of the
-tile. Release 1.0.2's layout is now run G's, so these figures, the views in
-`views/sat/` and the ECO's row of `runs/signoff.csv` belong to the earlier
-layout, and the ECO has not been signed off on run G's. Limits are the
+The figures below are those of run H's ECO (the same `make signoff` of a
+clean checkout of 39cfeb7, `runs/release_1_0_2.rst`), on release 1.0.2's
+layout of run H. The views in `views/sat/`, the ECO's row of
+`runs/signoff.csv` and the frozen exceptions in
+`signoff/ssn_tile_sat.frozen.toml` come from this run. Limits are the
 tile's, with the ECO's own goals.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | no negative slack | `func`: +12.2 ps at SS (`lookup_debug_address[4]_reg` to `lookup_debug_data[24]_reg`), +251.6 ps at TT, +290.0 ps at FF; `shift`: +702.3, +795.7, +848.6 ps; output setup +134.2 ps at SS (`src_ready`) (pass) | run C, f60e374 |
-| Hold, both modes, every corner | no negative slack | +10.2 ps at SS, +8.7 ps at TT, +3.9 ps at FF (pass) | run C, f60e374 |
-| Slew and load | 200 ps | worst slew 178.7 ps at SS on an ICG enable pin, 153.4 ps at TT, 154.7 ps at FF; worst load 12.01 fF (pass) | run C, f60e374 |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11, 0 changes each; `except` allows the 395 swept cells and the 21 new clock sinks (pass) | run C, f60e374 |
-| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,138 added (143 of them buffers that isolate the cones' loads); 4,745 nets rerouted (pass) | run C, f60e374 |
-| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | run C, f60e374 |
-| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run C, f60e374 |
-| Clock tree | as for the tile | clock-pin slew 46.0 ps at TT; port-register skew 40.1 ps (SS), 27.6 ps (TT), 20.7 ps (FF) (pass) | run C, f60e374 |
-| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.43 mW at SS; sign-off VDD 1.86%, VSS 2.17%; `make ir` at 1.25x VDD 1.70%, VSS 2.10% (pass); keep-out criterion 31.9 um (**miss**, as on run C's tile) | run C, f60e374 |
-| Views | committed equal rebuilt | `views/sat/` committed from run C; `rebuilt` 4 of 4 on cfac396 and on 3101d52 (pass) | 3101d52 on run C's folder |
-| Sign-off | SIGNOFF PASS | on run C's layout of the tile, **SIGNOFF PASS**, 31 checks, `slack`, `frozen`, `rebuilt` and `record` included, on clean checkouts of cfac396 and of 3101d52 with run C's build folder; **not signed off** on release 1.0.2's layout of run G | 3101d52 on run C's folder |
+| Setup, both modes, every corner | no negative slack | `func`: +19.9 ps at SS (`u_config.step_count[0]_reg` to `u_config.step_count[31]_reg`), +245.7 ps at TT, +286.4 ps at FF; `shift`: +725.0, +806.2, +850.5 ps; output setup +165.3 ps at SS (`coef_ready`) (pass) | run H, 39cfeb7 |
+| Hold, both modes, every corner | no negative slack | +14.8 ps at SS, +7.4 ps at TT, +4.1 ps at FF, on a scan hop into `u_lookup.flag_entry[491]_reg/SI` (pass) | run H, 39cfeb7 |
+| Slew and load | 200 ps | worst slew 179.1 ps at SS on a scan input in the lookup, 157.4 ps at TT, 155.8 ps at FF; worst load 11.92 fF (pass) | run H, 39cfeb7 |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11 with the regenerated exceptions, which allow the 396 swept cells and the 21 new clock sinks (pass) | 876d78e on run H's folder |
+| ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,133 added, 396 removed; 4,830 nets rerouted (pass) | run H, 39cfeb7 |
+| Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | run H, 39cfeb7 |
+| Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run H, 39cfeb7 |
+| Clock tree | as for the tile | clock-pin slew 43.4 ps at TT; port-register skew 25.7 ps (SS), 19.8 ps (TT), 18.0 ps (FF); `make check-clock` spread 85.8 ps at SS, hold skew +47.8 ps at FF (pass) | run H, 39cfeb7 |
+| Power and IR | 2.4% at virus power; 3% at 1.25x | 81.57 mW at SS; sign-off VDD 1.73%, VSS 2.03%; `make ir` at 1.25x VDD 1.49%, VSS 1.67%, keep-out 23.9 um from the hottest window (pass) | run H, 39cfeb7 |
+| Views | committed equal rebuilt | `views/sat/` Liberty views committed from run H (the LEF is unchanged); `rebuilt` 4 of 4 on 876d78e with run H's build folder | 876d78e on run H's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `frozen`, `rebuilt`, `record` and `lock` included, by `signoff run --release` of a clean checkout of 876d78e on run H's build folder. Every project check passes | 876d78e on run H's folder |
 
 ## Status
 
@@ -102,21 +100,23 @@ arrives more than 30 ps before the mean at SS (`ECO_CLOCK_WINDOW`), since
 the new placement left lane 0's command gate 84 ps early on the routed
 wires.
 
-**Release 1.0.2** (`ssn_tile`) signs off on run G's layout: `signoff run
---release` of a clean checkout of 77d0150 on run G's build folder gave
-SIGNOFF PASS with 30 checks, `rebuilt`, `record` and `lock` included, and
-run G's own sign-off failed only `rebuilt`, against the views that 77d0150
-replaced. Every project check passed on run G, the keep-out criterion of
-`make ir` included (23.9 um). No single `make signoff` from an empty build
-folder has built this layout (open items).
-**Release 1.1.1** (`ssn_tile-sat`) is **not signed off** on that layout:
-its ECO on run G's tile had not finished when these figures were
-committed. On run C's earlier layout of the tile it gave SIGNOFF PASS with
-31 checks (clean checkouts of cfac396 and of 3101d52 with run C's build
-folder). Its ECO gives the copied cones' loads on a start net a buffer of
-their own beside the driver, holds start nets within the slew margin from
-`repair_design`, and repairs with placement estimates for the nets that it
-changes (`runs/release_1_0_2.rst`).
+**Release 1.0.2** (`ssn_tile`) signs off by `make signoff` alone: run H,
+a clean checkout of 39cfeb7 with an empty build folder, gave SIGNOFF PASS
+with 29 checks (`record` wrote the row) and passed every project check,
+the keep-out criterion of `make ir` included (23.9 um); run I, a clean
+checkout of 51ab8b8 with an empty build folder, gave SIGNOFF PASS with 30
+checks, `record` included, and was then stopped (`runs/release_1_0_2.rst`).
+**Release 1.1.1** (`ssn_tile-sat`) signs off on run H's layout: `signoff
+run --release` of a clean checkout of 876d78e on run H's build folder gave
+SIGNOFF PASS with 31 checks. Its frozen exceptions, views and row come from
+run H's ECO. No single `make
+signoff` of a commit with the regenerated exceptions has run to its end
+(open items). The ECO gives the copied cones' loads on a start net a
+buffer of their own beside the driver, holds start nets within the slew
+margin from `repair_design`, and repairs with placement estimates for the
+nets that it changes (`runs/release_1_0_2.rst`). Its frozen exceptions
+name cells of release 1.0.2's layout, so they are generated again
+(`eco/frozen_except.py`) whenever that layout changes.
 
 No ECO script or patch became unneeded with the new layout: release 1.1.1
 is built by the same ECO stages and patches, which now start from release
@@ -169,13 +169,12 @@ Closed:
 
 Open items and weaknesses (`signoff/pending` is empty):
 
-- **Release 1.1.1 on the new layout**: the ECO has not been signed off on
-  run G's tile, and its committed views, row and figures are those of run
-  C's layout.
-- **No empty-folder run of the final flow**: run G rebuilt run D's layout
-  from the ECO stage. The flow commits after run D's (c6f4818) change only
-  the ECO stage's settings, so its earlier stages are unchanged, but no
-  single `make signoff` from an empty build folder has built this layout.
+- **No whole `make signoff` of the final commit**: release 1.0.2's
+  layout was built by run H (39cfeb7) and again, through the tile's
+  sign-off, by run I (51ab8b8), which was stopped in the ECO of release
+  1.1.1 to free the route lock for run H. Release 1.1.1 passes sign-off
+  with `--release` on run H's build folder; no single `make signoff` from
+  an empty build folder has signed it off with the regenerated exceptions.
 - Release 1.0.2 keeps small margins: the worst slew, 198.4 ps at SS on an
   ICG enable pin in the lookup (0.8%); the hold skew of `make
   check-clock`, +48.5 ps at FF against +50 ps, from lane 3's registers
@@ -187,14 +186,13 @@ Open items and weaknesses (`signoff/pending` is empty):
   route left 29 pins of one net (`net8490`, a BUFx24 to 67 loads) up to
   225.7 ps at SS, and the ECO's `repair_design` did not repair them; the
   cause is not found, and the chain-end swap was taken out again.
-- Release 1.1.1 (`runs/release_1_0_2.rst`): setup at SS keeps 12.2 ps on
-  the ring's read of the lookup table, 36 ps less than release 1.0.2 gives
-  the same path, and the buffer that drives 23 of the multiplexer's inputs
-  (`place10873`) cannot grow in place. The isolating buffers add a stage to
-  the cones' paths from start registers and ports; sign-off's port budgets
-  pass. The ECO's figures rest on one layout (run C and the trial on run
-  A's tile gave the same). The cone copy builds the register read and the
-  observe stage's rounding a second time.
+- Release 1.1.1 (`runs/release_1_0_2.rst`): setup at SS keeps 19.9 ps on
+  `u_config.step_count`, 9.3 ps less than release 1.0.2's worst path, and
+  hold at FF 4.1 ps. The isolating buffers add a stage to the cones' paths
+  from start registers and ports; sign-off's port budgets pass. The cone
+  copy builds the register read and the observe stage's rounding a second
+  time. The frozen exceptions hold names of the tile's repair buffers, so
+  any change to release 1.0.2's layout needs them regenerated.
 - With the ring reset falling between the first and second `ring_clk`
   edges after a request's header, `ring_reset` expects the outcome that a
   two-state simulation gives (not performed); the interface manual leaves
@@ -227,9 +225,9 @@ The RTL was frozen at 5323fc4 with the outline 249.912 x 262.710 um (65,654
 um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147), and the three mends of releases 1.0.2 and 1.1.1 changed
 the sequencer, the configuration block, the ring node and the result port
-(c5d311a). The README's figures of the tile come from run G of release
-1.0.2 (d1fcaf6, on run D's layout of c6f4818), those of release 1.1.1 from
-run C (f60e374, on the tile's earlier layout), and the speed grade's from
+(c5d311a). The README's figures of the tile and of release 1.1.1 come
+from run H of release 1.0.2 (a clean checkout of 39cfeb7), and the speed
+grade's from
 run A of release 1.2 (a5cb7cd).
 
 ## Releases
@@ -239,7 +237,7 @@ run A of release 1.2 (a5cb7cd).
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone; 1.0.1 and 1.1 lack the three mends of 1.0.2 and 1.1.1 |
-| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | not declared, since release 1.1.1 is not signed off on release 1.0.2's layout of run G | `ssn_tile` SIGNOFF PASS (30 checks) with `--release` on a clean checkout of 77d0150 with run G's build folder; `ssn_tile-sat` SIGNOFF PASS (31 checks) only on run C's earlier layout of the tile (3101d52) | `ssn_tile`: run G is a clean checkout of d1fcaf6 on a copy of run D's build folder (run D: a clean checkout of c6f4818 with an empty build folder); no single empty-folder run built this layout |
+| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | 876d78e | `ssn_tile` SIGNOFF PASS by `make signoff` of clean checkouts of 39cfeb7 (run H, 29 checks) and 51ab8b8 (run I, 30 checks); both designs SIGNOFF PASS (30 and 31 checks) with `--release` of a clean checkout of 876d78e on run H's build folder | 1.0.2 signs off: runs H and I, clean checkouts with empty build folders, gave SIGNOFF PASS by `make signoff` alone; 1.1.1 signs off with `--release` on run H's layout, which a clean `make signoff` built, and no single `make signoff` with the regenerated exceptions has run to its end |
 | 1.2 (`runs/speed_grade_1100.rst`) | deferred | not signed off: run A of release 1.2 (a5cb7cd) passed 29 checks and every project check for `ssn_tile_1100`, whose views and row are committed; they predate the three mends | run B of release 1.2 (31c2852) rebuilt the grade's layout byte for byte and its hand-started sign-off printed SIGNOFF PASS; not declared, and now deferred |
 
 ## Tools
