@@ -817,6 +817,9 @@ run H's build folder, gave::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
 
+``.ci/run`` on a clean clone of 162f87a, which adds only documents to
+876d78e, with an empty HOME passed in 1,664 s.
+
 Not run
 -------
 
