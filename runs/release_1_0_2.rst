@@ -820,13 +820,51 @@ run H's build folder, gave::
 ``.ci/run`` on a clean clone of 162f87a, which adds only documents to
 876d78e, with an empty HOME passed in 1,664 s.
 
+Run J
+-----
+
+``make signoff`` (the default thread counts, 14 and 8, and no ``--record``)
+of a clean checkout of 74c3875, which holds the regenerated exceptions,
+views and row of release 1.1.1, with an empty build folder and no other run
+on the machine, from 21:53 on 2026-12-26 to 01:42 on 2026-12-27. Make ended
+with status 0, after 8,595 s of the tile's stages and 9,616 s of release
+1.1.1's.
+
+The tile repeated run H: the detailed route gave 13,644 markers after the
+first pass and 0 after the seventh (1,745 s), and the ECO route took 1,157
+s. Its sign-off gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and every project check passed with run H's figures: ``make ir`` at 1.25
+times 1.48% on VDD and 1.67% on VSS with the keep-out 23.9 um from the
+hottest window, ``make check-clock`` a spread of 85.7 ps at SS and a hold
+skew of +48.5 ps at FF.
+
+Release 1.1.1's ECO on that layout, with the committed exceptions, views
+and row, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       11 of 11 items passed, 334 s
+            note: placement: frozen.except allows 396 changes
+            note: clock_tree: frozen.except allows 21 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssn_tile-sat: 31 passed; not applicable: antenna, levels, faults
+
+Its sign-off figures equal run H's row (``record``), and every project
+check of the ECO passed: ``make ir`` at 1.25 times 1.49% on VDD and 1.67%
+on VSS with the keep-out 23.9 um from the hottest window, and ``make
+check-clock`` a spread of 85.8 ps at SS and a hold skew of +47.8 ps at FF.
+The ECO's three routes took 1,845, 1,366 and 1,285 s.
+
 Not run
 -------
 
-- No whole ``make signoff`` of a commit with release 1.1.1's regenerated
-  exceptions has run to its end: run I was stopped after the tile's
-  sign-off. Release 1.1.1 passes sign-off with ``--release`` on run H's
-  build folder, which a clean checkout built.
 - The speed grade was not laid out from the mended RTL.
 - The cause of run E's slew miss on ``net8490``, which the ECO's
   ``repair_design`` left, is not found.

@@ -111,6 +111,8 @@ north room 1/4     c6f4818  global route (aw)   -9.6 ps     -55.5 ps    -3.0 ps 
 1.0.2 run H        39cfeb7  final layout (ba)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
 1.1.1 run H        39cfeb7  final layout (bb)   +19.9 ps    0           +4.1 ps             0 (k)        12,097 (c)   release_1_0_2.rst
 1.0.2 run I        51ab8b8  final layout (bc)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
+1.0.2 run J        74c3875  final layout (bd)   +29.2 ps    0           +4.2 ps             0 (k)        12,015 (c)   release_1_0_2.rst
+1.1.1 run J        74c3875  final layout (bd)   +19.9 ps    0           +4.1 ps             0 (k)        12,097 (c)   release_1_0_2.rst
 =================  =======  ==================  ==========  ==========  ========  ========  ===========  ===========  ===========================
 
 (a) RTL before the Booth multiplier, not committed. (b) RTL a few hours
@@ -292,3 +294,7 @@ SIGNOFF PASS with 31 checks.
 (bc) A clean checkout of the regenerated exceptions with an empty build
 folder; the tile gave SIGNOFF PASS with 30 checks, and the run was stopped
 in release 1.1.1's ECO.
+(bd) ``make signoff`` of a clean checkout with an empty build folder, run
+to its end: the tile gave SIGNOFF PASS with 30 checks and release 1.1.1
+SIGNOFF PASS with 31, ``frozen``, ``rebuilt`` and ``record`` included, and
+every project check of both passed.

@@ -23,7 +23,9 @@ Every figure below is from run H of release 1.0.2 (`make signoff
 ROUTE_THREADS=14 NUM_THREADS=8 SIGNOFF_FLAGS=--record` of a clean checkout
 of 39cfeb7 with an empty build folder, `runs/release_1_0_2.rst`). Its
 hand-off views equal the committed ones byte for byte, and the row that it
-wrote to `runs/signoff.csv` equals the committed one.
+wrote to `runs/signoff.csv` equals the committed one. Run J, `make
+signoff` of a clean checkout of 74c3875 with an empty build folder, gave
+the same figures (`record` passed) and SIGNOFF PASS for both designs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +52,7 @@ wrote to `runs/signoff.csv` equals the committed one.
 | Static IR drop | 3% at 1.25x power-virus power | `make ir` at 1.25x (65.61 mW): VDD 1.48%, VSS 1.67%; at 1.0x: VDD 1.19%, VSS 1.34% (pass) | run H, 39cfeb7 |
 | Keep-out | no cell and no M1 to M5 shape inside; centre within 25 um of the peak 50 um power window | 0 cells, 0 shapes; 23.9 um from the peak window at (123, 208) um (pass) | run H, 39cfeb7 |
 | Hand-off views | committed LEF and Liberty equal the rebuilt ones | committed; run H's equal them byte for byte (`rebuilt` 4 of 4), and the LEF equals release 1.0.1's byte for byte | run H, 39cfeb7 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** by `make signoff` of run H, 29 checks, `rebuilt` and `lock` included (`record` wrote the row); **SIGNOFF PASS**, 30 checks, `record` included, by `make signoff` of run I (a clean checkout of 51ab8b8 with an empty build folder), and by `signoff run --release` of a clean checkout of 876d78e on run H's build folder. Every project check passes | run H, 39cfeb7; run I, 51ab8b8; 876d78e on run H's folder |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** by `make signoff` of run H, 29 checks, `rebuilt` and `lock` included (`record` wrote the row); **SIGNOFF PASS**, 30 checks, `record` included, by `make signoff` of run I (a clean checkout of 51ab8b8 with an empty build folder), and by `signoff run --release` of a clean checkout of 876d78e on run H's build folder; **SIGNOFF PASS**, 30 checks, by `make signoff` of run J (a clean checkout of 74c3875 with an empty build folder). Every project check passes | run H, 39cfeb7; run I, 51ab8b8; 876d78e on run H's folder; run J, 74c3875 |
 
 Flat timing across a hierarchy does not apply, because the tile is one
 level.
@@ -61,7 +63,9 @@ The figures below are those of run H's ECO (the same `make signoff` of a
 clean checkout of 39cfeb7, `runs/release_1_0_2.rst`), on release 1.0.2's
 layout of run H. The views in `views/sat/`, the ECO's row of
 `runs/signoff.csv` and the frozen exceptions in
-`signoff/ssn_tile_sat.frozen.toml` come from this run. Limits are the
+`signoff/ssn_tile_sat.frozen.toml` come from this run. Run J, `make
+signoff` of a clean checkout of 74c3875 with an empty build folder, built
+the ECO again with the same figures (`record` passed). Limits are the
 tile's, with the ECO's own goals.
 
 | Target | Limit | Measured | Run, commit |
@@ -69,14 +73,14 @@ tile's, with the ECO's own goals.
 | Setup, both modes, every corner | no negative slack | `func`: +19.9 ps at SS (`u_config.step_count[0]_reg` to `u_config.step_count[31]_reg`), +245.7 ps at TT, +286.4 ps at FF; `shift`: +725.0, +806.2, +850.5 ps; output setup +165.3 ps at SS (`coef_ready`) (pass) | run H, 39cfeb7 |
 | Hold, both modes, every corner | no negative slack | +14.8 ps at SS, +7.4 ps at TT, +4.1 ps at FF, on a scan hop into `u_lookup.flag_entry[491]_reg/SI` (pass) | run H, 39cfeb7 |
 | Slew and load | 200 ps | worst slew 179.1 ps at SS on a scan input in the lookup, 157.4 ps at TT, 155.8 ps at FF; worst load 11.92 fF (pass) | run H, 39cfeb7 |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11 with the regenerated exceptions, which allow the 396 swept cells and the 21 new clock sinks (pass) | 876d78e on run H's folder |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 of release 1.0.2 | `frozen` 11 of 11 with the regenerated exceptions, which allow the 396 swept cells and the 21 new clock sinks (pass) | 876d78e on run H's folder; run J, 74c3875 |
 | ECO goals | no start cell moved; cells added at most 1,880; nets rerouted at most 36,284 | 0 moved; 1,133 added, 396 removed; 4,830 nets rerouted (pass) | run H, 39cfeb7 |
 | Function | bench, gate-level runs, equivalence | `bench` 16 of 16, `gatesim` 24 of 24, `equiv`, `rtl`, `crossings`, `mutants` and `coverage` pass against the patched RTL | run H, 39cfeb7 |
 | Routing, DRC, LVS | none | 0 opens, 0 shorts, 0 violations; DRC as for the tile; LVS 0 shorts, 0 opens (pass) | run H, 39cfeb7 |
 | Clock tree | as for the tile | clock-pin slew 43.4 ps at TT; port-register skew 25.7 ps (SS), 19.8 ps (TT), 18.0 ps (FF); `make check-clock` spread 85.8 ps at SS, hold skew +47.8 ps at FF (pass) | run H, 39cfeb7 |
 | Power and IR | 2.4% at virus power; 3% at 1.25x | 81.57 mW at SS; sign-off VDD 1.73%, VSS 2.03%; `make ir` at 1.25x VDD 1.49%, VSS 1.67%, keep-out 23.9 um from the hottest window (pass) | run H, 39cfeb7 |
-| Views | committed equal rebuilt | `views/sat/` Liberty views committed from run H (the LEF is unchanged); `rebuilt` 4 of 4 on 876d78e with run H's build folder | 876d78e on run H's folder |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `frozen`, `rebuilt`, `record` and `lock` included, by `signoff run --release` of a clean checkout of 876d78e on run H's build folder. Every project check passes | 876d78e on run H's folder |
+| Views | committed equal rebuilt | `views/sat/` Liberty views committed from run H (the LEF is unchanged); `rebuilt` 4 of 4 on 876d78e with run H's build folder, and in run J | 876d78e on run H's folder; run J, 74c3875 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `frozen`, `rebuilt`, `record` and `lock` included, by `signoff run --release` of a clean checkout of 876d78e on run H's build folder, and by `make signoff` of run J (a clean checkout of 74c3875 with an empty build folder). Every project check passes | 876d78e on run H's folder; run J, 74c3875 |
 
 ## Status
 
@@ -106,12 +110,13 @@ with 29 checks (`record` wrote the row) and passed every project check,
 the keep-out criterion of `make ir` included (23.9 um); run I, a clean
 checkout of 51ab8b8 with an empty build folder, gave SIGNOFF PASS with 30
 checks, `record` included, and was then stopped (`runs/release_1_0_2.rst`).
-**Release 1.1.1** (`ssn_tile-sat`) signs off on run H's layout: `signoff
-run --release` of a clean checkout of 876d78e on run H's build folder gave
-SIGNOFF PASS with 31 checks. Its frozen exceptions, views and row come from
-run H's ECO. No single `make
-signoff` of a commit with the regenerated exceptions has run to its end
-(open items). The ECO gives the copied cones' loads on a start net a
+**Release 1.1.1** (`ssn_tile-sat`) signs off by `make signoff` alone:
+run J, a clean checkout of 74c3875 with an empty build folder, gave SIGNOFF
+PASS with 31 checks, `frozen`, `rebuilt` and `record` included, and passed
+every project check; the tile gave SIGNOFF PASS with 30 checks in the same
+run. Its frozen exceptions, views and row come from run H's ECO, and `signoff
+run --release` of a clean checkout of 876d78e on run H's build folder also
+gave SIGNOFF PASS with 31 checks. The ECO gives the copied cones' loads on a start net a
 buffer of their own beside the driver, holds start nets within the slew
 margin from `repair_design`, and repairs with placement estimates for the
 nets that it changes (`runs/release_1_0_2.rst`). Its frozen exceptions
@@ -169,12 +174,10 @@ Closed:
 
 Open items and weaknesses (`signoff/pending` is empty):
 
-- **No whole `make signoff` of the final commit**: release 1.0.2's
-  layout was built by run H (39cfeb7) and again, through the tile's
-  sign-off, by run I (51ab8b8), which was stopped in the ECO of release
-  1.1.1 to free the route lock for run H. Release 1.1.1 passes sign-off
-  with `--release` on run H's build folder; no single `make signoff` from
-  an empty build folder has signed it off with the regenerated exceptions.
+- **Frozen exceptions follow the tile's layout**: they name repair buffers
+  of release 1.0.2's placement, so any change that moves the tile's layout
+  makes `frozen` fail until `eco/frozen_except.py` writes them again from
+  the new ECO's cell table.
 - Release 1.0.2 keeps small margins: the worst slew, 198.4 ps at SS on an
   ICG enable pin in the lookup (0.8%); the hold skew of `make
   check-clock`, +48.5 ps at FF against +50 ps, from lane 3's registers
@@ -226,7 +229,8 @@ um2); a review finding then cut the sequencer's descriptor table from 64 to
 32 rows (aa75147), and the three mends of releases 1.0.2 and 1.1.1 changed
 the sequencer, the configuration block, the ring node and the result port
 (c5d311a). The README's figures of the tile and of release 1.1.1 come
-from run H of release 1.0.2 (a clean checkout of 39cfeb7), and the speed
+from run H of release 1.0.2 (a clean checkout of 39cfeb7), which run J (a
+clean checkout of 74c3875) repeated, and the speed
 grade's from
 run A of release 1.2 (a5cb7cd).
 
@@ -237,7 +241,7 @@ run A of release 1.2 (a5cb7cd).
 | 1.0 (`runs/release_1_0.rst`) | 51ab917 | SIGNOFF PASS with `--release`, on the fifth whole run's build folder after its views were renewed from it | **does not sign off**: a clean checkout of eaf8d1c failed `slack` (hold at FF, -0.18 ps on a scan hop) and `rebuilt` (71 to 138 Liberty entries a corner), because two runs did not give the same layout |
 | 1.0.1 (`runs/release_1_0_1.rst`) | 637ee92 | SIGNOFF PASS by `make signoff` of a clean checkout (run B), and with `--release` on its build folder | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS by `make signoff` alone |
 | 1.1 (`runs/release_1_1.rst`) | 586c04c | SIGNOFF PASS for `ssn_tile-sat` and `ssn_tile` by `make signoff` of a clean checkout (run B) | signs off: run B, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone; 1.0.1 and 1.1 lack the three mends of 1.0.2 and 1.1.1 |
-| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | 876d78e | `ssn_tile` SIGNOFF PASS by `make signoff` of clean checkouts of 39cfeb7 (run H, 29 checks) and 51ab8b8 (run I, 30 checks); both designs SIGNOFF PASS (30 and 31 checks) with `--release` of a clean checkout of 876d78e on run H's build folder | 1.0.2 signs off: runs H and I, clean checkouts with empty build folders, gave SIGNOFF PASS by `make signoff` alone; 1.1.1 signs off with `--release` on run H's layout, which a clean `make signoff` built, and no single `make signoff` with the regenerated exceptions has run to its end |
+| 1.0.2 and 1.1.1 (`runs/release_1_0_2.rst`) | 876d78e | both designs SIGNOFF PASS (30 and 31 checks) by `make signoff` of a clean checkout of 74c3875, which adds only a record to 876d78e (run J); `ssn_tile` SIGNOFF PASS by `make signoff` of clean checkouts of 39cfeb7 (run H, 29 checks) and 51ab8b8 (run I, 30 checks); both designs SIGNOFF PASS with `--release` of a clean checkout of 876d78e on run H's build folder | signs off: run J, a clean checkout with an empty build folder, gave SIGNOFF PASS for both designs by `make signoff` alone |
 | 1.2 (`runs/speed_grade_1100.rst`) | deferred | not signed off: run A of release 1.2 (a5cb7cd) passed 29 checks and every project check for `ssn_tile_1100`, whose views and row are committed; they predate the three mends | run B of release 1.2 (31c2852) rebuilt the grade's layout byte for byte and its hand-started sign-off printed SIGNOFF PASS; not declared, and now deferred |
 
 ## Tools
