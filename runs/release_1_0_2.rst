@@ -862,6 +862,9 @@ on VSS with the keep-out 23.9 um from the hottest window, and ``make
 check-clock`` a spread of 85.8 ps at SS and a hold skew of +47.8 ps at FF.
 The ECO's three routes took 1,845, 1,366 and 1,285 s.
 
+``.ci/run`` on a clean clone of 951c88d, which adds only documents to
+74c3875, with an empty HOME passed in 1,871 s.
+
 Not run
 -------
 
